@@ -1,0 +1,1 @@
+# Sketch engine reference model

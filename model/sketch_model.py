@@ -1,0 +1,537 @@
+# Sketch engine reference model
+
+import dataclasses
+
+WORD_MASK = 0xFFFFFFFF
+COUNT_BITS = 20
+COUNT_MAX = (1 << COUNT_BITS) - 1
+TAG_MASK = 0xF
+EPOCH_MASK = 0x7FF
+WORDS = 256
+LANES_PER_WORD = 4
+LIST_ENTRIES = 32
+DEFAULT_LANES = 16
+
+# Mix constants
+MIX_MULTIPLIERS = (0x9E3779B1, 0x85EBCA6B)
+UNMIX_MULTIPLIERS = (0x0E8B2F51, 0xA5CB9243)
+DEFAULT_MIX_KEYS = (0x243F6A88, 0x85A308D3)
+
+# Hash masks (mask 0, mask 1) of rows 0 to 7
+DEFAULT_MASKS = (
+    (0xE43170F1, 0x64CD9478),
+    (0x423CDE8E, 0xC370A794),
+    (0x2BA9DACA, 0x4E95022B),
+    (0x2B4986FE, 0xA378BE0B),
+    (0x144F4FB1, 0x5965DCBE),
+    (0x95E992EA, 0x413EAEBB),
+    (0x6BDD1866, 0x73678F5C),
+    (0xCA3FC189, 0x68723151),
+)
+
+# Sub-key fields, most significant first
+FIELD_WIDTHS = (7, 7, 6, 6, 6)
+FIELD_LOWS = (25, 18, 12, 6, 0)
+LEVELS = len(FIELD_WIDTHS)
+
+# Point query slot cost and scan length in cycles
+QUERY_CYCLES = 64
+SCAN_CYCLES = WORDS * QUERY_CYCLES
+
+
+def parity(value):
+    return value.bit_count() & 1
+
+
+def mix(key, mix_keys=DEFAULT_MIX_KEYS):
+    x = key & WORD_MASK
+    for r in (0, 1):
+        x ^= mix_keys[r]
+        x = (x * MIX_MULTIPLIERS[r]) & WORD_MASK
+        x ^= x >> 16
+    return x
+
+
+def unmix(mixed, mix_keys=DEFAULT_MIX_KEYS):
+    x = mixed & WORD_MASK
+    for r in (1, 0):
+        x ^= x >> 16
+        x = (x * UNMIX_MULTIPLIERS[r]) & WORD_MASK
+        x ^= mix_keys[r]
+    return x
+
+
+def check_mix_constants():
+    for r in (0, 1):
+        product = (MIX_MULTIPLIERS[r] * UNMIX_MULTIPLIERS[r]) & WORD_MASK
+        if product != 1:
+            raise AssertionError(f"round {r}: multiplier and inverse give {product:#010x}")
+    for key in (0, 1, 0x80000000, 0x7FFFFFFF, WORD_MASK, 0x0A000001, 0xC0A80101):
+        if unmix(mix(key)) != key:
+            raise AssertionError(f"unmix(mix({key:#010x})) != {key:#010x}")
+
+
+def subkey_hash(value, level, masks):
+    low = FIELD_LOWS[level]
+    bit0 = parity(value & (masks[0] >> low))
+    bit1 = parity(value & (masks[1] >> low))
+    return (bit1 << 1) | bit0
+
+
+def row_index(mixed, masks):
+    index = 0
+    for level in range(LEVELS):
+        field = (mixed >> FIELD_LOWS[level]) & ((1 << FIELD_WIDTHS[level]) - 1)
+        index = (index << 2) | subkey_hash(field, level, masks)
+    return index
+
+
+def split_index(index):
+    return index >> 2, index & 3
+
+
+# Bucket {tag[3:0], open[19:0], last[19:0], prior[19:0]}
+def pack_bucket(tag, open_count, last, prior):
+    return ((tag & TAG_MASK) << 60) | ((open_count & COUNT_MAX) << 40) | ((last & COUNT_MAX) << 20) | (prior & COUNT_MAX)
+
+
+def unpack_bucket(bucket):
+    return (bucket >> 60) & TAG_MASK, (bucket >> 40) & COUNT_MAX, (bucket >> 20) & COUNT_MAX, bucket & COUNT_MAX
+
+
+def pack_word(buckets):
+    word = 0
+    for lane, bucket in enumerate(buckets):
+        word |= bucket << (64 * lane)
+    return word
+
+
+def unpack_word(word):
+    return [(word >> (64 * lane)) & ((1 << 64) - 1) for lane in range(LANES_PER_WORD)]
+
+
+def roll(bucket, epoch):
+    tag, open_count, last, prior = unpack_bucket(bucket)
+    now = epoch & TAG_MASK
+    distance = (now - tag) & TAG_MASK
+    if distance == 1:
+        prior, last, open_count = last, open_count, 0
+    elif distance == 2:
+        prior, last, open_count = open_count, 0, 0
+    elif distance >= 3:
+        prior, last, open_count = 0, 0, 0
+    return pack_bucket(now, open_count, last, prior)
+
+
+def increment(bucket, epoch, count=1):
+    tag, open_count, last, prior = unpack_bucket(roll(bucket, epoch))
+    return pack_bucket(tag, min(open_count + count, COUNT_MAX), last, prior)
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def pack_list_entry(index, change):
+    return (index & 0x3FF) | ((change & 0x1FFFFF) << 10)
+
+
+def pack_report(epoch, change, key):
+    return ((epoch & EPOCH_MASK) << 53) | ((change & 0x1FFFFF) << 32) | (key & WORD_MASK)
+
+
+def unpack_report(word):
+    return (word >> 53) & EPOCH_MASK, to_signed(word >> 32, 21), word & WORD_MASK
+
+
+# Reverse hash
+@dataclasses.dataclass
+class Cycles:
+    load: int = 0
+    test: int = 0
+    descend: int = 0
+    ret: int = 0
+    emit: int = 0
+
+    @property
+    def search(self):
+        return self.test + self.descend + self.ret + self.emit
+
+    @property
+    def total(self):
+        return self.load + self.search
+
+
+def selection_vectors(entries):
+    vectors = [[0] * 4 for _ in range(LEVELS)]
+    for position, index in enumerate(entries):
+        for level in range(LEVELS):
+            vectors[level][(index >> (8 - 2 * level)) & 3] |= 1 << position
+    return vectors
+
+
+def group_count(level, lanes):
+    return -(-(1 << FIELD_WIDTHS[level]) // lanes)
+
+
+def enumerate_candidates(lists, masks, lanes=DEFAULT_LANES):
+    rows = len(lists)
+    cycles = Cycles(load=sum(len(entries) for entries in lists))
+    if any(len(entries) == 0 for entries in lists):
+        return [], cycles
+
+    # Build selection vectors and value sets
+    select = [selection_vectors(entries) for entries in lists]
+    hashes = []
+    allowed = []
+    for r in range(rows):
+        row_hashes = []
+        row_allowed = []
+        for level in range(LEVELS):
+            level_hashes = [subkey_hash(v, level, masks[r]) for v in range(1 << FIELD_WIDTHS[level])]
+            by_hash = [0] * 4
+            for v, h in enumerate(level_hashes):
+                by_hash[h] |= 1 << v
+            subsets = [0] * 16
+            for subset in range(16):
+                for h in range(4):
+                    if subset >> h & 1:
+                        subsets[subset] |= by_hash[h]
+            row_hashes.append(level_hashes)
+            row_allowed.append(subsets)
+        hashes.append(row_hashes)
+        allowed.append(row_allowed)
+
+    # Walk the prefix tree depth first, lowest value first
+    all_values = [(1 << (1 << width)) - 1 for width in FIELD_WIDTHS]
+    nodes = [0] * LEVELS
+    candidates = []
+
+    def visit(level, row_masks, prefix):
+        nodes[level] += 1
+        survivors = all_values[level]
+        for r in range(rows):
+            mask = row_masks[r]
+            vectors = select[r][level]
+            subset = 0
+            for h in range(4):
+                if mask & vectors[h]:
+                    subset |= 1 << h
+            survivors &= allowed[r][level][subset]
+            if not survivors:
+                return
+        width = FIELD_WIDTHS[level]
+        while survivors:
+            lowest = survivors & -survivors
+            survivors ^= lowest
+            v = lowest.bit_length() - 1
+            key = (prefix << width) | v
+            if level == LEVELS - 1:
+                candidates.append(key)
+            else:
+                visit(level + 1, [row_masks[r] & select[r][level][hashes[r][level][v]] for r in range(rows)], key)
+
+    visit(0, [(1 << len(entries)) - 1 for entries in lists], 0)
+
+    # Count steps
+    cycles.test = sum(nodes[level] * group_count(level, lanes) for level in range(LEVELS))
+    cycles.descend = sum(nodes[1:])
+    cycles.ret = cycles.descend
+    cycles.emit = len(candidates)
+    return candidates, cycles
+
+
+def enumerate_stepwise(lists, masks, lanes=DEFAULT_LANES):
+    rows = len(lists)
+    cycles = Cycles(load=sum(len(entries) for entries in lists))
+    if any(len(entries) == 0 for entries in lists):
+        return [], cycles
+    select = [selection_vectors(entries) for entries in lists]
+
+    level_masks = [None] * LEVELS
+    level_masks[0] = [(1 << len(entries)) - 1 for entries in lists]
+    prefix = [0] * LEVELS
+    next_group = [0] * LEVELS
+    bitmap = [0] * LEVELS
+    bitmap_base = [0] * LEVELS
+    candidates = []
+    level = 0
+
+    # Run one step a cycle until level 0 is exhausted
+    while True:
+        if bitmap[level]:
+            lane = (bitmap[level] & -bitmap[level]).bit_length() - 1
+            bitmap[level] &= bitmap[level] - 1
+            v = bitmap_base[level] + lane
+            key = (prefix[level - 1] << FIELD_WIDTHS[level] if level else 0) | v
+            if level == LEVELS - 1:
+                candidates.append(key)
+                cycles.emit += 1
+            else:
+                prefix[level] = key
+                level_masks[level + 1] = [
+                    level_masks[level][r] & select[r][level][subkey_hash(v, level, masks[r])] for r in range(rows)
+                ]
+                level += 1
+                next_group[level] = 0
+                bitmap[level] = 0
+                cycles.descend += 1
+        elif next_group[level] < group_count(level, lanes):
+            base = next_group[level] * lanes
+            result = 0
+            for lane in range(lanes):
+                v = base + lane
+                if v >> FIELD_WIDTHS[level]:
+                    continue
+                if all(level_masks[level][r] & select[r][level][subkey_hash(v, level, masks[r])] for r in range(rows)):
+                    result |= 1 << lane
+            bitmap[level] = result
+            bitmap_base[level] = base
+            next_group[level] += 1
+            cycles.test += 1
+        elif level == 0:
+            break
+        else:
+            level -= 1
+            cycles.ret += 1
+    return candidates, cycles
+
+
+# Sketch state at transaction level
+@dataclasses.dataclass
+class Decode:
+    epoch: int
+    lists: list
+    candidates: list
+    keys: list
+    cycles: Cycles
+    queried: int = 0
+
+
+class Sketch:
+    def __init__(self, rows=6, masks=None, mix_keys=DEFAULT_MIX_KEYS, threshold=1000,
+                 lanes=DEFAULT_LANES, list_entries=LIST_ENTRIES):
+        if not 4 <= rows <= 8:
+            raise ValueError("rows must be 4 to 8")
+        self.rows = rows
+        self.masks = [tuple(m) for m in (masks or DEFAULT_MASKS[:rows])]
+        if len(self.masks) != rows:
+            raise ValueError("one mask pair a row")
+        self.mix_keys = tuple(mix_keys)
+        self.threshold = threshold & COUNT_MAX
+        self.pending_threshold = self.threshold
+        self.lanes = lanes
+        self.list_entries = list_entries
+        self.epoch = 0
+        self.memory = [[[0] * LANES_PER_WORD for _ in range(WORDS)] for _ in range(rows)]
+
+        # Status and counters
+        self.enabled = True
+        self.warmup = True
+        self.close_held = False
+        self.list_overflow = False
+        self.overrun = False
+        self.mask_ignored = False
+        self.headers_applied = 0
+        self.headers_dropped = 0
+        self.reports_queued = 0
+        self.list_dropped = 0
+        self.overruns = 0
+        self.candidates = 0
+        self.closes_held = 0
+
+        self.scan_cursor = WORDS
+        self.list_enable = False
+        self.lists = [[] for _ in range(rows)]
+        self.decode = None
+        self.last_cycles = None
+        self.reports = []
+        self.init_sweep()
+
+    # Configuration and modes
+    def init_sweep(self):
+        # A sweep drops a scan or decode in progress without counting an overrun, because the counts
+        # it was reading are gone.
+        blank = pack_bucket(self.epoch, 0, 0, 0)
+        for row in self.memory:
+            for word in row:
+                word[:] = [blank] * LANES_PER_WORD
+        self.scan_cursor = WORDS
+        self.decode = None
+        self.close_held = False
+        self.warmup = True
+
+    def set_threshold(self, threshold):
+        self.pending_threshold = threshold & COUNT_MAX
+
+    def disable(self):
+        self.enabled = False
+        self.decode = None
+        self.close_held = False
+
+    def enable(self, masks=None, mix_keys=None):
+        # Ignore new masks and keys while enabled, as a commit does
+        if self.enabled:
+            if masks is not None and [tuple(m) for m in masks] != self.masks:
+                self.mask_ignored = True
+            if mix_keys is not None and tuple(mix_keys) != self.mix_keys:
+                self.mask_ignored = True
+            return
+        if masks is not None:
+            self.masks = [tuple(m) for m in masks]
+        if mix_keys is not None:
+            self.mix_keys = tuple(mix_keys)
+        self.threshold = self.pending_threshold
+        self.init_sweep()
+        self.enabled = True
+
+    def clear(self):
+        self.init_sweep()
+
+    # Headers and queries
+    def locate(self, key):
+        mixed = mix(key, self.mix_keys)
+        return [split_index(row_index(mixed, self.masks[r])) for r in range(self.rows)]
+
+    def update(self, key, count=1):
+        if not self.enabled:
+            self.headers_dropped += count
+            return
+        self.headers_applied += count
+        for r, (word, lane) in enumerate(self.locate(key)):
+            buckets = self.memory[r][word]
+            buckets[lane] = increment(buckets[lane], self.epoch, count)
+
+    def point_query(self, key):
+        lasts = []
+        priors = []
+        for r, (word, lane) in enumerate(self.locate(key)):
+            buckets = self.memory[r][word]
+            buckets[lane] = roll(buckets[lane], self.epoch)
+            _, _, last, prior = unpack_bucket(buckets[lane])
+            lasts.append(last)
+            priors.append(prior)
+        return min(lasts) - min(priors)
+
+    # Epoch close
+    def close(self, complete=True):
+        if not self.enabled:
+            return False
+        if self.scan_cursor < WORDS:
+            if not self.close_held:
+                self.close_held = True
+                self.closes_held += 1
+            return False
+        self._close()
+        if complete:
+            self.finish_scan()
+            self.finish_decode()
+        return True
+
+    def _close(self):
+        if self.decode is not None:
+            self.decode = None
+            self.overruns += 1
+            self.overrun = True
+        self.epoch = (self.epoch + 1) & EPOCH_MASK
+        self.threshold = self.pending_threshold
+        self.list_enable = not self.warmup
+        self.warmup = False
+        self.scan_cursor = 0
+        self.lists = [[] for _ in range(self.rows)]
+
+    # Scan
+    def scan_words(self, count):
+        while count > 0 and self.scan_cursor < WORDS:
+            self._scan_word(self.scan_cursor)
+            self.scan_cursor += 1
+            count -= 1
+            if self.scan_cursor == WORDS:
+                self._scan_end()
+
+    def finish_scan(self):
+        self.scan_words(WORDS)
+
+    def _scan_word(self, word):
+        for r in range(self.rows):
+            buckets = self.memory[r][word]
+            for lane in range(LANES_PER_WORD):
+                buckets[lane] = roll(buckets[lane], self.epoch)
+                if not self.list_enable:
+                    continue
+                _, _, last, prior = unpack_bucket(buckets[lane])
+                change = last - prior
+                if abs(change) < self.threshold:
+                    continue
+                if len(self.lists[r]) < self.list_entries:
+                    self.lists[r].append((word * LANES_PER_WORD + lane, change))
+                else:
+                    self.list_dropped += 1
+                    self.list_overflow = True
+
+    def _scan_end(self):
+        if self.list_enable:
+            entries = [[index for index, _ in row] for row in self.lists]
+            candidates, cycles = enumerate_candidates(entries, self.masks, self.lanes)
+            keys = [unmix(mixed, self.mix_keys) for mixed in candidates]
+            self.candidates = len(candidates)
+            self.last_cycles = cycles
+            if candidates:
+                self.decode = Decode((self.epoch - 1) & EPOCH_MASK, entries, candidates, keys, cycles)
+        if self.close_held:
+            self.close_held = False
+            self._close()
+
+    def list_words(self):
+        words = {}
+        for r, row in enumerate(self.lists):
+            for entry, (index, change) in enumerate(row):
+                words[(r << 5) | entry] = pack_list_entry(index, change)
+        return words
+
+    # Decode
+    def finish_decode(self, max_queries=None):
+        decode = self.decode
+        if decode is None:
+            return []
+        reports = []
+        while decode.queried < len(decode.keys):
+            if max_queries is not None and max_queries <= 0:
+                return reports
+            key = decode.keys[decode.queried]
+            decode.queried += 1
+            change = self.point_query(key)
+            if abs(change) >= self.threshold:
+                reports.append((decode.epoch, change, key))
+            if max_queries is not None:
+                max_queries -= 1
+        self.decode = None
+        self.reports_queued += len(reports)
+        self.reports.extend(reports)
+        return reports
+
+    # Memory views
+    def bucket(self, row, index):
+        word, lane = split_index(index)
+        return self.memory[row][word][lane]
+
+    def word(self, row, word):
+        return pack_word(self.memory[row][word])
+
+
+def run_events(sketch, events):
+    # Events are (cycle, key) for a header and (cycle, "close") for an epoch close, in cycle order.
+    # Every decode runs to its end at its close, which matches the hardware only while each decode
+    # ends before the next close.
+    for _, item in sorted(events, key=lambda event: event[0]):
+        if item == "close":
+            sketch.close()
+        else:
+            sketch.update(item)
+    return list(sketch.reports)
+
+
+if __name__ == "__main__":
+    check_mix_constants()
+    print("mix constants and inversion: ok")
