@@ -1,0 +1,224 @@
+=============
+Design review
+=============
+
+The plan of the sketch engine was reviewed against the customer's
+requirements before design work began. The reviewers worked concrete cases
+through it and recomputed its budgets, and each finding below was shown by
+a failing case. The fixes are part of the Sketch engine specification and
+the Sketch engine interface. Tests are named by their testbench run.
+
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With a registered ``rpt_ready``, the output registers act on the
+       ready of the previous cycle. A one-cycle ready pulse makes the sink
+       take the same report twice, and a falling ready loses the next one.
+     - high
+     - ``rpt_ready`` is the one port with logic before its flop. It drives
+       the output load enables and the buffer pop in its own cycle, with
+       about 470 ps of budget.
+     - ``test=reports``
+   * - DR-2
+     - With both ring ports registered, a node delays a byte by two cycles,
+       not one. The head byte has left before the address is decoded, so
+       a refused write could not be flagged anywhere.
+     - medium
+     - Two ``ring_clk`` cycles a node. A trailing status byte carries
+       error and refused, filled in by the owner, and every staging write
+       during a pending commit is refused.
+     - ``test=ring``, ``test=commits``
+   * - DR-3
+     - Framing by byte count takes the tail of one frame and the head of
+       the next as a frame when a node leaves reset in mid-frame, or after a
+       cut-short frame. It can write a data byte into ``COMMIT`` and pass
+       the fragment on.
+     - high
+     - Frames are separated by a gap and start only after one. A node
+       leaving reset passes nothing on until it has seen a gap.
+     - ``test=ring``
+   * - DR-4
+     - At 4 rows, a full list gives 4,000 to 15,000 false candidates, and
+       their queries alone take 250,000 to 990,000 cycles against a
+       500,000-cycle epoch.
+     - high at 4 rows, none at 6
+     - The decode budget is checked at every allowed row count. Four rows
+       are accepted only with 16 list entries a row.
+     - decode budget run of the reference model, ``test=overrun``
+   * - DR-5
+     - A key that falls from 1,000 packets to none gives a negative
+       ``last - prior`` in every row. A signed compare never lists it.
+     - medium
+     - The scan and the point query compare the magnitude of the change,
+       and the report keeps its sign.
+     - ``test=change``
+   * - DR-6
+     - A counter that steps from 0x000000FF to 0x00000100 between two data
+       bytes of a read is returned as 0x000001FF.
+     - medium
+     - The owner copies the register when the address byte arrives and
+       sends all four data bytes from the copy.
+     - ``test=ring``
+   * - DR-7
+     - A mix key committed in mid-epoch moves every key to new buckets.
+       Steady keys are reported twice, the lists overflow, and a running
+       decode mixes old lists with new masks.
+     - medium
+     - Masks and keys load only from a commit while the engine is
+       disabled, and that commit starts the init sweep. Threshold and
+       epoch length act at the next close. Disabling abandons a decode.
+     - ``test=commits``
+   * - DR-8
+     - A synchronous reset does not reach the clock-gated configuration
+       shadow, which keeps X or the old configuration through a reset.
+     - medium
+     - Every clock gate's enable includes its domain's reset. Valid bits
+       and state machines are not gated.
+     - four-state reset simulation, ``test=resets``
+   * - DR-9
+     - A header every two cycles leaves no idle slot, so the scan never
+       runs. After 16 closes an untouched bucket's tag aliases and an old
+       count turns into a false heavy change. A goal of 481 also misses an
+       exact line-rate run (480.77).
+     - high
+     - The engine takes a header in every slot for any length of time
+       without loss. The tag is protected by the held close (second review,
+       case 1). The figure is headers applied per 1,000 cycles at one
+       offered every two cycles, with a goal of at least 480.7.
+     - ``test=workload``, ``test=saturate``
+   * - DR-10
+     - A column of four row macros is 336 um tall, against a core of about
+       291 um at 7 rows and 307 um at 8.
+     - medium
+     - Macro placement takes ``ROWS``. Seven and eight rows add a third
+       column of one or two macros beside the east strip.
+     - floorplan check in CI
+   * - DR-11
+     - Hold buffers on the 1,744 SRAM inputs (5,200 to 8,700 cells), scan
+       flops and routing growth push an outline frozen on synthesized area
+       to 54 to 58% utilization.
+     - medium
+     - SRAM clock pins are tapped about 40 ps early. The outline is fixed
+       from the routed cell area of the first full pass.
+     - first full flow run, recorded in runs/
+
+The review also noted that M5 and M7 run north to south, so every east to
+west crossing of a macro column is on M6. The specification says so.
+
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Sustained full-rate traffic starves the scan, so the age of the
+       oldest unrolled word triggers the init sweep. The sweep drops
+       headers and erases the counts.
+     - high
+     - A close is held until the scan of the previous close is complete,
+       so no tag can alias and no sweep is started by age.
+     - ``test=saturate``
+   * - 2
+     - After every enable or clear, the first decode compares a full epoch
+       with an empty one, so steady traffic is reported as heavy changes.
+     - medium
+     - Warm-up. The first close after an init sweep rolls every bucket
+       but lists and decodes nothing.
+     - ``test=warmup``
+   * - 3
+     - An asynchronous reset assertion reaches synchronous-reset registers
+       between clock edges and can change the staging registers while the
+       core copies them, tearing a commit.
+     - high
+     - The reset synchronizer synchronizes assertion as well as release,
+       so a reset acts only on a clock edge.
+     - ``test=resets``, clock-domain crossing check
+
+
+Review of later architecture changes
+====================================
+
+The changes made to the plan after its second review (the held close, the
+warm-up, the reset synchronizers, the list depth at 4 rows and the commit
+rules) were reviewed against the customer's requirements alone. Five faults
+were found, each shown by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Traffic with no idle slot holds a close, and the held epoch stretches
+       to 5 ms. The next decode compares it with a 0.5 ms epoch and reports
+       steady keys as heavy changes.
+     - medium
+     - Full-epoch rule. A close decodes only when the epoch that it ends and
+       the one before were both full, not held, and of the same length.
+       Other closes are counted in ``DECODES_SKIPPED``.
+     - ``test=saturate``
+   * - 2
+     - After a clear while enabled, the warm-up close can end a partial
+       epoch, and a held close released by the sweep can end an epoch of
+       almost no length. The second close then compares a full epoch with a
+       partial one.
+     - medium
+     - The epoch timer restarts at the end of every init sweep, and a sweep
+       cancels a held close. The full-epoch rule covers the rest.
+     - ``test=warmup``
+   * - 3
+     - A change of ``EPOCH_LENGTH`` in service gives one decode that
+       compares a 2.0 ms epoch with a 0.5 ms one, with false reports.
+     - medium
+     - The full-epoch rule requires the same ``EPOCH_LENGTH`` for both
+       epochs, so that decode is skipped.
+     - ``test=commits``
+   * - 4
+     - The ring-side copy of the core reset lags by up to three
+       ``ring_clk`` cycles. A commit written in that window is accepted by
+       the ring node and lost in the core, and a refusal right after the
+       reset cannot be seen.
+     - high
+     - A commit completes only on the core's acknowledge. Otherwise it is
+       aborted, ``CLEAR`` and ``CLEAR_FLAGS`` stay in staging, and
+       ``COMMIT_ABORTED`` (``STATUS`` bit 11) is set. ``CORE_IN_RESET``
+       (bit 10) can be read, and commits are refused while it is 1.
+     - ``test=resets``
+   * - 5
+     - A commit during the init sweep that an enable started has no defined
+       outcome.
+     - medium
+     - It counts as a commit while disabled. It loads every field, restarts
+       the sweep, and ``ENABLE`` takes its value.
+     - ``test=commits``
+
+The review also worked the scan of 16,384 cycles and the decode within a
+0.5 ms epoch (no close is held at the required idle rate), the tag distance
+under held closes (at most 1 at every close), the header capacity of
+484.4 million a second against the 481 million required, the 20-bit counts
+in a 2 ms epoch (no saturation), the list depth of 16 at 4 rows (needed and
+sufficient) and the 80 ns reset against every 2- and 3-flop synchronizer,
+and found each of them sound.

@@ -1,0 +1,934 @@
+=============================
+Sketch engine specification
+=============================
+
+The sketch engine counts packets per IPv4 destination in a reversible
+count-min sketch and reports every key whose count changed by at least a
+threshold between the two last closed epochs. One engine sits in each
+400 Gb/s pipe of an access router. It is one flat hardened block,
+``sketch_engine``, in ASAP7 at 1.0 GHz, with about 50,000 placed cells, six
+row SRAMs of 256 x 256 bits, a heavy-bucket list SRAM of 256 x 64 bits and a
+report queue SRAM of 256 x 64 bits.
+
+Each header brings a 32-bit destination key. A keyed bijective mix scrambles
+the key, and every row hashes the mixed key to a 10-bit bucket index through
+its own XOR matrix. The row adds one to the bucket's open count. When an
+epoch closes, the engine scans every bucket for a large change between the
+two last closed epochs, lists the heavy buckets, inverts the hash by
+enumeration against those lists, unmixes each candidate and confirms it by a
+count-min point query. Confirmed keys leave on a 64-bit valid/ready report
+port. A daisy-chained register ring on its own clock configures the block
+and reads its status.
+
+What is seen at the ports and registers, with every number that
+verification needs, is given in the Sketch engine interface.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 10 44
+
+   * - Name
+     - Kind
+     - func
+     - shift
+     - Notes
+   * - ``clk``
+     - core clock
+     - 1.0 ns
+     - 10 ns
+     - every unit but the ring node
+   * - ``ring_clk``
+     - ring clock
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset, active low
+     -
+     -
+     - synchronized on ``clk`` by three flops, assertion and release
+   * - ``ring_rst_n``
+     - ring reset, active low
+     -
+     -
+     - synchronized on ``ring_clk`` by two flops, assertion and release
+   * - ``test_mode``
+     - static test input
+     - 0
+     - 1
+     - bypasses both reset synchronizers
+   * - ``scan_en``
+     - shift enable
+     - 0
+     - 1
+     - also the test enable of every clock gate
+
+The sign-off modes are ``func`` and ``shift``. No ASAP7 scan flop has an
+asynchronous reset, so every register uses a synchronous active-high reset
+from its own domain's synchronized reset (``core_reset`` on ``clk``,
+``ring_reset`` on ``ring_clk``). The reset synchronizer is a plain chain of
+flops that samples the pin, so assertion is synchronized as well as release.
+A reset therefore reaches registers and clock-gate enables only on a clock
+edge, which keeps a commit from being torn by a reset that arrives while the
+core copies the configuration. With ``test_mode`` at 1 the synchronizer
+output is the pin itself, which gives scan direct control of both resets.
+
+Each domain's synchronized reset is also synchronized into the other domain
+(three flops into ``clk``, two into ``ring_clk``). There it holds that side
+of the commit and status handshakes in reset and makes the ring node refuse
+a commit. Both clocks must run during a reset. The minimum reset length and
+what a reset of one domain alone does are given in the Sketch engine
+interface, section Resets.
+
+
+Ports
+=====
+
+Every port goes straight into or out of a flop, with one exception.
+``rpt_ready`` drives the load enables of the report output registers and the
+pop of the output buffer in its own cycle, because a valid/ready channel
+cannot work from a registered ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 12 10 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``hdr_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - header present
+   * - ``hdr_key``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - IPv4 destination address
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - report present
+   * - ``rpt_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - ``{epoch[10:0], change[20:0], key[31:0]}``
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - sink takes the report, acts in its own cycle
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - ring byte present
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - south
+     - ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - ring byte present, to the next node
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - south
+     - ring byte, to the next node
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - clocks
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     -
+     - south
+     - resets, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - test controls
+   * - ``scan_in``
+     - in
+     - 16
+     - per chain
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - per chain
+     - south
+     - scan chain outputs, tied low in the RTL
+
+The block has one parameter, ``ROWS``, the number of sketch rows. It is 6,
+and you can set it from 4 to 8 with the throughput unchanged.
+
+
+Slots and operations
+====================
+
+The core works in slots of two cycles. In each slot every row SRAM does one
+read, in phase A, and one write, in phase B, which gives one
+read-modify-write per row and slot on a single-port macro. The slot aligner
+in ``header_input`` delays a header that arrives in phase B by one cycle, so
+every operation starts a slot. Because the source leaves at least one idle
+cycle between two headers, one register is enough for the aligner and no
+slot ever receives two headers.
+
+A slot that carries no header is idle, and ``epoch_control`` fills it with
+one maintenance operation. A header never waits for maintenance, and
+maintenance only takes idle slots. Among maintenance operations the priority
+is clear, then scan, then query. All operations travel down the same
+pipeline in slot order, so every row sees them in the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Operation
+     - Source
+     - Row action
+   * - update
+     - header
+     - roll the key's bucket to the open epoch, add one to the open count
+       with saturation, write the word back
+   * - scan
+     - scan word counter
+     - roll all four buckets of one word, write it back, pass the rolled
+       buckets to the scan unit
+   * - query
+     - candidate key
+     - roll the key's bucket, write the word back, pass the rolled bucket
+       to the point query
+   * - clear
+     - init sweep
+     - write four zero buckets tagged with the open epoch
+
+Line rate for 84-byte frames is 400 Gb/s over 104-byte wire slots (frame,
+preamble and gap), which is 480.77 million headers a second. At one header
+every two cycles the engine offers 500 million slots a second, so at line
+rate about one slot in 26 is idle. The pipe guarantees at least one idle
+slot in 32, and the epoch budget below uses that figure. The engine still
+accepts a header in every slot for any length of time without losing one,
+and maintenance then waits.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - Module
+     - Function
+     - Cells (estimate)
+   * - ``header_input``
+     - port flops, slot aligner, operation select, header counters
+     - 600
+   * - ``key_mix``
+     - two keyed rounds ``x ^= K; x *= A (mod 2^32); x ^= x >> 16``, four
+       stages
+     - 2,800
+   * - ``row_hash``
+     - per row, five sub-keys, each to two bits by parity under two 32-bit
+       masks, address register
+     - 6 x 200
+   * - ``row_update``
+     - per row, the read-modify-write pipeline with forwarding
+     - 6 x 2,600
+   * - ``bucket_scan``
+     - change of each rolled bucket, threshold, list writer
+     - 3,500
+   * - ``reverse_hash``
+     - list load, depth-first enumeration in 16 lanes, candidate output
+     - 15,000
+   * - ``key_unmix``
+     - inverse of the mix, four stages, candidate FIFO
+     - 2,800
+   * - ``point_query``
+     - minimum over rows of each closed count, change, confirm
+     - 700
+   * - ``report_queue``
+     - SRAM FIFO with a two-entry output buffer, drop counter
+     - 600
+   * - ``epoch_control``
+     - epoch timer and number, slot scheduler, init sweep, status counters
+     - 1,500
+   * - ``ring_node``
+     - frame decode, staging registers, status mirror (on ``ring_clk``)
+     - 2,500
+   * - ``config_sync``
+     - commit and status handshakes between the domains
+     - 1,200
+   * - wrappers
+     - ``sram_256x256``, ``sram_256x64``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+     -
+   * - total
+     -
+     - 48,000
+
+Clock tree, scan and repair bring this to about the planned 50,000 placed
+instances. Each added row costs about 2,800 cells and one macro. The row
+count is checked at the first synthesis.
+
+The front end is ``header_input`` (two stages), ``key_mix`` (four), a
+broadcast register to the rows, then ``row_hash`` with its address register.
+The original key travels beside each operation so that the point query can
+report it. Every stage is a plain one-cycle register stage with a valid bit,
+and no path in the design is multicycle.
+
+``key_mix`` runs two rounds r = 0, 1 of ``x ^= K_r``, ``x = x * A_r mod
+2^32`` and ``x ^= x >> 16``, with ``A_0 = 0x9E3779B1`` and ``A_1 =
+0x85EBCA6B`` fixed and the keys ``K_0`` and ``K_1`` from the registers
+``MIX_KEY0`` and ``MIX_KEY1``. ``key_unmix`` runs r = 1 and then r = 0 of
+``x ^= x >> 16``, ``x = x * invA_r`` and ``x ^= K_r``, with ``invA_0 =
+0x0E8B2F51`` and ``invA_1 = 0xA5CB9243``. The shift-xor undoes itself
+because the shift is half the word.
+
+``row_hash`` cuts the mixed key m into the sub-keys ``m[31:25]``,
+``m[24:18]``, ``m[17:12]``, ``m[11:6]`` and ``m[5:0]`` (j = 0 to 4). Bit b of
+hash j in row r is the XOR of ``m[field_j] & HASH_MASK(r, b)[field_j]``. The
+bucket index is ``{h0, h1, h2, h3, h4}``, with h0 in bits 9:8 and h4 in bits
+1:0. Its bits 9:2 are the word address and bits 1:0 the lane.
+
+The row update pipeline, with the slot's read in cycle t:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Cycle
+     - Work
+   * - R0
+     - t
+     - word address to the SRAM, read (phase A)
+   * - R1
+     - t+1
+     - SRAM data into a 256-bit register, forward hit decided from the
+       previous slot's address
+   * - R2
+     - t+2
+     - forward select, bucket select, tag rollover, 20-bit saturating
+       increment, merge into the word
+   * - R3
+     - t+3
+     - write of the merged word (phase B of the next slot)
+
+Read to write-back is three cycles, within the four that the customer's
+requirements, section Known risks, allow. When a row reads, only the
+operation of the previous slot can still be in flight, so one forwarding
+source, the R2 result register, is enough. The operation two slots back has
+already written its word. The R2 loop (result register, forward select,
+rollover, increment, result register) is the critical path of the design
+and must close in one cycle at the slow corner. Its budget is derived in
+Timing budgets.
+
+
+Memories and the bucket format
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Contents
+   * - ``u_row[r].u_ram``
+     - ``fakeram7_256x256``
+     - 256 x 256
+     - four buckets a word, bucket index bits 9:2 select the word
+   * - ``u_list_ram``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - heavy buckets, address ``{row[2:0], entry[4:0]}``
+   * - ``u_report_ram``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - report FIFO
+
+Every macro stands behind a wrapper with the ports ``clk``, ``enable``,
+``write``, ``address``, ``write_data`` and ``read_data``. Read data is valid
+in the cycle after the read and must be registered or used in that cycle,
+because the kit's model drives X on its output after any cycle with the
+macro disabled.
+
+A bucket is 64 bits, ``{tag[3:0], open[19:0], last[19:0], prior[19:0]}``,
+with the tag in bits 63:60 and prior in bits 19:0. Lane L of a word sits in
+bits ``64L+63`` to ``64L``. The tag holds the low four bits of the epoch
+number of the open count. Every operation first rolls the bucket by the
+distance ``d = (epoch[3:0] - tag) mod 16``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - d
+     - Rolled bucket
+   * - 0
+     - unchanged
+   * - 1
+     - prior takes last, last takes open, open is cleared
+   * - 2
+     - prior takes open, last and open are cleared
+   * - 3 or more
+     - all three counts are cleared
+
+The rolled bucket takes the tag ``epoch[3:0]``. An update then sets open to
+``min(open + 1, 2^20 - 1)``. Counts saturate at 1,048,575, which a single
+key reaches after about 2.1 ms at full rate.
+
+The rollover is lazy. A bucket that no header touches is rolled by the scan
+that follows every close, and the next close waits for that scan (see Epoch
+close and decode). Every word is therefore rolled once between two closes,
+no tag is ever more than one epoch behind the epoch number, and the 4-bit
+tag cannot alias.
+
+After a core reset, a clear command or a commit while the engine is
+disabled, the init sweep writes every word of every row with zero buckets
+tagged with the open epoch. It takes every slot for 256 slots, 512 cycles,
+and headers that arrive meanwhile are dropped and counted.
+
+
+Epoch close and decode
+======================
+
+The epoch timer counts cycles while the engine is enabled. When it reaches
+the epoch length, the open epoch closes, provided that the scan of the
+previous close is complete (every word rolled and every heavy bucket written
+to the list). Otherwise the close is held until that scan ends. Headers are
+applied throughout, so a held epoch is stretched by the wait, and no sweep
+is ever started by the age of a word. The timer restarts at every close and
+at the end of every init sweep. The exact timing of closes, held closes and
+abandoned decodes is given in the Sketch engine interface, sections Epoch
+timing and Reported keys.
+
+At a close the epoch number (11 bits) advances, the scan cursor restarts at
+word 0, pending threshold and epoch length values take effect, the scan of
+the close starts, and a decode that is still running is abandoned. An init
+sweep keeps the epoch number, drops any scan or decode, and cancels a held
+close, because the epoch that it would end has been cut short by the sweep.
+
+The change of a bucket means something only when last and prior count
+epochs of equal length. A stretched epoch, an epoch cut short by a sweep, or
+a new epoch length would otherwise turn steady traffic into false heavy
+changes (a 5 ms stretched epoch against a 0.5 ms one, or 2.0 ms against
+0.5 ms after a change of length). A close therefore decodes only after two
+full epochs of the same length, by the rule of the Sketch engine interface,
+section Full epochs. At any other close the scan rolls every word but lists
+nothing, and no decode follows. The first close after an init sweep is
+always such a close.
+
+The decode of epoch e then runs as follows:
+
+1. The scan rolls each of the 256 words of every row in idle slots. For each
+   rolled bucket, ``bucket_scan`` compares the magnitude of ``last - prior``
+   with the threshold, so that rises and falls are both heavy, and lists the
+   heavy ones. A list entry holds the bucket index in bits 9:0 and the
+   signed change in bits 30:10. The list writer holds the scan while it
+   drains. A row keeps its first heavy buckets in scan order up to the list
+   depth, and the rest are dropped and counted.
+2. ``reverse_hash`` loads each row's list into registers (bucket indices and
+   a valid vector a row). A row with an empty list ends the decode with no
+   candidates, and a decode with no candidates ends with its scan.
+3. It enumerates the mixed key depth first, one sub-key a level, from
+   ``m[31:25]`` down. At each level, 16 lanes test 16 values of the
+   sub-key in one cycle, so a 7-bit sub-key has 8 groups and a 6-bit one 4.
+   A value survives when every row still has a listed bucket that agrees
+   with the whole prefix in its hash bits. A descend step takes the lowest
+   survivor, narrows each row's set of agreeing entries, and goes one level
+   down. A survivor at the last level is a complete candidate and is
+   emitted. When a level's groups are used up, the search returns to the
+   level above.
+4. Each candidate is unmixed and queued for a query. A query travels
+   through the mix and hash like a header, in an idle slot.
+   ``point_query`` takes the minimum over the rows of last and of prior and
+   reports the key with ``change = min(last) - min(prior)`` when the
+   magnitude of the change reaches the threshold.
+5. The decode must end before the next close, which otherwise abandons it.
+   A query that is still in the row pipeline at that close must not report
+   counts rolled to the new epoch.
+
+The list depth and the threshold that a decode uses are given in the Sketch
+engine interface, section Reported keys. The list count of a row saturates
+at the list depth. The enumeration takes one step a cycle, and the model's cycle count must match the RTL step for
+step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - Cycles
+   * - load
+     - one for each listed entry
+   * - test
+     - one for each group of a visited prefix, also when no value survives
+   * - descend
+     - one for each survivor at levels 0 to 3
+   * - emit
+     - one for each survivor at level 4, stalled while the unmix queue is
+       full
+   * - return
+     - one for each descend step, the return from level 4 included
+   * - end
+     - none, the decode ends when level 0 is exhausted
+
+A candidate is exactly a mixed key whose bucket is listed in every row, so
+the enumeration finds every such key, and candidates come out in increasing
+order of the mixed key. Every candidate, true or false, costs one query
+slot.
+
+
+Decode budget
+=============
+
+The decode of a closed epoch must end before the next close. It is sized at
+the shortest epoch in service, 0.5 ms or 500,000 cycles, with one idle slot
+in 32, which gives 7,812 idle slots an epoch. The engine is given half of
+that epoch, 250,000 cycles, for the scan, the list load, the enumeration and
+the point queries of a full list, at every allowed row count. The lane count
+is set by that figure. Because the scan and a decode within budget take less
+than one epoch at the guaranteed idle rate, a close is never held there.
+
+The figures below come from the reference model's budget run, ``python3
+model/decode_budget.py``, on 2026-12-25. The run exits with a non-zero
+status when a checked configuration misses the budget, so you can use it as
+a check after you change the model.
+
+Each configuration is run with seeds 1 to 10. A full list is made as
+follows. Keys are drawn from ``random.Random(seed).getrandbits(32)``,
+skipping repeats, until every row holds at least as many distinct buckets of
+the drawn keys as the list has entries. After a warm-up close, every key
+gets 1,000 packets in one epoch and none in the epoch before, at a threshold
+of 1,000. The model's scan then lists the heavy buckets in index order, so a
+row with more distinct buckets keeps its lowest ones and drops the rest, as
+the hardware does. From 33 to 35 keys were needed for 32 entries a row, and
+16 or 17 keys for 16 entries. A candidate is true when it is one of the
+drawn keys.
+
+The cycles are counted as follows:
+
+- The load and the search are counted by the step costs of section Epoch
+  close and decode. The read latency of the list SRAM is not counted.
+- Each candidate costs one idle slot in 32 (64 cycles) for its point query.
+- The scan takes 256 idle slots (16,384 cycles).
+
+The total is the sum of these figures. It is an upper bound, because the
+enumeration runs beside the queries and stalls only when the unmix queue is
+full. The fixed latencies of the unmix, mix and query pipelines, a few tens
+of cycles, are left out.
+
+Results at 16 lanes
+-------------------
+
+Ranges are over the ten seeds. The worst total and its margin are those of
+the slowest seed.
+
+====  =======  =====  ===========  ===============  ===============  ===========  ========  ============
+Rows  Entries  True   False        Search cycles    Query cycles     Worst total  Margin    Result
+====  =======  =====  ===========  ===============  ===============  ===========  ========  ============
+4     32       27-32  4,645-7,196  317,280-413,632  299,008-462,336  892,480      -642,480  misses
+5     32       25-31  171-230      117,198-156,655  12,608-16,640    189,135      60,865    meets
+6     32       23-30  12-31        64,166-88,169    2,560-3,904      108,649      141,351   meets
+7     32       21-30  0-5          38,622-60,475    1,472-2,112      79,195       170,805   meets
+8     32       19-30  0            27,568-46,234    1,216-1,920      64,794       185,206   meets
+4     16       14-16  416-617      42,520-62,504    27,648-40,448    118,376      131,624   meets
+====  =======  =====  ===========  ===============  ===============  ===========  ========  ============
+
+Every configuration that the specification accepts meets the budget: 5 to 8
+rows with 32 list entries a row, and 4 rows with 16. Four rows with 32
+entries miss it by a wide margin, because the false candidates alone take
+300,000 cycles of queries. The lists alone predict this, since 2^32 x
+(32/1024)^4 = 4,096 mixed keys have a listed bucket in each of four rows.
+Note that the point query confirms every false candidate, since each of
+them lies in a heavy bucket of every row. In the run, every candidate was
+reported, so a full list at 5 rows gives about 200 false reports in one
+epoch.
+
+Some true keys are not found because the scan dropped one of their buckets
+from a full row. This grows with the row count (from 3 to 19 dropped entries
+at 8 rows).
+
+The epoch length register accepts 32,768 cycles and up, so that a scan
+always completes within one epoch, and tests use short epochs in that
+range.
+
+Lane count
+----------
+
+The lane count sets how many values of a sub-key are tested in one cycle. It
+changes only the test steps, so the candidates are the same at every lane
+count.
+
+====  =====  ===============  ===========  ========  ======
+Rows  Lanes  Search cycles    Worst total  Margin    Result
+====  =====  ===============  ===========  ========  ======
+6     8      107,090-147,081  167,561      82,439    meets
+6     16     64,166-88,169    108,649      141,351   meets
+6     32     42,704-58,713    79,193       170,807   meets
+5     8      195,330-261,099  293,579      -43,579   misses
+====  =====  ===============  ===========  ========  ======
+
+The reverse hash uses 16 lanes. Eight lanes would miss the budget at 5 rows.
+Thirty-two lanes would save about a third of the search at 6 rows, which the
+budget does not need, at twice the lane logic.
+
+
+Configuration ring and crossings
+================================
+
+The block is configured over a daisy-chained ring of 8-bit bytes with a
+valid bit on ``ring_clk``. A frame is seven consecutive valid bytes: a head
+byte with the op code, a done bit and a 5-bit hop count, a register address,
+four data bytes and a status byte. Each node delays the stream by two
+``ring_clk`` cycles, one for each port register. A node decrements the hop
+count of every frame that is not done and owns the frame that arrives with a
+hop count of zero. The owner sets done, writes the register or replaces the
+data bytes with its value, and reports errors and refusals in the status
+byte. Framing is by gaps, not by byte count. The byte layout, op codes,
+framing rules and register map are in the Sketch engine interface, sections
+Configuration ring and Registers.
+
+The ring node holds staging registers of the configuration and a status
+mirror, and serves every read from them, so a read never waits for the core.
+A read copies the addressed register into a holding register when the
+address byte arrives and sends the data bytes from that copy, so a counter
+that moves during the read is never torn.
+
+The configuration takes effect through a commit. Writing ``COMMIT`` sets a
+request flop in the ring domain, which starts a four-phase handshake. The
+core sees the request through a 3-flop synchronizer, copies every staging
+register into its shadow registers in the single cycle in which the
+synchronized request rises, and raises an acknowledge. The ring sees the
+acknowledge through a 2-flop synchronizer and drops the request, and the
+commit is complete when the acknowledge has fallen again. Staging writes
+are refused while a commit is pending, so the staging data is stable for
+the whole copy.
+
+The ring side completes a commit only on the core's acknowledge, never on
+its own. The ring-side copy of the core reset lags the core by up to three
+``ring_clk`` cycles, so a commit can be accepted while the core is already
+in reset and cannot answer it. When that copy rises before the acknowledge
+has been seen, the ring side aborts the commit and flags it, rather than
+report a commit that the core never applied. Completion, abort and the
+refusal of commits during a core reset are specified in the Sketch engine
+interface, section Commits. The status crosses the other way in the same fashion: the
+core captures a snapshot of all its status registers in one cycle into a
+holding register, hands it over by its own four-phase handshake, and the
+ring side copies it into the mirror. The core repeats this continuously.
+
+Mix keys and hash masks are taken only from a commit while the engine is
+disabled, because a change in mid-epoch would move every key to new buckets
+against lists and counts built with the old ones. Such a commit starts the
+init sweep. Threshold and epoch length take effect at the next close.
+Disabling the engine abandons a decode in progress. Enabling a disabled
+engine always goes through the init sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Crossing
+     - Scheme
+     - Notes
+   * - ``rst_n``, ``ring_rst_n``
+     - reset
+     - into the reset synchronizers
+   * - commit request, commit acknowledge, status request, status
+       acknowledge
+     - synchronizer
+     - 3 flops into ``clk``, 2 flops into ``ring_clk``
+   * - ``core_reset`` into ``ring_clk``, ``ring_reset`` into ``clk``
+     - synchronizer
+     - 2 and 3 flops
+   * - staging registers into the shadow, snapshot into the mirror
+     - qualified
+     - held stable while the request that loads them is high
+   * - ``test_mode``
+     - static
+     - constant in each mode
+
+
+Test
+====
+
+The block has full scan with 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``. Chains do not mix clock domains. The ring domain takes
+as many chains as keeps its chains no longer than the core's, and the rest
+are on ``clk``, balanced. The split is fixed from the flop counts of the
+first scan netlist. Scan ports stand in the RTL with the outputs tied low
+until the flow replaces the flops and stitches the chains. In ``shift``
+mode both clocks run at 10 ns and ``test_mode`` is 1, so scan controls both
+resets directly.
+
+Clock gates use the kit's integrated clock gate behind ``clock_gate``, with
+``scan_en`` as its test enable. They gate the 256-bit data registers of the
+row pipelines, the data stages of the mix and unmix, the list registers and
+lane data of the reverse hash, and the configuration shadow. Every gate's
+enable includes its domain's reset, so that a synchronous reset acts behind
+a closed gate. Valid bits, state machines and counters stay ungated.
+
+
+Floorplan
+=========
+
+The outline is a tall rectangle, width to height 1:1.5, at 52% utilization
+(cells, taps and macros over the core area). The first estimate is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - six row macros, 6 x 33.25 x 84 um
+     - 16,758 um2
+   * - two 256x64 macros, 2 x 16.72 x 42 um
+     - 1,404 um2
+   * - macros, total
+     - about 18,200 um2
+   * - cells, first estimate from 48,000 cells
+     - about 8,000 um2
+   * - core at 52%, (18,200 + 8,000) / 0.52
+     - about 50,300 um2
+   * - width, the square root of 50,300 / 1.5
+     - about 183 um
+   * - height, 1.5 x 183
+     - about 274 um
+
+The outline is fixed at RTL freeze from the routed cell area of the first
+full pass, with scan, clock tree, hold buffers and repair included, because
+an outline from synthesized area would end at 54 to 58% once these are in.
+
+The six row SRAMs stand in two columns of three, pins facing a central
+channel. The macros have their pins on one long edge, so the west column is
+mirrored (``MY``) and the east column is unrotated (``R0``). A column of
+three is 252 um tall, which leaves about 22 um of rows above and below it in
+the 274 um core. Across the width, the two columns take 66.5 um. The channel
+takes about 40 um, for the six ``row_update`` units (about 2,600 um2 of
+cells) at low density, so that the M2 to M5 tracks stay free for the 256-bit
+read and write buses. The east strip takes about 46 um, for the decode side
+(about 3,700 um2 of cells), the two small macros and the keep-out. The west
+strip takes the remaining 30 um or so for the front end, the epoch control
+and the ring node. The floorplan script computes this split from the macro
+sizes and the outline. It takes ``ROWS``: 4 and 5 rows use columns of 2 + 2
+and 3 + 2, and 7 and 8 rows add a third column of one or two macros facing a
+second channel beside the east strip, because a column of four is 336 um
+tall, more than the core at any row count (about 291 um at 7 rows and
+307 um at 8).
+
+The two 256x64 macros stand mirrored along the west side of the east strip,
+against the back of the east row column, with their pins facing east toward
+the decode logic. The report SRAM is the lower one, near the report pins.
+
+The 24 x 24 um keep-out at the north-east corner holds the pipe's thermal
+and aging monitor. It has no rows, cells, pins or M1 to M5 shapes of any
+kind, power included, and the report pins stay below it.
+
+Headers enter on the west edge (33 pins), reports leave on the east edge
+(66 pins, below the keep-out), and the clocks, resets, ring, scan and test
+pins are on the south edge (56 pins). East and west pins are on M4. South
+pins are on M5, except ``clk`` and ``ring_clk``, which are on M7 so that the
+root net of each tree starts on a trunk layer.
+
+Signals route on M1 to M7, and M8 and M9 carry power. M5 and M7 run north to
+south and M4 and M6 east to west. Every east to west crossing of a macro
+column, the mixed key to the channel included, is therefore on M6, which it
+shares with the clock trunks. The 256-bit buses stay in the channel on M2 to
+M5.
+
+The power grid has M1 and M2 rails, M5 straps that also pick up the macros'
+M4 power stripes, stacked vias from M5 to M8 so that M6 and M7 stay free for
+signals and clock trunks, and an M8 and M9 mesh whose M9 straps are the
+block's supply pins. Rails and M5 straps stop at the keep-out. The static
+drop limit is 2% of the supply on each rail (14 mV at the typical 0.7 V),
+all of it the block's own, with 6 mW for each 256x256 macro and 2 mW for
+each 256x64 macro (40 mW, about 57 mA, for the macros).
+
+The ``clk`` tree has its root at the south edge. Its trunk, every net from
+the root to the leaf drivers, is routed on M6 and M7 only, and only the leaf
+nets use lower metal. The SRAM clock pins hang on the register tree, tapped
+about 40 ps ahead of the register leaves. Their 1,744 inputs (266 on each
+row macro, 74 on each small one) need 50 ps of hold at every corner and
+would otherwise take three to five hold buffers each, 5,200 to 8,700 cells.
+If you move the tap, recheck the hold buffer count in the first full pass.
+The early tap costs the paths into the SRAMs 40 ps of setup, which they
+have, and gives it to the read data paths. ``ring_clk`` has its own small
+tree by the ring node, built the same way. Clock slew is held to 60 ps at
+every pin of both trees at every corner.
+
+
+Grade
+=====
+
+A script applies the grade of the customer's requirements, section Grade, on
+top of the kit's views, and tightens only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Late
+     - Early
+   * - cells, setup (5% OCV plus 6% aging)
+     - 1.11
+     - 0.95
+   * - nets
+     - 1.05
+     - 0.95
+   * - clock-network cells (OCV plus 4% for hold), every corner
+     - 1.11
+     - 0.91
+   * - SRAM macros (typical views only)
+     - 1.16
+     - 0.90
+
+Transitions are limited to 60 ps on clock paths and 120 ps on data.
+Clock trunks run on M6 and M7 only. SLVT is at most 28% of instances,
+for the leakage budget of a fanless enclosure. LVT is the first flavour
+(flops and clock buffers), and RVT is allowed. The R2 loop is where SLVT
+is expected to be spent.
+
+Setup is checked at SS, 0.63 V and 100 C, hold at SS and FF, with 30 ps of
+setup and 8 ps of hold uncertainty. The SRAM figures rest on typical-only
+models and are estimates.
+
+
+Timing budgets
+==============
+
+Port budgets count from the mean clock arrival at the registers, and the
+port registers sit within the sign-off skew limit of it, so no budget takes
+credit for insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - Ports
+     - Clock
+     - Budget
+     - Left inside the block
+   * - ``hdr_valid``, ``hdr_key``
+     - ``clk``
+     - input 450 ps
+     - about 500 ps for buffering to the port flops
+   * - ``rpt_valid``, ``rpt_data``
+     - ``clk``
+     - output 400 ps
+     - 570 ps for clock to output and buffering
+   * - ``rpt_ready``
+     - ``clk``
+     - input 400 ps
+     - about 470 ps of logic, derived below
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 5 ns each way
+     - about 5 ns
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - chain clock
+     - 5 ns each way
+     - about 5 ns
+
+The ``rpt_ready`` path runs from the pin through the transfer condition and
+a buffer tree to the load enables of the 65 output registers, the buffer
+entry and the pop of the queue:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clock period
+     - 1,000
+   * - input delay
+     - -400
+   * - setup uncertainty
+     - -30
+   * - setup of the capturing flop at SS, about
+     - -25
+   * - port register skew allowance, about
+     - -15
+   * - left, as derated delay
+     - 530
+   * - left at the 1.11 late cell derate
+     - about 470
+
+That is ample for the transfer gate, a buffer tree of three levels and the
+enable muxes, provided the report registers are placed next to the east
+pins.
+
+The R2 loop has the full cycle: 1,000 ps less 30 ps of uncertainty and about
+25 ps of setup leave 945 ps of derated delay, about 850 ps of library delay
+at the 1.11 derate. It holds the clock-to-output of the result register, the
+256-bit forward select, the 4:1 lane select, the tag distance and rollover
+select, the 20-bit saturating increment and the lane merge.
+
+The read data path from a row SRAM into R1 takes the SRAM's clock-to-output
+at the 1.16 derate and gains the 40 ps of the early SRAM clock tap. The
+write data and address paths into the SRAMs lose those 40 ps and start from
+plain registers.
+
+
+Sign-off
+========
+
+The block has one sign-off level, ``sketch_engine``, configured in
+``signoff/sketch_engine.toml``, which includes the locked limits in
+``signoff/sketch_engine.limits.toml``. It checks the testbench on the RTL and
+the netlists, coverage and mutants, equivalence, clock-domain crossings,
+setup and hold in both modes at the slow and fast corners with extracted
+parasitics, port budgets, slew, capacitance and fanout, placement, routing,
+the power grid and static drop, DRC and LVS.
+
+The throughput figure is the testbench's ``headers_per_kcycle``: the headers
+applied per 1,000 cycles, read from the applied-header counter, in a window
+of the workload run in which one header is offered every two cycles on
+repeated keys. Its goal is at least 480.7, line rate at 1.0 GHz. The
+testbench fails on any lost header, so a passing run reads 500.
+
+The project's own scripts cover what the sign-off command does not measure:
+utilization, skew, insertion delay, clock slew at every pin of the trees at
+every corner, trunk layers, the SLVT share, a scan shift simulation through
+every chain, and a four-state simulation in which no control output is
+unknown after reset. CI runs the lock, design and testbench checks, the flow
+through global placement with its early sign-off run, equivalence of its
+netlist with the RTL, mutants once the testbench passes, coverage from RTL
+freeze on, and the floorplan check (utilization, keep-out, pin
+sides, macro orientation, chains and routing layers). A full rebuild and
+sign-off of every check runs outside CI.
