@@ -1,0 +1,20 @@
+# Tool commands
+
+# Synthesis
+SYNTH_THREADS = 8
+SYNTHESIZE = gatesyn tools/synth.tcl -threads $(SYNTH_THREADS)
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Layout
+LAYOUT_TOOL = laypnr
+LAYOUT_THREADS = 4
+LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
+
+# Equivalence check
+EQUIVALENCE = sh tools/eqcheck/run.sh
+EQUIVALENCE_INPUTS = $(wildcard tools/eqcheck/*)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Simulation
+SIMULATOR = poppy sim
