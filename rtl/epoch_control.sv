@@ -68,7 +68,6 @@ module epoch_control
   logic enabled;
   logic enable_after_sweep;
   logic sweeping;
-  logic warmup;
   logic [8:0] sweep_next;
 
   // Epoch timer and number
@@ -78,6 +77,13 @@ module epoch_control
   logic held;
   logic held_before;
   logic report_pushed_before;
+
+  // Full epoch record
+  logic [31:0] open_length;
+  logic open_held;
+  logic previous_full;
+  logic length_match;
+  logic decode_ready;
 
   // Scan cursor
   logic [8:0] scan_next;
@@ -130,6 +136,7 @@ module epoch_control
   logic [15:0] candidate_count;
   logic [31:0] generation;
   logic [31:0] closes_held_count;
+  logic [31:0] decodes_skipped_count;
 
   // Classify a commit
   // The shadow tells how the commit was taken, which stays right even if the sweep ended in
@@ -211,18 +218,14 @@ module epoch_control
     end
   end
 
-  // Enable and warm up
+  // Enable after the sweep
   always_ff @(posedge clk) begin
     if (reset) begin
       enabled <= 1'b0;
-      warmup <= 1'b0;
     end else if (sweep_start || disable_now) begin
       enabled <= 1'b0;
     end else if (sweep_finish) begin
       enabled <= enable_after_sweep;
-      warmup <= enable_after_sweep;
-    end else if (close_now) begin
-      warmup <= 1'b0;
     end
   end
 
@@ -257,10 +260,43 @@ module epoch_control
 
   assign epoch_tag = epoch[3:0];
 
-  // Move the scan cursor
-  // A sweep leaves every word rolled to the open epoch, so it marks the scan complete.
+  // Keep the record of full epochs
+  // A close decodes only after two full epochs of the same length, so each close compares the
+  // length it loads with the one the closing epoch ran with. A disable clears the record as a
+  // sweep does, because enabling again always sweeps, and WARMUP then reads 1 while disabled.
   always_ff @(posedge clk) begin
-    if (reset || sweep_start) begin
+    if (reset || sweep_start || disable_now) begin
+      previous_full <= 1'b0;
+      length_match <= 1'b0;
+    end else if (close_now) begin
+      previous_full <= ~open_held;
+      length_match <= epoch_length == open_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_length <= EPOCH_LENGTH_DEFAULT;
+    end else if (sweep_finish || close_now) begin
+      open_length <= epoch_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || sweep_start || close_now) begin
+      open_held <= 1'b0;
+    end else if (held) begin
+      open_held <= 1'b1;
+    end
+  end
+
+  assign decode_ready = previous_full & length_match & ~open_held;
+
+  // Move the scan cursor
+  // A sweep leaves every word rolled to the open epoch, so it marks the scan complete. A
+  // disable drops the scan the same way, because enabling again always sweeps.
+  always_ff @(posedge clk) begin
+    if (reset || sweep_start || disable_now) begin
       scan_next <= 9'd256;
       scan_count <= 9'd256;
     end else if (close_now) begin
@@ -283,7 +319,7 @@ module epoch_control
     end else begin
       scan_start <= close_now;
       if (close_now) begin
-        list_enable <= ~warmup;
+        list_enable <= decode_ready;
       end else if (abandon) begin
         list_enable <= 1'b0;
       end
@@ -304,7 +340,7 @@ module epoch_control
       flushing <= 1'b1;
     end else begin
       if (close_now) begin
-        decode_armed <= ~warmup;
+        decode_armed <= decode_ready;
       end else if (search_begin) begin
         decode_armed <= 1'b0;
         searching <= 1'b1;
@@ -372,6 +408,7 @@ module epoch_control
       list_dropped_count <= 32'h0;
       overrun_count <= 32'h0;
       closes_held_count <= 32'h0;
+      decodes_skipped_count <= 32'h0;
     end else begin
       if (header_applied) begin
         headers_applied_count <= headers_applied_count + 32'd1;
@@ -394,6 +431,9 @@ module epoch_control
       end
       if (held && !held_before) begin
         closes_held_count <= closes_held_count + 32'd1;
+      end
+      if (close_now && !decode_ready) begin
+        decodes_skipped_count <= decodes_skipped_count + 32'd1;
       end
     end
   end
@@ -423,7 +463,7 @@ module epoch_control
     status.flags[STATUS_SWEEPING] = sweeping;
     status.flags[STATUS_SCANNING] = ~scan_count[8];
     status.flags[STATUS_DECODING] = decode_running | flushing;
-    status.flags[STATUS_WARMUP] = warmup;
+    status.flags[STATUS_WARMUP] = ~decode_ready;
     status.flags[STATUS_LIST_OVERFLOW] = list_overflow_flag;
     status.flags[STATUS_OVERRUN] = overrun_flag;
     status.flags[STATUS_CLOSE_HELD] = held_before;
@@ -439,6 +479,7 @@ module epoch_control
     status.candidates = candidate_count;
     status.generation = generation;
     status.closes_held = closes_held_count;
+    status.decodes_skipped = decodes_skipped_count;
   end
 
 endmodule

@@ -55,6 +55,8 @@ module ring_node
   logic commit_release;
   logic commit_pending;
   logic commit_complete;
+  logic commit_abort;
+  logic commit_aborted;
 
   // Status mirror
   sketch_pkg::status_t mirror;
@@ -69,6 +71,7 @@ module ring_node
   logic is_commit;
   logic is_status;
   logic is_staging;
+  logic is_configuration;
   logic [2:0] mask_row;
   logic mask_select;
 
@@ -134,8 +137,9 @@ module ring_node
   assign is_mix_key1 = address == REG_MIX_KEY1;
   assign is_hash_mask = (address[7:4] == REG_HASH_MASK[7:4]) & (32'(mask_row) < ROWS);
   assign is_commit = address == REG_COMMIT;
-  assign is_status = (address >= REG_STATUS) & (address <= REG_CLOSES_HELD);
+  assign is_status = (address >= REG_STATUS) & (address <= REG_DECODES_SKIPPED);
   assign is_staging = is_control | is_epoch_length | is_threshold | is_mix_key0 | is_mix_key1 | is_hash_mask;
+  assign is_configuration = address < REG_STATUS;
 
   // Select a register for reading
   always_comb begin
@@ -157,6 +161,7 @@ module ring_node
         REG_STATUS: begin
           read_value = {16'(ROWS), 6'h00, mirror.flags};
           read_value[STATUS_CORE_IN_RESET] = core_in_reset;
+          read_value[STATUS_COMMIT_ABORTED] = commit_aborted;
         end
         REG_EPOCH: read_value = {21'h0, mirror.epoch};
         REG_HEADERS_APPLIED: read_value = mirror.headers_applied;
@@ -168,6 +173,7 @@ module ring_node
         REG_CANDIDATES: read_value = {16'h0, mirror.candidates};
         REG_GENERATION: read_value = mirror.generation;
         REG_CLOSES_HELD: read_value = mirror.closes_held;
+        REG_DECODES_SKIPPED: read_value = mirror.decodes_skipped;
         default: read_value = 32'h0;
       endcase
     end
@@ -209,7 +215,7 @@ module ring_node
       end
       RING_WRITE: begin
         frame_error = ~(is_staging | is_commit) | (is_epoch_length & (write_data < EPOCH_LENGTH_MINIMUM));
-        frame_refused = (is_staging | is_commit) & (commit_pending | core_in_reset);
+        frame_refused = (is_configuration & commit_pending) | (is_commit & core_in_reset);
       end
       RING_RESERVED: begin
         frame_error = 1'b1;
@@ -266,7 +272,8 @@ module ring_node
   end
 
   // Run the ring side of the commit
-  // A core reset drops a pending commit, because the core side is held in reset meanwhile.
+  // A core reset ends the handshake, because the core side is held in reset meanwhile. The
+  // commit still completes if its acknowledge was already seen, and is aborted otherwise.
   always_ff @(posedge ring_clk) begin
     if (ring_reset || core_in_reset) begin
       commit_request <= 1'b0;
@@ -282,7 +289,19 @@ module ring_node
   end
 
   assign commit_pending = commit_request | commit_release;
-  assign commit_complete = commit_release & ~commit_acknowledge;
+  assign commit_complete = commit_release & (~commit_acknowledge | core_in_reset);
+  assign commit_abort = commit_request & core_in_reset;
+
+  // Flag an aborted commit
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      commit_aborted <= 1'b0;
+    end else if (commit_abort) begin
+      commit_aborted <= 1'b1;
+    end else if (commit_complete) begin
+      commit_aborted <= 1'b0;
+    end
+  end
 
   // Load the status mirror
   always_ff @(posedge ring_clk) begin

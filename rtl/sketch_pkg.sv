@@ -37,6 +37,7 @@ package sketch_pkg;
   localparam logic [7:0] REG_CANDIDATES = 8'h48;
   localparam logic [7:0] REG_GENERATION = 8'h49;
   localparam logic [7:0] REG_CLOSES_HELD = 8'h4A;
+  localparam logic [7:0] REG_DECODES_SKIPPED = 8'h4B;
 
   // CONTROL bits
   localparam int unsigned CONTROL_ENABLE = 0;
@@ -55,6 +56,7 @@ package sketch_pkg;
   localparam int unsigned STATUS_REPORT_DROP = 8;
   localparam int unsigned STATUS_MASK_IGNORED = 9;
   localparam int unsigned STATUS_CORE_IN_RESET = 10;
+  localparam int unsigned STATUS_COMMIT_ABORTED = 11;
 
   // Configuration reset values
   localparam logic [31:0] EPOCH_LENGTH_DEFAULT = 32'd500000;
@@ -90,6 +92,7 @@ package sketch_pkg;
     logic [15:0] candidates;
     logic [31:0] generation;
     logic [31:0] closes_held;
+    logic [31:0] decodes_skipped;
   } status_t;
 
 endpackage
