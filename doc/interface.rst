@@ -171,7 +171,9 @@ long as the traffic lasts.
 The exact cycle of a close is not visible at the ports. A testbench that
 predicts the closes from the rules above must allow any header taken within
 32 cycles of a predicted close to count in either of the two epochs. It
-still counts in exactly one.
+still counts in exactly one. After an abandoned decode the close waits for
+the queries already issued, which moves it and the start of the next epoch
+by up to about 100 cycles.
 
 ``EPOCH`` holds the number of the open epoch. It starts at 0 after a core
 reset, advances by one at each close and wraps from 2047 to 0.
@@ -186,10 +188,20 @@ both full and ran with the same ``EPOCH_LENGTH``. At every other close the
 scan rolls every bucket but lists nothing, no decode or report follows, and
 ``DECODES_SKIPPED`` counts the close.
 
+Only a close held for the scan (``CLOSE_HELD``) makes an epoch not full. A
+close that waits only for an abandoned decode to drain, which takes some
+tens of cycles (see Reported keys), still ends a full epoch.
+
+The length of an epoch is the exact ``EPOCH_LENGTH`` value that its timer
+was started with, at the close or the end of the sweep that began it. Values
+committed in between do not count, so a length that is changed and restored
+before the close skips nothing.
+
 An init sweep clears the record of full epochs, so the first close after a
 sweep never decodes. This is the warm-up, and decoding starts at the second
-close at the earliest. ``STATUS.WARMUP`` is 1 while the next close would not
-decode.
+close at the earliest. ``STATUS.WARMUP`` is 1 whenever the next close would
+not decode, which includes the time after a core reset, while the engine is
+disabled and during every init sweep.
 
 For example, a held close skips two decodes, its own and that of the next
 close, because both compare the stretched epoch. When ``EPOCH_LENGTH`` goes
@@ -225,15 +237,21 @@ The hash and mix that define "the bucket of m" and "unmixed" are given in
 the Sketch engine specification, section Units and pipeline, with the
 masks and keys in effect (see Registers).
 
-A decode with no candidates ends with its scan. Any other decode must end
+A decode with no candidates ends once its lists are loaded and searched,
+which takes no idle slot. Any other decode must end
 before the next close. A close that finds it still running abandons it,
-``OVERRUNS`` counts it, and ``STATUS.OVERRUN`` is set. A held close happens
-in the cycle in which the scan that held it ends, so the decode that this
-scan would have started is abandoned in the same way and counted once. The
-reports delivered for an abandoned decode are the first ones, in order, of
-the full list above, and each carries the counts of epoch e. Disabling the
-engine or any init sweep abandons a scan or decode the same way, without
-counting an overrun.
+``OVERRUNS`` counts it, and ``STATUS.OVERRUN`` is set. The close then waits
+until the queries already issued have drained. A held close happens in the
+cycle in which the scan that held it ends, so the decode that this scan
+would have started is abandoned in the same way and counted once, even if
+it would have found no candidates. The reports delivered for an abandoned
+decode are the first ones, in order, of the full list above, and each
+carries the counts of epoch e.
+
+An overrun is counted only when a running decode is abandoned. A held close
+whose scan belongs to a close that did not decode counts none, and neither
+does a disable or an init sweep, which drop a scan or decode in progress in
+the same way.
 
 Report channel
 --------------
@@ -335,10 +353,11 @@ an address that the map does not hold.
 
 The owner sets error for an address that the map does not hold, a write to
 a read-only register, a write of ``EPOCH_LENGTH`` below 32,768, and the
-reserved op. It sets refused for a write to any register from 0x00 to 0x3F
+reserved op. It sets refused for a write to any address from 0x00 to 0x3F
 while a commit is pending, and for a write to ``COMMIT`` while
-``STATUS.CORE_IN_RESET`` is 1. Both bits can be set in one frame. A write
-changes nothing if either is set.
+``STATUS.CORE_IN_RESET`` is 1. Both bits can be set in one frame, so a write
+to an unmapped address below 0x40 while a commit is pending returns both. A
+write changes nothing if either is set.
 
 Framing and latency
 -------------------
@@ -565,8 +584,8 @@ those of the core after its reset, as the mirror shows them.
      - the scan of a close runs, from the close until its list is written
    * - 3
      - ``DECODING``
-     - a decode runs, from the end of its scan until its last query has
-       completed
+     - a decoding close is in progress, from the close through its scan and
+       enumeration until its last query has completed
    * - 4
      - ``WARMUP``
      - the next close would not decode (see Full epochs)
@@ -630,10 +649,12 @@ Between steps 1 and 3 every staging write is refused (status bit refused),
 which keeps the copied data stable. Reads are served as usual.
 
 If ``STATUS.CORE_IN_RESET`` rises while a commit is pending, before the
-ring side has seen the acknowledge, the commit is aborted. ``COMMIT`` reads
-0, ``CONTROL.CLEAR`` and ``CONTROL.CLEAR_FLAGS`` keep their staging values,
-and ``STATUS.COMMIT_ABORTED`` is set. It stays set until a later commit
-completes or a ring reset. Note that a commit written just before the core
+ring side has seen the acknowledge or in the same ``ring_clk`` cycle, the
+commit is aborted. Once the ring side has seen the acknowledge, a later core
+reset does not abort the commit, which completes as in step 3. After an
+abort, ``COMMIT`` reads 0, ``CONTROL.CLEAR`` and ``CONTROL.CLEAR_FLAGS``
+keep their staging values, and ``STATUS.COMMIT_ABORTED`` is set. It stays
+set until a later commit completes or a ring reset. Note that a commit written just before the core
 enters reset is accepted and then aborted, because ``CORE_IN_RESET``
 follows the core reset with a delay (see Resets). After a core reset you
 should poll ``STATUS`` until ``CORE_IN_RESET`` reads 0 before you commit,
@@ -723,9 +744,9 @@ A core reset alone does this:
   cycles and 3 ``ring_clk`` cycles after ``rst_n`` rises. Meanwhile the
   mirror reads the reset values, a ``COMMIT`` write is refused, and a
   pending commit is aborted (see Commits).
-* The staging registers keep their values, and the ring passes frames and
-  serves reads and writes as usual. To restore the configuration you only
-  commit again.
+* The staging registers keep their values and still accept writes, so only
+  a ``COMMIT`` write is refused. The ring passes frames and serves reads as
+  usual. To restore the configuration you only commit again.
 
 A ring reset alone does this:
 

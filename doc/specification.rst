@@ -462,7 +462,8 @@ The decode of epoch e then runs as follows:
    depth, and the rest are dropped and counted.
 2. ``reverse_hash`` loads each row's list into registers (bucket indices and
    a valid vector a row). A row with an empty list ends the decode with no
-   candidates, and a decode with no candidates ends with its scan.
+   candidates, and a decode with no candidates ends once the lists are
+   loaded.
 3. It enumerates the mixed key depth first, one sub-key a level, from
    ``m[31:25]`` down. At each level, 16 lanes test 16 values of the
    sub-key in one cycle, so a 7-bit sub-key has 8 groups and a 6-bit one 4.
@@ -654,8 +655,8 @@ Mix keys and hash masks are taken only from a commit while the engine is
 disabled, because a change in mid-epoch would move every key to new buckets
 against lists and counts built with the old ones. Such a commit starts the
 init sweep. Threshold and epoch length take effect at the next close.
-Disabling the engine abandons a decode in progress. Enabling a disabled
-engine always goes through the init sweep.
+Disabling the engine abandons a scan or decode in progress, as a sweep
+does. Enabling a disabled engine always goes through the init sweep.
 
 .. list-table::
    :header-rows: 1

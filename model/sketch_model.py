@@ -38,6 +38,11 @@ LEVELS = len(FIELD_WIDTHS)
 QUERY_CYCLES = 64
 SCAN_CYCLES = WORDS * QUERY_CYCLES
 
+# Epoch timing in cycles
+SLOT_CYCLES = 2
+SWEEP_CYCLES = WORDS * SLOT_CYCLES
+DEFAULT_EPOCH_LENGTH = 500000
+
 
 def parity(value):
     return value.bit_count() & 1
@@ -311,7 +316,7 @@ class Decode:
 
 class Sketch:
     def __init__(self, rows=6, masks=None, mix_keys=DEFAULT_MIX_KEYS, threshold=1000,
-                 lanes=DEFAULT_LANES, list_entries=LIST_ENTRIES):
+                 lanes=DEFAULT_LANES, list_entries=LIST_ENTRIES, epoch_length=DEFAULT_EPOCH_LENGTH):
         if not 4 <= rows <= 8:
             raise ValueError("rows must be 4 to 8")
         self.rows = rows
@@ -321,6 +326,8 @@ class Sketch:
         self.mix_keys = tuple(mix_keys)
         self.threshold = threshold & COUNT_MAX
         self.pending_threshold = self.threshold
+        self.epoch_length = epoch_length
+        self.pending_epoch_length = epoch_length
         self.lanes = lanes
         self.list_entries = list_entries
         self.epoch = 0
@@ -328,7 +335,7 @@ class Sketch:
 
         # Status and counters
         self.enabled = True
-        self.warmup = True
+        self.sweeping = False
         self.close_held = False
         self.list_overflow = False
         self.overrun = False
@@ -340,6 +347,14 @@ class Sketch:
         self.overruns = 0
         self.candidates = 0
         self.closes_held = 0
+        self.decodes_skipped = 0
+
+        # Record of full epochs
+        self.previous_full = False
+        self.length_match = False
+        self.open_held = False
+        self.cycle = None
+        self.close_log = []
 
         self.scan_cursor = WORDS
         self.list_enable = False
@@ -357,18 +372,41 @@ class Sketch:
         for row in self.memory:
             for word in row:
                 word[:] = [blank] * LANES_PER_WORD
+        self._drop_work()
+        self.end_sweep()
+
+    def end_sweep(self):
+        self.threshold = self.pending_threshold
+        self.epoch_length = self.pending_epoch_length
+        self.open_held = False
+
+    def _drop_work(self):
         self.scan_cursor = WORDS
+        self.list_enable = False
         self.decode = None
         self.close_held = False
-        self.warmup = True
+        self.previous_full = False
+        self.length_match = False
+
+    @property
+    def decode_ready(self):
+        return self.previous_full and self.length_match and not self.open_held
+
+    @property
+    def warmup(self):
+        return not self.decode_ready
 
     def set_threshold(self, threshold):
         self.pending_threshold = threshold & COUNT_MAX
 
+    def set_epoch_length(self, epoch_length):
+        if epoch_length < 32768:
+            raise ValueError("EPOCH_LENGTH below 32768 is refused")
+        self.pending_epoch_length = epoch_length & WORD_MASK
+
     def disable(self):
         self.enabled = False
-        self.decode = None
-        self.close_held = False
+        self._drop_work()
 
     def enable(self, masks=None, mix_keys=None):
         # Ignore new masks and keys while enabled, as a commit does
@@ -382,7 +420,6 @@ class Sketch:
             self.masks = [tuple(m) for m in masks]
         if mix_keys is not None:
             self.mix_keys = tuple(mix_keys)
-        self.threshold = self.pending_threshold
         self.init_sweep()
         self.enabled = True
 
@@ -395,7 +432,7 @@ class Sketch:
         return [split_index(row_index(mixed, self.masks[r])) for r in range(self.rows)]
 
     def update(self, key, count=1):
-        if not self.enabled:
+        if not self.enabled or self.sweeping:
             self.headers_dropped += count
             return
         self.headers_applied += count
@@ -421,6 +458,7 @@ class Sketch:
         if self.scan_cursor < WORDS:
             if not self.close_held:
                 self.close_held = True
+                self.open_held = True
                 self.closes_held += 1
             return False
         self._close()
@@ -434,10 +472,20 @@ class Sketch:
             self.decode = None
             self.overruns += 1
             self.overrun = True
+
+        # Decode only after two full epochs of the same length
+        decoded = self.decode_ready
+        if not decoded:
+            self.decodes_skipped += 1
+        self.close_log.append((self.cycle, self.epoch, decoded))
+        self.previous_full = not self.open_held
+        self.length_match = self.pending_epoch_length == self.epoch_length
+        self.epoch_length = self.pending_epoch_length
+        self.open_held = False
+
         self.epoch = (self.epoch + 1) & EPOCH_MASK
         self.threshold = self.pending_threshold
-        self.list_enable = not self.warmup
-        self.warmup = False
+        self.list_enable = decoded
         self.scan_cursor = 0
         self.lists = [[] for _ in range(self.rows)]
 
@@ -471,6 +519,16 @@ class Sketch:
                     self.list_overflow = True
 
     def _scan_end(self):
+        # Abandon the armed decode at a held close before it searches, so the overrun counts even
+        # when the lists would give no candidate.
+        if self.close_held:
+            self.close_held = False
+            if self.list_enable:
+                self.overruns += 1
+                self.overrun = True
+            self._close()
+            return
+
         if self.list_enable:
             entries = [[index for index, _ in row] for row in self.lists]
             candidates, cycles = enumerate_candidates(entries, self.masks, self.lanes)
@@ -479,9 +537,6 @@ class Sketch:
             self.last_cycles = cycles
             if candidates:
                 self.decode = Decode((self.epoch - 1) & EPOCH_MASK, entries, candidates, keys, cycles)
-        if self.close_held:
-            self.close_held = False
-            self._close()
 
     def list_words(self):
         words = {}
@@ -520,15 +575,120 @@ class Sketch:
         return pack_word(self.memory[row][word])
 
 
-def run_events(sketch, events):
-    # Events are (cycle, key) for a header and (cycle, "close") for an epoch close, in cycle order.
-    # Every decode runs to its end at its close, which matches the hardware only while each decode
-    # ends before the next close.
-    for _, item in sorted(events, key=lambda event: event[0]):
-        if item == "close":
-            sketch.close()
+class Timeline:
+    def __init__(self, sketch, start=0):
+        self.sketch = sketch
+        self.epoch_start = start
+        self.scan_from = start
+        self.sweep_end = None
+
+    def _scan_left(self):
+        return WORDS - self.sketch.scan_cursor
+
+    def _scan_to(self, cycle):
+        words = min(self._scan_left(), (cycle - self.scan_from) // SLOT_CYCLES)
+        if words > 0:
+            self.sketch.scan_words(words)
+            self.scan_from += words * SLOT_CYCLES
+
+    def _next_expiry(self):
+        sketch = self.sketch
+        if not sketch.enabled or self.sweep_end is not None or sketch.close_held:
+            return None
+        return self.epoch_start + sketch.epoch_length
+
+    def _end_scan(self, cycle):
+        sketch = self.sketch
+        epoch = sketch.epoch
+        sketch.cycle = cycle
+        sketch.scan_words(self._scan_left())
+        self.scan_from = cycle
+
+        # A held close happens here and restarts the timer
+        if sketch.epoch != epoch:
+            self.epoch_start = cycle
         else:
+            sketch.finish_decode()
+
+    def _expire(self, cycle):
+        sketch = self.sketch
+        sketch.cycle = cycle
+        self._scan_to(cycle)
+        if sketch.close(complete=False):
+            self.epoch_start = cycle
+            self.scan_from = cycle
+
+    def _start_sweep(self, cycle):
+        self.sketch.sweeping = True
+        self.sweep_end = cycle + SWEEP_CYCLES
+
+    def advance(self, cycle):
+        # Take sweep ends, scan ends and timer expiries in cycle order
+        while True:
+            if self.sweep_end is not None and self.sweep_end <= cycle:
+                self.sketch.sweeping = False
+                self.sketch.end_sweep()
+                self.epoch_start = self.sweep_end
+                self.sweep_end = None
+                continue
+            scan_end = None
+            if self._scan_left():
+                scan_end = self.scan_from + self._scan_left() * SLOT_CYCLES
+            expiry = self._next_expiry()
+
+            # A scan that ends in the cycle of the expiry lets the close happen unheld
+            if scan_end is not None and scan_end <= cycle and (expiry is None or scan_end <= expiry):
+                self._end_scan(scan_end)
+            elif expiry is not None and expiry <= cycle:
+                self._expire(expiry)
+            else:
+                break
+        if self._scan_left():
+            self._scan_to(cycle)
+
+    def apply(self, cycle, item):
+        sketch = self.sketch
+        sketch.cycle = cycle
+        if isinstance(item, tuple):
+            name, value = item
+            if name == "epoch_length":
+                sketch.set_epoch_length(value)
+            elif name == "threshold":
+                sketch.set_threshold(value)
+            else:
+                raise ValueError(f"unknown setting {name}")
+        elif item == "clear":
+            if sketch.enabled:
+                sketch.clear()
+                self._start_sweep(cycle)
+        elif item == "disable":
+            sketch.disable()
+            sketch.sweeping = False
+            self.sweep_end = None
+        elif item == "enable":
+            # A commit during any sweep finds the core disabled, so it reloads and restarts the sweep
+            if not sketch.enabled or self.sweep_end is not None:
+                sketch.enabled = False
+                sketch.enable()
+                self._start_sweep(cycle)
+        else:
+            # Give the header its slot, so the scan waits for the next one
+            if self._scan_left():
+                self.scan_from = max(self.scan_from, cycle) + SLOT_CYCLES
             sketch.update(item)
+
+
+def run_events(sketch, events, until=None, start=0):
+    # Events are (cycle, key) for a header, (cycle, "clear"), (cycle, "enable"), (cycle, "disable"),
+    # (cycle, ("epoch_length", cycles)) and (cycle, ("threshold", count)) for commits. The epoch
+    # timer makes the closes. Every decode runs to its end at its scan end, which matches the
+    # hardware only while each decode ends before the next close.
+    timeline = Timeline(sketch, start)
+    for cycle, item in sorted(events, key=lambda event: event[0]):
+        timeline.advance(cycle)
+        timeline.apply(cycle, item)
+    if until is not None:
+        timeline.advance(until)
     return list(sketch.reports)
 
 

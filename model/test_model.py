@@ -10,7 +10,10 @@ from model.sketch_model import (
     FIELD_LOWS,
     FIELD_WIDTHS,
     MIX_MULTIPLIERS,
+    SLOT_CYCLES,
+    SWEEP_CYCLES,
     UNMIX_MULTIPLIERS,
+    WORDS,
     Sketch,
     check_mix_constants,
     enumerate_candidates,
@@ -27,6 +30,17 @@ from model.sketch_model import (
     unpack_bucket,
     unpack_report,
 )
+
+
+LENGTH = 32768
+
+
+def closes(sketch):
+    return list(sketch.close_log)
+
+
+def steady(key, first, last, spacing):
+    return [(cycle, key) for cycle in range(first, last, spacing)]
 
 
 def heavy_sketch(keys, count, rows=6):
@@ -168,13 +182,12 @@ class QueryTest(unittest.TestCase):
         self.assertEqual(unpack_report(word), (2, -1500, key))
 
     def test_event_list(self):
-        print("point query: reports from a list of headers and closes")
+        print("point query: reports from a timed list of headers")
         key = 0x0A0A0A0A
-        events = [(100, "close")]
-        events += [(200 + 2 * i, key) for i in range(1200)]
-        events += [(5000, "close"), (9000, "close")]
-        sketch = Sketch(threshold=1000)
-        self.assertEqual(run_events(sketch, events), [(1, 1200, key), (2, -1200, key)])
+        events = [(LENGTH + 200 + 2 * i, key) for i in range(1200)]
+        sketch = Sketch(threshold=1000, epoch_length=LENGTH)
+        self.assertEqual(run_events(sketch, events, until=3 * LENGTH + 1000), [(1, 1200, key), (2, -1200, key)])
+        self.assertEqual(closes(sketch), [(LENGTH, 0, False), (2 * LENGTH, 1, True), (3 * LENGTH, 2, True)])
 
     def test_below_threshold_not_reported(self):
         print("point query: a change of threshold - 1 is not reported")
@@ -208,6 +221,7 @@ class EpochTest(unittest.TestCase):
         self.assertEqual(sketch.epoch, 3)
         self.assertFalse(sketch.close_held)
         self.assertEqual(sketch.overruns, 1)
+        self.assertEqual(sketch.decodes_skipped, 2)
 
     def test_overrun_abandons_decode(self):
         print("epoch: a decode still running at the next close is abandoned")
@@ -262,6 +276,88 @@ class EpochTest(unittest.TestCase):
         self.assertEqual(unpack_bucket(sketch.bucket(0, 0)), (1, 0, 0, 0))
         sketch.close()
         self.assertEqual(sketch.reports, [])
+
+
+class FullEpochTest(unittest.TestCase):
+    def test_held_close_skips_two(self):
+        print("full epochs: a held close and the close after it skip, the next decodes")
+        flood = 0x0A000001
+        heavy = 0x0B000002
+        sketch = Sketch(threshold=1000, epoch_length=LENGTH)
+
+        # Take every slot from the second close until well past the third expiry
+        flood_end = 3 * LENGTH + 1000
+        events = steady(flood, 2 * LENGTH, flood_end, 2)
+        held_close = flood_end + WORDS * SLOT_CYCLES
+        events += steady(heavy, held_close + 2 * LENGTH + 100, held_close + 2 * LENGTH + 2500, 2)
+        reports = run_events(sketch, events, until=held_close + 3 * LENGTH + 1000)
+
+        expected = [
+            (LENGTH, 0, False),
+            (2 * LENGTH, 1, True),
+            (held_close, 2, False),
+            (held_close + LENGTH, 3, False),
+            (held_close + 2 * LENGTH, 4, True),
+            (held_close + 3 * LENGTH, 5, True),
+        ]
+        self.assertEqual(closes(sketch), expected)
+        self.assertEqual(sketch.closes_held, 1)
+        self.assertEqual(sketch.decodes_skipped, 3)
+        self.assertEqual(sketch.overruns, 1)
+        self.assertEqual(reports, [(5, 1200, heavy)])
+
+    def test_length_change_skips_one(self):
+        print("full epochs: a new epoch length skips one close")
+        key = 0x0C000003
+        longer = 40000
+        sketch = Sketch(threshold=500, epoch_length=LENGTH)
+        third = 3 * LENGTH
+        end = third + 2 * longer
+        events = steady(key, 0, end, 8)
+        events.append((70000, ("epoch_length", longer)))
+        reports = run_events(sketch, events, until=end + 1000)
+
+        decoded = [(cycle, flag) for cycle, _, flag in closes(sketch)]
+        expected = [(LENGTH, False), (2 * LENGTH, True), (third, True), (third + longer, False), (end, True)]
+        self.assertEqual(decoded, expected)
+        self.assertEqual(sketch.decodes_skipped, 2)
+        self.assertEqual(reports, [])
+
+    def test_length_restored_skips_nothing(self):
+        print("full epochs: a length changed and restored before the close skips nothing")
+        sketch = Sketch(threshold=500, epoch_length=LENGTH)
+        events = [(40000, ("epoch_length", 40000)), (50000, ("epoch_length", LENGTH))]
+        run_events(sketch, events, until=4 * LENGTH)
+        self.assertEqual([flag for _, _, flag in closes(sketch)], [False, True, True, True])
+        self.assertEqual(sketch.decodes_skipped, 1)
+
+    def test_clear_in_mid_epoch(self):
+        print("full epochs: a clear restarts the timer at the end of its sweep and skips the next close")
+        key = 0x0D000004
+        sketch = Sketch(threshold=500, epoch_length=LENGTH)
+        clear = 2 * LENGTH + 7004
+        restart = clear + SWEEP_CYCLES
+        end = restart + 2 * LENGTH
+        events = steady(key, 0, end, 8)
+        events.append((clear, "clear"))
+        reports = run_events(sketch, events, until=end + 1000)
+
+        expected = [(LENGTH, 0, False), (2 * LENGTH, 1, True), (restart + LENGTH, 2, False), (end, 3, True)]
+        self.assertEqual(closes(sketch), expected)
+        self.assertEqual(sketch.decodes_skipped, 2)
+        self.assertEqual(sketch.headers_dropped, SWEEP_CYCLES // 8)
+        self.assertEqual(reports, [])
+
+    def test_warmup_flag(self):
+        print("full epochs: WARMUP is high while the next close would not decode")
+        sketch = Sketch(epoch_length=LENGTH)
+        self.assertTrue(sketch.warmup)
+        sketch.close()
+        self.assertFalse(sketch.warmup)
+        sketch.disable()
+        self.assertTrue(sketch.warmup)
+        sketch.enable()
+        self.assertTrue(sketch.warmup)
 
 
 if __name__ == "__main__":
