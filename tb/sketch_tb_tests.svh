@@ -1,0 +1,1284 @@
+// Sketch engine testbench runs
+
+  // Key pools
+  function logic [31:0] random_key();
+    return $urandom;
+  endfunction
+
+  // The 64 keys whose mixed values share the upper 26 bits of prefix
+  function void prefix_keys(input logic [31:0] prefix, ref logic [31:0] keys[$]);
+    for (int v = 0; v < 64; v++) keys.push_back(unmix({prefix[31:6], 6'(v)}, model.mix_key[0], model.mix_key[1]));
+  endfunction
+
+  // Filler keys share no bucket with the tracked keys in any row
+  function void filler_keys(input int count, input logic [31:0] tracked[$], ref logic [31:0] keys[$]);
+    while (keys.size() < count) begin
+      logic [31:0] key;
+      key = random_key();
+      if (model.disjoint(key, tracked)) keys.push_back(key);
+    end
+  endfunction
+
+  // Average four reads at each end, because each read sees a mirror of its own age
+  task check_figure_window(input longint window_start, input longint window_end);
+    real applied[2];
+    real cycle[2];
+    real figure;
+    for (int side = 0; side < 2; side++) begin
+      applied[side] = 0.0;
+      cycle[side] = 0.0;
+      wait_until_clk(side == 0 ? window_start + 800 : window_end - 1400);
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] value;
+        reg_read(REG_HEADERS_APPLIED, value);
+        applied[side] += real'(value) / 4.0;
+        cycle[side] += real'(last_address_clk) / 4.0;
+      end
+    end
+    figure = (applied[1] - applied[0]) * 1000.0 / (cycle[1] - cycle[0]);
+    note($sformatf("HEADERS_APPLIED %0.1f at cycle %0.1f and %0.1f at cycle %0.1f", applied[0], cycle[0],
+                   applied[1], cycle[1]));
+    $display("FIGURE headers_per_kcycle %0.1f", figure);
+    if (figure < 480.7) fail($sformatf("%0.1f headers applied per 1000 cycles with one offered every two cycles", figure));
+  endtask
+
+  // Sustained traffic with decodes and the throughput window
+  task test_workload();
+    logic [31:0] background[$];
+    logic [31:0] heavy[4];
+    logic [31:0] repeated[2];
+    longint window_start;
+    longint window_end;
+    watchdog_cycles = 220000;
+    start_run();
+    enable_engine(MIN_EPOCH_LENGTH, 600);
+    for (int i = 0; i < 48; i++) background.push_back(random_key());
+    foreach (heavy[i]) heavy[i] = random_key();
+    foreach (repeated[i]) repeated[i] = random_key();
+
+    // Epoch 0 is the warm-up
+    foreach (background[i]) plan_add(background[i], 20);
+    plan_add(heavy[0], 1500);
+    plan_add(heavy[1], 900);
+    run_epoch(KIND_COUNTED);
+    expect_status(32'h1F, 32'h11, "warm-up epoch");
+    wait_close(4000);
+
+    // Epoch 1: a fall and a rise
+    foreach (background[i]) plan_add(background[i], 20);
+    plan_add(heavy[0], 1500);
+    plan_add(heavy[2], 1300);
+    plan_add(heavy[3], 300);
+    run_epoch(KIND_COUNTED);
+    expect_status(32'h1F, 32'h01, "second epoch");
+    wait_close(4000);
+
+    // Epoch 2: light traffic for the scan, then one header every two cycles
+    foreach (background[i]) plan_add(background[i], 20);
+    plan_add(heavy[0], 1500);
+    plan_add(heavy[3], 300);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 9000, KIND_COUNTED);
+    window_start = bus.clk_cycle;
+    for (int i = 0; i < 2000; i++) plan_queue.push_back(repeated[0]);
+    for (int i = 0; i < 2000; i++) plan_queue.push_back(repeated[i % 2]);
+    for (int i = 0; i < 1000; i++) plan_queue.push_back(repeated[(i / 3) % 2]);
+    for (int i = 0; i < 2500; i++) plan_queue.push_back(repeated[1]);
+    window_end = window_start + 2 * plan_queue.size();
+    fork
+      plan_burst(KIND_COUNTED);
+      check_figure_window(window_start, window_end);
+    join
+    run_epoch(KIND_COUNTED);
+    check_decode_done("decode of epoch 1");
+    expect_status(32'h4C, 32'h00, "after decode of epoch 1");
+    wait_close(4000);
+
+    // Epoch 3: the repeated keys fall away
+    foreach (background[i]) plan_add(background[i], 20);
+    plan_add(heavy[0], 1500);
+    plan_add(heavy[3], 300);
+    run_epoch(KIND_COUNTED);
+    check_decode_done("decode of epoch 2");
+    wait_close(4000);
+
+    // Epoch 4 carries the last decode
+    foreach (background[i]) plan_add(background[i], 20);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 6000, KIND_COUNTED);
+    wait_clk(2000);
+    check_decode_done("decode of epoch 3");
+    expect_status(32'h7FF, 32'h001, "end of workload");
+    expect_reg(REG_EPOCH, bench_epoch, "EPOCH");
+    check_counters("end of workload");
+  endtask
+
+  // Frames that the node passes on
+  task check_passthrough(input logic [7:0] frame_in[7], input logic [7:0] expected[7], input string what);
+    logic [7:0] frame_out[7];
+    bit forwarded;
+    ring_frame(frame_in, 7, frame_out, forwarded);
+    if (!forwarded) fail($sformatf("%s: not forwarded", what));
+    for (int i = 0; i < 7; i++) begin
+      if (frame_out[i] != expected[i]) fail($sformatf("%s: byte %0d is %02x, expected %02x", what, i, frame_out[i], expected[i]));
+    end
+  endtask
+
+  function void make_frame(output logic [7:0] frame[7], input logic [1:0] op, input bit done,
+                                     input logic [4:0] hop, input logic [7:0] address, input logic [31:0] data,
+                                     input logic [1:0] status);
+    frame[0] = {op, done, hop};
+    frame[1] = address;
+    frame[2] = data[7:0];
+    frame[3] = data[15:8];
+    frame[4] = data[23:16];
+    frame[5] = data[31:24];
+    frame[6] = {6'd0, status};
+  endfunction
+
+  // Write staging registers that can take any value
+  task check_staging_writes();
+    for (int a = 0; a < 64; a++) begin
+      logic [31:0] value;
+      logic [31:0] readback;
+      if (!staging_address(a[7:0])) continue;
+      value = $urandom;
+      if (a == REG_CONTROL) value = value & 32'hFFFF_FFF8;
+      if (a == REG_EPOCH_LENGTH) value = MIN_EPOCH_LENGTH + (value & 32'h00FF_FFFF);
+      reg_write(a[7:0], value, 2'b00);
+      reg_read(a[7:0], readback);
+    end
+  endtask
+
+  // Ring run: registers, framing, latency, errors and torn reads
+  task test_ring();
+    logic [31:0] value;
+    logic [31:0] saved;
+    logic [1:0] status;
+    logic [7:0] frame_in[7];
+    logic [7:0] frame_out[7];
+    logic [7:0] expected[7];
+    bit forwarded;
+    watchdog_cycles = 160000;
+    start_run();
+
+    // Reset values of every address
+    note("reset values of every address");
+    for (int a = 0; a < 256; a++) reg_read(a[7:0], value);
+    expect_status(32'hFEF, 32'h0, "STATUS after reset");
+    expect_reg(REG_EPOCH, 0, "EPOCH after reset");
+    check_counters("after reset");
+    expect_reg(REG_CANDIDATES, 0, "CANDIDATES after reset");
+    expect_reg(REG_COMMIT, 0, "COMMIT after reset");
+
+    // Writes and read-back
+    note("writes and read-back");
+    check_staging_writes();
+    reg_write(REG_CONTROL, 32'h0, 2'b00);
+    saved = staging[REG_EPOCH_LENGTH];
+    reg_write(REG_EPOCH_LENGTH, MIN_EPOCH_LENGTH - 1, STATUS_ERROR);
+    reg_write(REG_EPOCH_LENGTH, 32'd0, STATUS_ERROR);
+    expect_reg(REG_EPOCH_LENGTH, saved, "EPOCH_LENGTH after short writes");
+    reg_write(REG_EPOCH_LENGTH, MIN_EPOCH_LENGTH, 2'b00);
+    reg_write(REG_THRESHOLD, 32'hFFF0_0123, 2'b00);
+    reg_read(REG_THRESHOLD, value);
+    for (int a = REG_STATUS; a <= REG_CLOSES_HELD; a++) reg_write(a[7:0], $urandom, STATUS_ERROR);
+    foreach (staging[a]) begin
+      if (!staging_address(a[7:0]) && a != REG_COMMIT) reg_write(a[7:0], $urandom, STATUS_ERROR);
+    end
+    for (int i = 0; i < 8; i++) reg_write(8'($urandom_range(255, 76)), $urandom, STATUS_ERROR);
+    for (int a = 0; a < 64; a++) reg_read(a[7:0], value);
+
+    // Incoming status bits are kept
+    for (int i = 0; i < 8; i++) begin
+      make_frame(frame_in, OP_READ, 1'b0, 5'd0, REG_THRESHOLD, $urandom, 2'b00);
+      frame_in[6] = $urandom;
+      expected = frame_in;
+      expected[0] = frame_in[0] | FRAME_DONE;
+      for (int b = 0; b < 4; b++) expected[2 + b] = staging[REG_THRESHOLD][8 * b +: 8];
+      check_passthrough(frame_in, expected, "read with status bits set");
+      make_frame(frame_in, OP_WRITE, 1'b0, 5'd0, 8'h3E, $urandom, 2'b00);
+      frame_in[6] = $urandom;
+      expected = frame_in;
+      expected[0] = frame_in[0] | FRAME_DONE;
+      expected[6] = frame_in[6] | STATUS_ERROR;
+      check_passthrough(frame_in, expected, "write to an unused address with status bits set");
+    end
+
+    // No-op and reserved op
+    note("no-op and reserved op");
+    make_frame(frame_in, OP_NOP, 1'b0, 5'd0, REG_THRESHOLD, $urandom, 2'b00);
+    expected = frame_in;
+    expected[0] = frame_in[0] | FRAME_DONE;
+    check_passthrough(frame_in, expected, "no-op");
+    make_frame(frame_in, OP_RESERVED, 1'b0, 5'd0, REG_THRESHOLD, $urandom, 2'b00);
+    expected = frame_in;
+    expected[0] = frame_in[0] | FRAME_DONE;
+    expected[6] = frame_in[6] | STATUS_ERROR;
+    check_passthrough(frame_in, expected, "reserved op");
+    reg_read(REG_THRESHOLD, value);
+
+    // Frames for other nodes and frames already done
+    note("frames for other nodes and done frames");
+    for (int i = 0; i < 24; i++) begin
+      logic [1:0] op;
+      logic [4:0] hop;
+      op = 2'($urandom);
+      hop = 5'($urandom_range(31, 1));
+      make_frame(frame_in, op, 1'b0, hop, staging_address(8'(i)) ? 8'(i) : REG_THRESHOLD, $urandom, 2'($urandom));
+      expected = frame_in;
+      expected[0] = {op, 1'b0, hop - 5'd1};
+      check_passthrough(frame_in, expected, $sformatf("frame with hop %0d", hop));
+      make_frame(frame_in, op, 1'b1, 5'($urandom), REG_THRESHOLD, $urandom, 2'($urandom));
+      check_passthrough(frame_in, frame_in, "done frame");
+    end
+    for (int a = 0; a < 64; a++) reg_read(a[7:0], value);
+
+    // Cut-short frames write nothing
+    note("cut-short frames");
+    for (int length = 1; length < 7; length++) begin
+      logic [31:0] data;
+      data = $urandom & 32'h000F_FFFF;
+      make_frame(frame_in, OP_WRITE, 1'b0, 5'd0, REG_THRESHOLD, data, 2'b00);
+      ring_frame(frame_in, length, frame_out, forwarded);
+      if (!forwarded) fail($sformatf("write cut after %0d bytes not forwarded", length));
+      if (frame_out[0] != (frame_in[0] | FRAME_DONE)) fail($sformatf("cut write: byte 0 %02x", frame_out[0]));
+      for (int i = 1; i < length; i++) begin
+        if (frame_out[i] != frame_in[i]) fail($sformatf("write cut after %0d bytes: byte %0d changed", length, i));
+      end
+      reg_read(REG_THRESHOLD, value);
+      make_frame(frame_in, OP_READ, 1'b0, 5'd0, REG_MIX_KEY1, $urandom, 2'b00);
+      ring_frame(frame_in, length, frame_out, forwarded);
+      for (int i = 2; i < length && i < 6; i++) begin
+        if (frame_out[i] != staging[REG_MIX_KEY1][8 * (i - 2) +: 8]) fail($sformatf("read cut after %0d bytes: data byte %0d", length, i - 2));
+      end
+    end
+
+    // A cut-short frame followed by a frame after one gap cycle
+    note("cut-short frame then a frame");
+    begin
+      logic [8:0] stream[$];
+      logic [31:0] cut_value;
+      logic [31:0] full_value;
+      longint first;
+      cut_value = $urandom;
+      full_value = ~cut_value;
+      make_frame(frame_in, OP_WRITE, 1'b0, 5'd0, REG_MIX_KEY1, cut_value, 2'b00);
+      for (int i = 0; i < 5; i++) stream.push_back({1'b1, frame_in[i]});
+      stream.push_back(9'h000);
+      make_frame(frame_in, OP_WRITE, 1'b0, 5'd0, REG_MIX_KEY1, full_value, 2'b00);
+      foreach (frame_in[i]) stream.push_back({1'b1, frame_in[i]});
+      ring_drive(stream, first);
+      ring_wait_index(first + stream.size() + 3);
+      for (int i = 0; i < stream.size() + 1; i++) begin
+        logic [8:0] entry;
+        logic [8:0] want;
+        entry = ring_entry(first + 2 + i);
+        want = (i < stream.size()) ? stream[i] : 9'h000;
+        if (want[8] && (i == 0 || i == 6)) want = want | 9'(FRAME_DONE);
+        if (entry[8] != want[8] || (want[8] && entry[7:0] != want[7:0])) begin
+          fail($sformatf("cut-short then full frame, byte %0d: %03x, expected %03x", i, entry, want));
+        end
+        ring_claim(first + 2 + i);
+      end
+      staging[REG_MIX_KEY1] = full_value;
+      reg_read(REG_MIX_KEY1, value);
+    end
+
+    // Frames back to back without an idle cycle
+    note("frames back to back");
+    begin
+      logic [8:0] stream[$];
+      logic [31:0] first_value;
+      logic [31:0] second_value;
+      longint first;
+      first_value = $urandom;
+      second_value = ~first_value;
+      make_frame(frame_in, OP_WRITE, 1'b0, 5'd0, REG_MIX_KEY0, first_value, 2'b00);
+      foreach (frame_in[i]) stream.push_back({1'b1, frame_in[i]});
+      expected = frame_in;
+      expected[0] = frame_in[0] | FRAME_DONE;
+      make_frame(frame_in, OP_WRITE, 1'b0, 5'd0, REG_MIX_KEY1, second_value, 2'b00);
+      foreach (frame_in[i]) stream.push_back({1'b1, frame_in[i]});
+      for (int i = 0; i < 3; i++) stream.push_back({1'b1, 8'($urandom)});
+      ring_drive(stream, first);
+      ring_wait_index(first + stream.size() + 2);
+      for (int i = 0; i < stream.size(); i++) begin
+        logic [8:0] entry;
+        logic [7:0] want;
+        entry = ring_entry(first + 2 + i);
+        want = (i < 7) ? expected[i] : stream[i][7:0];
+        if (!entry[8] || entry[7:0] != want) begin
+          fail($sformatf("back-to-back byte %0d: %03x, expected %02x", i, entry, want));
+        end
+        ring_claim(first + 2 + i);
+      end
+      staging[REG_MIX_KEY0] = first_value;
+      reg_read(REG_MIX_KEY0, value);
+      reg_read(REG_MIX_KEY1, value);
+    end
+
+    // Ring reset released at each byte position
+    note("ring reset released at each byte position");
+    for (int position = 0; position < 8; position++) ring_reset_release_at(position);
+
+    // Status bits of refused writes
+    note("writes during a pending commit");
+    refused_during_commit();
+    note("commit during core reset");
+    commit_during_core_reset();
+
+    // Torn reads of a fast counter
+    note("torn-read check");
+    torn_read_check();
+  endtask
+
+  // Release ring_rst_n while byte `position` of a frame is on the ring
+  task ring_reset_release_at(input int position);
+    logic [8:0] stream[$];
+    logic [7:0] frame_in[7];
+    logic [31:0] values[6];
+    logic [7:0] addresses[6];
+    longint first;
+    int starts[6];
+    bit forwarded[6];
+    logic [31:0] value;
+    addresses = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15};
+    for (int f = 0; f < 6; f++) begin
+      values[f] = $urandom;
+      make_frame(frame_in, OP_WRITE, 1'b0, 5'd0, addresses[f], values[f], 2'b00);
+      starts[f] = stream.size();
+      foreach (frame_in[i]) stream.push_back({1'b1, frame_in[i]});
+      stream.push_back(9'h000);
+    end
+    ring_check_on = 1'b0;
+    bus.ring_rst_n = 1'b0;
+    fork
+      ring_drive(stream, first);
+      begin
+        // Release in the cycle that carries byte `position` of the third frame
+        while (!(ring_busy && bus.ring_in_valid)) @(negedge bus.ring_clk);
+        repeat (starts[2] + position) @(negedge bus.ring_clk);
+        #1.7;
+        bus.ring_rst_n = 1'b1;
+      end
+    join
+    ring_wait_index(first + stream.size() + 4);
+
+    // Each frame is passed on whole or not at all
+    for (int f = 0; f < 6; f++) begin
+      int valid_count;
+      valid_count = 0;
+      for (int i = 0; i < 7; i++) begin
+        if (ring_entry(first + starts[f] + 2 + i)[8]) valid_count++;
+      end
+      forwarded[f] = (valid_count == 7);
+      if (valid_count != 0 && valid_count != 7) begin
+        fail($sformatf("reset released at byte %0d: frame %0d forwarded %0d of 7 bytes", position, f, valid_count));
+      end
+      if (forwarded[f]) begin
+        for (int i = 0; i < 7; i++) begin
+          logic [7:0] want;
+          want = stream[starts[f] + i][7:0];
+          if (i == 0) want = want | FRAME_DONE;
+          if (ring_entry(first + starts[f] + 2 + i)[7:0] != want) begin
+            fail($sformatf("reset released at byte %0d: frame %0d byte %0d wrong", position, f, i));
+          end
+        end
+      end
+      if (ring_entry(first + starts[f] + 9)[8]) fail($sformatf("reset released at byte %0d: output in the gap after frame %0d", position, f));
+    end
+    for (int i = 0; i < stream.size() + 4; i++) ring_claim(first + 2 + i);
+    if (forwarded[0] || forwarded[1] || forwarded[2]) begin
+      fail($sformatf("reset released at byte %0d: a frame begun in reset was forwarded", position));
+    end
+    if (!forwarded[4] || !forwarded[5]) begin
+      fail($sformatf("reset released at byte %0d: frames after the release were not served", position));
+    end
+    ring_check_on = 1'b1;
+
+    // Only the frames that came back were written
+    staging_reset();
+    for (int f = 0; f < 6; f++) begin
+      if (forwarded[f]) staging[addresses[f]] = values[f];
+    end
+    for (int f = 0; f < 6; f++) reg_read(addresses[f], value);
+  endtask
+
+  // Stretch the handshake with a slow core clock so that the commit stays pending
+  task refused_during_commit();
+    real saved_half;
+    logic [31:0] value;
+    logic [31:0] threshold;
+    saved_half = bus.clk_half_ns;
+    threshold = $urandom_range(5000, 100);
+    reg_write(REG_THRESHOLD, threshold, 2'b00);
+    bus.clk_half_ns = 200.0;
+    repeat (4) @(posedge bus.clk);
+    reg_write(REG_COMMIT, $urandom, 2'b00);
+    reg_write(REG_THRESHOLD, threshold + 1, STATUS_REFUSED);
+    reg_write(REG_HASH_MASK, $urandom, STATUS_REFUSED);
+    reg_write(8'h05, $urandom, STATUS_REFUSED | STATUS_ERROR);
+    reg_write(REG_COMMIT, $urandom, STATUS_REFUSED);
+    reg_read(REG_THRESHOLD, value);
+    reg_read(REG_COMMIT, value);
+    if (value != 1) fail($sformatf("COMMIT reads %08x while the commit is pending", value));
+    while (1) begin
+      reg_read(REG_COMMIT, value);
+      if (value == 0) break;
+    end
+    bus.clk_half_ns = saved_half;
+    expected_generation++;
+    staging[REG_CONTROL] = staging[REG_CONTROL] & ~32'h6;
+    reg_read(REG_THRESHOLD, value);
+    reg_read(REG_HASH_MASK, value);
+    wait_clk(200);
+    expect_reg(REG_GENERATION, expected_generation, "GENERATION after the stretched commit");
+  endtask
+
+  // Commits refused and aborted around a core reset
+  task commit_during_core_reset();
+    logic [31:0] value;
+    real saved_half;
+
+    // Refused while CORE_IN_RESET is 1
+    bus.rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_start = bus.clk_cycle;
+    wait_clk(400);
+    core_state_reset();
+    expect_status(32'hFFF, 32'h400, "STATUS during core reset");
+    check_counters("during core reset");
+    expect_reg(REG_EPOCH, 0, "EPOCH during core reset");
+    reg_write(REG_CONTROL, 32'h1, 2'b00);
+    commit(STATUS_REFUSED);
+    reg_read(REG_COMMIT, value);
+    if (value != 0) fail("COMMIT pending after a refused commit");
+    expect_status(32'h800, 32'h0, "COMMIT_ABORTED after a refused commit");
+    bus.rst_n = 1'b1;
+    wait_clk(20);
+    core_reset_active = 1'b0;
+    wait_status(32'h403, 32'h0, 5000, "after core reset");
+
+    // Aborted when the core enters reset with the commit pending. With a 400 ns
+    // clk the reset, asserted two clk periods ahead of the status byte, reaches
+    // the core before the request does and the ring side before the status byte.
+    saved_half = bus.clk_half_ns;
+    reg_write(REG_CONTROL, 32'h5, 2'b00);
+    bus.clk_half_ns = 200.0;
+    repeat (4) @(posedge bus.clk);
+    #100;
+    bus.rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_start = bus.clk_cycle;
+    #720;
+    reg_write(REG_COMMIT, $urandom, 2'b00);
+    wait_clk(40);
+    bus.clk_half_ns = saved_half;
+    wait_clk(200);
+    bus.rst_n = 1'b1;
+    wait_clk(20);
+    core_reset_active = 1'b0;
+    reg_read(REG_COMMIT, value);
+    if (value != 0) fail("COMMIT still pending after the core reset");
+    reg_read(REG_CONTROL, value);
+    wait_status(32'hC03, 32'h800, 5000, "commit aborted by core reset");
+
+    // The next commit completes and clears COMMIT_ABORTED
+    reg_write(REG_CONTROL, 32'h0, 2'b00);
+    commit(2'b00);
+    wait_status(32'hC03, 32'h0, 3000, "commit after the aborted one");
+    check_counters("after the aborted commit");
+  endtask
+
+  // Every read of HEADERS_APPLIED lies between the reads around it and below the headers sent
+  task torn_read_check();
+    logic [31:0] value;
+    logic [31:0] previous;
+    enable_engine(MIN_EPOCH_LENGTH, 1000);
+    previous = 0;
+    fork
+      begin
+        for (int i = 0; i < 7000; i++) send_header(random_key(), KIND_COUNTED);
+      end
+      begin
+        wait_clk(200);
+        for (int i = 0; i < 110; i++) begin
+          longint offered_before;
+          offered_before = headers_offered;
+          reg_read(REG_HEADERS_APPLIED, value);
+          if (value < previous) fail($sformatf("HEADERS_APPLIED read %08x after %08x", value, previous));
+          if (value > headers_offered) fail($sformatf("HEADERS_APPLIED read %08x with only %0d headers sent", value, headers_offered));
+          if (longint'(value) + 400 < offered_before) fail($sformatf("HEADERS_APPLIED read %08x long after %0d headers", value, offered_before));
+          previous = value;
+        end
+      end
+    join
+    wait_clk(400);
+    check_counters("after the torn-read traffic");
+  endtask
+
+  // Report port under ready patterns and a full queue
+  localparam int REPORT_CAPACITY = 258;
+
+  task test_reports();
+    logic [31:0] keys[$];
+    logic [31:0] more[$];
+    logic [31:0] value;
+    decode_record full_record;
+    int dropped;
+    watchdog_cycles = 200000;
+    start_run();
+    enable_engine(MIN_EPOCH_LENGTH, 100);
+    for (int p = 0; p < 4; p++) prefix_keys(random_key(), keys);
+    for (int p = 0; p < 8; p++) prefix_keys(random_key(), more);
+
+    // Epoch 0 warm-up with a little noise
+    for (int i = 0; i < 64; i++) plan_add(random_key(), 2);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Epoch 1 rises, decoded with rpt_ready toggling
+    foreach (keys[i]) plan_add(keys[i], 20);
+    run_epoch(KIND_COUNTED);
+    ready_mode = READY_TOGGLE;
+    wait_close(4000);
+
+    // Epoch 2 falls, decoded with random ready
+    run_epoch(KIND_COUNTED);
+    check_decode_done("decode with rpt_ready toggling");
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    wait_close(4000);
+
+    // Epoch 3 rises on eight prefixes, decoded into a stopped sink
+    foreach (more[i]) plan_add(more[i], 20);
+    run_epoch(KIND_COUNTED);
+    check_decode_done("decode with random rpt_ready");
+    ready_mode = READY_LOW;
+    wait_close(4000);
+    full_record = last_record;
+    if (full_record == null || full_record.reports.size() <= REPORT_CAPACITY) begin
+      fail("bench: the full-queue decode does not overfill the queue");
+      return;
+    end
+    dropped = full_record.reports.size() - REPORT_CAPACITY;
+    full_record.partial_ok = 1'b1;
+    wait_clk(8000);
+    expect_status(32'h10C, 32'h100, "queue full");
+    expect_reg(REG_REPORTS_DROPPED, dropped, "REPORTS_DROPPED with the sink stopped");
+    ready_mode = READY_TOGGLE;
+    wait_clk(2000);
+    ready_mode = READY_ALWAYS;
+    wait_clk(1000);
+    if (full_record.taken != REPORT_CAPACITY) begin
+      fail($sformatf("%0d reports delivered from a full queue, expected %0d", full_record.taken, REPORT_CAPACITY));
+    end
+    expect_reg(REG_CANDIDATES, full_record.candidates > 65535 ? 65535 : full_record.candidates, "CANDIDATES of the full-queue decode");
+    check_reports_drained("after the full queue");
+    expected_reports_dropped = dropped;
+    check_counters("end of reports");
+
+    // Flags and counters clear on request
+    reg_write(REG_CONTROL, 32'h5, 2'b00);
+    commit(2'b00);
+    expect_status(32'h360, 32'h0, "after CLEAR_FLAGS");
+    expectations_clear_flags();
+    check_counters("after CLEAR_FLAGS");
+    expect_reg(REG_CANDIDATES, 0, "CANDIDATES after CLEAR_FLAGS");
+    expect_reg(REG_EPOCH, bench_epoch, "EPOCH after CLEAR_FLAGS");
+  endtask
+
+  // Heavy rise and fall, and list rows that overflow
+  task test_change();
+    logic [31:0] rise;
+    logic [31:0] fall;
+    logic [31:0] background[$];
+    logic [31:0] keys[$];
+    watchdog_cycles = 200000;
+    start_run();
+    enable_engine(MIN_EPOCH_LENGTH, 200);
+    rise = random_key();
+    fall = random_key();
+    for (int i = 0; i < 32; i++) background.push_back(random_key());
+
+    // Epoch 0 warm-up
+    foreach (background[i]) plan_add(background[i], 6);
+    plan_add(fall, 800);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Epoch 1: one key falls by 800, one rises by 700
+    foreach (background[i]) plan_add(background[i], 6);
+    plan_add(rise, 700);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    foreach (last_record.reports[i]) begin
+      note($sformatf("expected report key %08x change %0d", last_record.reports[i][31:0], report_change(last_record.reports[i])));
+    end
+    if (last_record.reports.size() < 2) fail("bench: rise and fall not both expected");
+
+    // Epoch 2: nine prefixes overfill every list row
+    for (int p = 0; p < 9; p++) prefix_keys(random_key(), keys);
+    foreach (keys[i]) plan_add(keys[i], 13);
+    foreach (background[i]) plan_add(background[i], 6);
+    plan_add(rise, 700);
+    run_epoch(KIND_COUNTED);
+    check_decode_done("decode of the rise and fall");
+    expect_status(32'h20, 32'h0, "no overflow yet");
+    wait_close(4000);
+    if (last_record.list_dropped == 0) fail("bench: no list row overflows");
+
+    // Epoch 3 carries the overflowed decode
+    foreach (background[i]) plan_add(background[i], 6);
+    plan_add(rise, 700);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 4000, KIND_COUNTED);
+    wait_clk(4000);
+    check_decode_done("decode of the full lists");
+    expect_status(32'h7EF, 32'h021, "after overflow");
+    check_counters("end of change");
+  endtask
+
+  // Keys that share a bucket in some row under one hashing and in none under the other
+  task pick_colliding_pair(input logic [31:0] new_masks[16], input logic [31:0] new_key0,
+                                     input logic [31:0] new_key1, output logic [31:0] first,
+                                     output logic [31:0] second);
+    logic [31:0] old_masks[8][2];
+    logic [31:0] old_key0;
+    logic [31:0] old_key1;
+    old_masks = model.mask;
+    old_key0 = model.mix_key[0];
+    old_key1 = model.mix_key[1];
+    first = random_key();
+    forever begin
+      bit collide_new;
+      bit collide_old;
+      second = random_key();
+      collide_old = !model.disjoint(first, '{second});
+      model.mix_key[0] = new_key0;
+      model.mix_key[1] = new_key1;
+      for (int r = 0; r < 8; r++) begin
+        model.mask[r][0] = new_masks[2 * r];
+        model.mask[r][1] = new_masks[2 * r + 1];
+      end
+      collide_new = !model.disjoint(first, '{second});
+      model.mask = old_masks;
+      model.mix_key[0] = old_key0;
+      model.mix_key[1] = old_key1;
+      if (collide_new && !collide_old) break;
+    end
+  endtask
+
+  // Commits while enabled and disabled
+  task test_commits();
+    logic [31:0] new_masks[16];
+    logic [31:0] new_key0;
+    logic [31:0] new_key1;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] steady;
+    logic [31:0] slow_keys[$];
+    logic [31:0] value;
+    watchdog_cycles = 280000;
+    start_run();
+    enable_engine(MIN_EPOCH_LENGTH, 500);
+    foreach (new_masks[i]) new_masks[i] = $urandom;
+    new_key0 = $urandom;
+    new_key1 = $urandom;
+    pick_colliding_pair(new_masks, new_key0, new_key1, first, second);
+    pick_slow_list(32, 100, slow_keys);
+    steady = random_key();
+
+    // Epoch 0 warm-up
+    plan_add(first, 2000);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Epoch 1: masks, threshold and length committed while enabled
+    plan_add(second, 2000);
+    plan_add(steady, 800);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 12000, KIND_COUNTED);
+    for (int r = 0; r < rows; r++) begin
+      reg_write(8'(REG_HASH_MASK + 2 * r), new_masks[2 * r], 2'b00);
+      reg_write(8'(REG_HASH_MASK + 2 * r + 1), new_masks[2 * r + 1], 2'b00);
+    end
+    reg_write(REG_MIX_KEY0, new_key0, 2'b00);
+    reg_write(REG_MIX_KEY1, new_key1, 2'b00);
+    reg_write(REG_THRESHOLD, 1200, 2'b00);
+    reg_write(REG_EPOCH_LENGTH, 40000, 2'b00);
+    commit(2'b00);
+    pending_threshold = 1200;
+    pending_epoch_length = 40000;
+    expect_status(32'h201, 32'h201, "mask commit while enabled");
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Epoch 2 runs 40000 cycles, so its close skips the decode
+    plan_add(second, 2000);
+    plan_add(steady, 800);
+    plan_shuffle();
+    fork
+      plan_send(epoch_start_clk + epoch_length - GUARD, KIND_COUNTED);
+      begin
+        wait_until_clk(epoch_start_clk + 14000);
+        check_decode_done("decode at the new threshold");
+        reg_write(REG_THRESHOLD, 100, 2'b00);
+        commit(2'b00);
+        pending_threshold = 100;
+      end
+    join
+    wait_until_clk(epoch_start_clk + epoch_length - GUARD);
+    expect_reg(REG_EPOCH, bench_epoch, "EPOCH before the longer epoch ends");
+    wait_close(4000);
+    if (last_record != null) fail("bench: decode across a length change");
+
+    // Epoch 3 fills the lists; its decode is long
+    plan_add(second, 2000);
+    plan_add(steady, 800);
+    foreach (slow_keys[i]) plan_add(slow_keys[i], 110);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Disable during that decode
+    reg_write(REG_CONTROL, 32'h0, 2'b00);
+    commit(2'b00);
+    if (last_record != null) last_record.partial_ok = 1'b1;
+    expect_status(32'h0F, 32'h00, "disabled during a decode");
+    expect_reg(REG_OVERRUNS, 0, "OVERRUNS after disable");
+    for (int i = 0; i < 5; i++) send_header(random_key(), KIND_DROPPED);
+    wait_clk(3000);
+    check_reports_drained("after disable");
+
+    // Staging write while a commit is pending
+    refused_during_commit();
+
+    // Enable with the new hashing; the init sweep drops headers
+    reg_write(REG_THRESHOLD, 500, 2'b00);
+    reg_write(REG_EPOCH_LENGTH, MIN_EPOCH_LENGTH, 2'b00);
+    reg_write(REG_CONTROL, 32'h1, 2'b00);
+    reg_write(REG_COMMIT, $urandom, 2'b00);
+    fork
+      for (int i = 0; i < 10; i++) begin
+        send_header(random_key(), KIND_DROPPED);
+        wait_clk(8);
+      end
+      begin
+        repeat (12) @(negedge bus.ring_clk);
+        reg_read(REG_STATUS, value);
+        if (!value[ST_SWEEPING] || value[ST_ENABLED]) fail($sformatf("STATUS %08x right after enabling, expected a sweep", value));
+      end
+    join
+    expected_generation++;
+    wait_status(32'h3, 32'h1, 5000, "enable with new hashing");
+    reg_read(REG_COMMIT, value);
+    model_take_staging();
+    model.sweep();
+    reg_read(REG_EPOCH, value);
+    bench_epoch = value;
+    closes_since_sweep = 0;
+    epoch_start_clk = last_address_clk;
+    epoch_length = MIN_EPOCH_LENGTH;
+    pending_epoch_length = MIN_EPOCH_LENGTH;
+    pending_threshold = 500;
+    last_record = null;
+
+    // The pair now cancels in a shared bucket
+    plan_add(first, 2000);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    plan_add(second, 2000);
+    plan_add(steady, 800);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    plan_add(steady, 800);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 4000, KIND_COUNTED);
+    wait_clk(3000);
+    check_decode_done("decode with the new hashing");
+    check_counters("end of commits");
+  endtask
+
+  // Random keys whose full lists take longer to decode than an epoch
+  task pick_slow_list(input int count, input int unsigned threshold, ref logic [31:0] keys[$]);
+    int unsigned saved_threshold;
+    saved_threshold = model.threshold;
+    model.threshold = threshold;
+    forever begin
+      decode_record record;
+      keys.delete();
+      for (int i = 0; i < count; i++) keys.push_back(random_key());
+      foreach (keys[i]) model.add(keys[i], threshold + 10);
+      void'(model.close(0, 1'b0));
+      record = model.close(0, 1'b1);
+      model.sweep();
+      note($sformatf("slow list candidate: %0d steps, %0d candidates", record.steps, record.candidates));
+      if (record.steps > 45000) break;
+    end
+    model.threshold = saved_threshold;
+  endtask
+
+  // A decode that runs into the next close
+  task test_overrun();
+    logic [31:0] slow_keys[$];
+    logic [31:0] late;
+    watchdog_cycles = 140000;
+    start_run();
+    enable_engine(MIN_EPOCH_LENGTH, 100);
+    pick_slow_list(40, 100, slow_keys);
+    late = random_key();
+
+    // Epoch 0 warm-up
+    for (int i = 0; i < 32; i++) plan_add(random_key(), 2);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Epoch 1 fills every list
+    foreach (slow_keys[i]) plan_add(slow_keys[i], 150);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    last_record.partial_ok = 1'b1;
+    if (last_record.steps < 45000) fail("bench: slow list decodes too fast");
+
+    // Epoch 2 keeps the keys steady and adds one rise
+    foreach (slow_keys[i]) plan_add(slow_keys[i], 150);
+    plan_add(late, 400);
+    run_epoch(KIND_COUNTED);
+    expect_status(32'h48, 32'h08, "decode still running before the close");
+    wait_close(4000);
+    expected_overruns = 1;
+    wait_clk(200);
+    expect_status(32'h40, 32'h40, "OVERRUN after the close");
+
+    // The next decode runs in full
+    wait_clk(4000);
+    check_decode_done("decode after the overrun");
+    expect_status(32'h4D, 32'h41, "end of overrun");
+    check_counters("end of overrun");
+  endtask
+
+  // One header every two cycles for more than 16 epoch lengths
+  task test_saturate();
+    logic [31:0] tracked[6];
+    logic [31:0] tracked_queue[$];
+    logic [31:0] fillers[$];
+    logic [31:0] value;
+    longint saturate_end;
+    longint filler_start;
+    bit held_seen;
+    bit sweep_seen;
+    int unsigned open_epoch;
+    watchdog_cycles = 680000;
+    start_run();
+    enable_engine(MIN_EPOCH_LENGTH, 2000);
+    foreach (tracked[i]) begin
+      tracked[i] = random_key();
+      tracked_queue.push_back(tracked[i]);
+    end
+    filler_keys(64, tracked_queue, fillers);
+    saturate_end = epoch_start_clk + 16 * longint'(MIN_EPOCH_LENGTH) + 12000;
+    filler_start = epoch_start_clk + MIN_EPOCH_LENGTH - GUARD;
+
+    // Epoch 0 saturated up to its close
+    while (bus.clk_cycle < filler_start) send_header(tracked[(bus.clk_cycle / 97) % 3], KIND_COUNTED);
+
+    // Fillers around the close, whose epoch is not known to the cycle
+    fork
+      begin
+        int i;
+        i = 0;
+        while (closes_since_sweep == 0 || bus.clk_cycle < epoch_start_clk + GUARD) begin
+          send_header(fillers[i % 64], KIND_FILLER);
+          i++;
+        end
+      end
+      wait_close(6000);
+    join
+    open_epoch = bench_epoch;
+
+    // Epoch 1 runs on with no idle slot and its close is held
+    held_seen = 0;
+    sweep_seen = 0;
+    fork
+      begin
+        int i;
+        i = 0;
+        while (bus.clk_cycle < saturate_end) begin
+          send_header(tracked[(i / 37) % 6], KIND_COUNTED);
+          i++;
+        end
+      end
+      begin
+        while (bus.clk_cycle < saturate_end - 24000) begin
+          wait_clk(20000);
+          read_status(value);
+          if (value[ST_CLOSE_HELD]) held_seen = 1;
+          if (value[ST_SWEEPING]) sweep_seen = 1;
+          if (value[ST_DECODING]) fail("DECODING while the close is held");
+          expect_reg(REG_EPOCH, open_epoch, "EPOCH while the close is held");
+          expect_reg(REG_HEADERS_DROPPED, 0, "HEADERS_DROPPED under saturation");
+          reg_read(REG_HEADERS_APPLIED, value);
+          if (value > headers_offered || longint'(value) + 200 < headers_offered) begin
+            fail($sformatf("HEADERS_APPLIED reads %0d with %0d headers sent", value, headers_offered));
+          end
+        end
+      end
+    join
+    if (!held_seen) fail("CLOSE_HELD never seen");
+    if (sweep_seen) fail("init sweep seen under saturation");
+    note("saturation ended");
+
+    // Idle slots return and the held close goes through without a decode
+    wait_close(8000, 1'b1);
+    expected_closes_held = 1;
+    expect_status(32'hDB, 32'h11, "after the held close");
+
+    // The next close compares with the held epoch and skips too
+    plan_add(tracked[0], 3000);
+    plan_add(tracked[2], 200);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    if (last_record != null) fail("bench: decode after a held close");
+
+    // Decoding resumes
+    plan_add(tracked[1], 3000);
+    plan_add(tracked[2], 200);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    if (last_record == null || last_record.reports.size() < 2) fail("bench: no rise and fall after the held close");
+    plan_add(tracked[2], 100);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 3000, KIND_COUNTED);
+    wait_clk(2000);
+    check_decode_done("decode after the held close");
+    expect_reg(REG_OVERRUNS, 0, "OVERRUNS");
+    check_counters("end of saturate");
+  endtask
+
+  // No report at the first close after an init sweep
+  task test_warmup();
+    logic [31:0] steady;
+    logic [31:0] riser;
+    logic [31:0] value;
+    watchdog_cycles = 200000;
+    start_run();
+    steady = random_key();
+    riser = random_key();
+
+    // Headers while disabled are dropped
+    for (int i = 0; i < 40; i++) send_header(steady, KIND_DROPPED);
+    enable_engine(MIN_EPOCH_LENGTH, 1000);
+
+    // Epoch 0 warm-up: nothing is decoded
+    plan_add(steady, 1500);
+    run_epoch(KIND_COUNTED);
+    expect_status(32'h10, 32'h10, "WARMUP in the first epoch");
+    wait_close(4000);
+    if (last_record != null) fail("bench: warm-up close decoded");
+    wait_clk(3000);
+    expect_status(32'h10, 32'h00, "WARMUP after the first close");
+
+    // Epoch 1: steady, one rise
+    plan_add(steady, 1500);
+    plan_add(riser, 1200);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Epoch 2: clear while enabled, then the same steady rate
+    plan_add(steady, 700);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 4000, KIND_COUNTED);
+    wait_clk(3000);
+    check_decode_done("first decode");
+    reg_write(REG_CONTROL, 32'h3, 2'b00);
+    commit(2'b00);
+    wait_status(32'h13, 32'h11, 5000, "clear while enabled");
+    epoch_start_clk = last_address_clk;
+    model.sweep();
+    closes_since_sweep = 0;
+    last_record = null;
+    expect_reg(REG_EPOCH, bench_epoch, "EPOCH after clear");
+    plan_add(steady, 1500);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    if (last_record != null) fail("bench: close after clear decoded");
+
+    // Epoch 3 decodes again
+    plan_add(steady, 1500);
+    plan_add(riser, 1200);
+    run_epoch(KIND_COUNTED);
+    check_reports_drained("close after clear");
+    wait_close(4000);
+    wait_clk(3000);
+    check_decode_done("decode after clear");
+    check_counters("end of warmup");
+  endtask
+
+  // Resets in mid-traffic, at minimum length, and across the handshakes
+  task test_resets();
+    logic [31:0] value;
+    logic [31:0] applied_before;
+    bit stop_traffic;
+    watchdog_cycles = 420000;
+    start_run();
+
+    // Core reset alone in mid-traffic
+    note("core reset in mid-traffic");
+    enable_engine(MIN_EPOCH_LENGTH, 300);
+    reg_write(REG_THRESHOLD, 777, 2'b00);
+    stop_traffic = 0;
+    fork
+      while (!stop_traffic) send_header(random_key(), KIND_IGNORED);
+      begin
+        wait_clk($urandom_range(2500, 500));
+        bus.rst_n = 1'b0;
+        core_reset_active = 1'b1;
+        core_reset_start = bus.clk_cycle;
+        report_check_on = 1'b0;
+        #30;
+        stop_traffic = 1;
+        #($urandom_range(300, 60));
+      end
+    join
+    core_release_with_headers();
+    wait_status(32'h403, 32'h0, 5000, "after core reset in traffic");
+    expect_reg(REG_EPOCH, 0, "EPOCH after core reset");
+    check_counters("after core reset in traffic");
+    for (int a = 0; a < 64; a++) reg_read(a[7:0], value);
+
+    // Ring reset alone in mid-traffic
+    note("ring reset in mid-traffic");
+    enable_engine(MIN_EPOCH_LENGTH, 300);
+    fork
+      for (int i = 0; i < 1500; i++) send_header(random_key(), KIND_COUNTED);
+      begin
+        logic [7:0] frame_in[7];
+        logic [8:0] stream[$];
+        longint first;
+        wait_clk(300);
+        ring_check_on = 1'b0;
+        make_frame(frame_in, OP_READ, 1'b0, 5'd0, REG_HEADERS_APPLIED, 32'h0, 2'b00);
+        foreach (frame_in[i]) stream.push_back({1'b1, frame_in[i]});
+        fork
+          ring_drive(stream, first);
+          begin
+            #($urandom_range(60, 10));
+            apply_resets(1'b0, 1'b1, 80.0 + $urandom_range(200, 0));
+          end
+        join
+        ring_first_byte_after_reset();
+      end
+    join
+    ring_check_on = 1'b1;
+    staging_reset();
+    for (int a = 0; a < 64; a++) reg_read(a[7:0], value);
+    wait_clk(200);
+    check_counters("after ring reset in traffic");
+    expect_reg(REG_EPOCH, bench_epoch, "EPOCH after ring reset");
+    expect_status(32'hC01, 32'h001, "STATUS after ring reset");
+
+    // Disable again for the handshake sweeps
+    reg_write(REG_CONTROL, 32'h0, 2'b00);
+    commit(2'b00);
+    wait_status(32'h1, 32'h0, 2000, "disable");
+
+    // Minimum length, alone and together
+    note("resets at minimum length");
+    min_length_reset(1'b1, 1'b0);
+    min_length_reset(1'b0, 1'b1);
+    min_length_reset(1'b1, 1'b1);
+
+    // Reset at each step of a commit
+    note("resets across a commit");
+    for (int step = 0; step < 20; step++) commit_reset_step(1'b0, step);
+    for (int step = 0; step < 20; step++) commit_reset_step(1'b1, step);
+
+    // After all that the engine still decodes
+    note("decode after the resets");
+    reset_final_decode();
+  endtask
+
+  // A frame whose first byte is in the first ring cycle after the reset is swallowed
+  task ring_first_byte_after_reset();
+    logic [7:0] frame_in[7];
+    logic [8:0] stream[$];
+    logic [31:0] value;
+    longint first;
+    int valid_count;
+    make_frame(frame_in, OP_WRITE, 1'b0, 5'd0, REG_MIX_KEY0, $urandom, 2'b00);
+    foreach (frame_in[i]) stream.push_back({1'b1, frame_in[i]});
+    ring_drive(stream, first);
+    ring_wait_index(first + 10);
+    valid_count = 0;
+    for (int i = 0; i < 7; i++) if (ring_entry(first + 2 + i)[8]) valid_count++;
+    for (int i = -40; i < 12; i++) ring_claim(first + i);
+    if (valid_count != 0) fail($sformatf("frame right after ring reset: %0d bytes passed on", valid_count));
+    ring_check_on = 1'b1;
+    staging_reset();
+    reg_read(REG_MIX_KEY0, value);
+  endtask
+
+  task min_length_reset(input bit core, input bit ring);
+    logic [31:0] value;
+    for (int i = 0; i < 3; i++) send_header(random_key(), KIND_DROPPED);
+    reg_write(REG_THRESHOLD, $urandom_range(5000, 1), 2'b00);
+    wait_clk(300);
+    if (core) begin
+      core_reset_active = 1'b1;
+      core_reset_start = bus.clk_cycle;
+      report_check_on = 1'b0;
+    end
+    if (ring) ring_check_on = 1'b0;
+    @(negedge bus.clk);
+    #0.2;
+    if (core) bus.rst_n = 1'b0;
+    if (ring) bus.ring_rst_n = 1'b0;
+    #80.0;
+    if (ring) begin
+      bus.ring_rst_n = 1'b1;
+      if (!core) ring_first_byte_after_reset();
+    end
+    if (core) begin
+      core_release_with_headers();
+      if (ring) ring_first_byte_after_reset();
+    end
+    wait_status(32'h403, 32'h0, 5000, "after minimum reset");
+    repeat (12) @(negedge bus.ring_clk);
+    for (int a = 0; a < 64; a++) reg_read(a[7:0], value);
+    check_counters("after minimum reset");
+    expect_reg(REG_EPOCH, core ? 0 : bench_epoch, "EPOCH after minimum reset");
+    reg_write(REG_CONTROL, 32'h1, 2'b00);
+    commit(2'b00);
+    wait_status(32'h3, 32'h1, 3000, "enable after minimum reset");
+    reg_write(REG_CONTROL, 32'h0, 2'b00);
+    commit(2'b00);
+    wait_status(32'h3, 32'h0, 3000, "disable after minimum reset");
+    check_counters("commits after minimum reset");
+  endtask
+
+  // Assert one reset at a stepped delay from the status byte of a commit frame
+  task commit_reset_step(input bit core, input int step);
+    logic [7:0] frame_in[7];
+    logic [8:0] stream[$];
+    logic [31:0] value;
+    logic [31:0] generation_before;
+    logic [31:0] length;
+    longint first;
+    bit accepted;
+    bit applied;
+    string what;
+    what = $sformatf("%s reset step %0d", core ? "core" : "ring", step);
+    for (int i = 0; i < 2; i++) send_header(random_key(), KIND_DROPPED);
+    length = MIN_EPOCH_LENGTH + $urandom_range(1000, 0);
+    reg_write(REG_EPOCH_LENGTH, length, 2'b00);
+    reg_write(REG_CONTROL, 32'h1, 2'b00);
+    wait_clk(100);
+    generation_before = expected_generation;
+    make_frame(frame_in, OP_WRITE, 1'b0, 5'd0, REG_COMMIT, $urandom, 2'b00);
+    foreach (frame_in[i]) stream.push_back({1'b1, frame_in[i]});
+    ring_check_on = 1'b0;
+    fork
+      ring_drive(stream, first);
+      begin
+        while (!(ring_busy && bus.ring_in_valid)) @(negedge bus.ring_clk);
+        repeat (5) @(negedge bus.ring_clk);
+        #(6.1 * step);
+        if (core) begin
+          core_reset_active = 1'b1;
+          core_reset_start = bus.clk_cycle;
+          report_check_on = 1'b0;
+          bus.rst_n = 1'b0;
+        end else begin
+          bus.ring_rst_n = 1'b0;
+        end
+        #80.0;
+        if (!core) bus.ring_rst_n = 1'b1;
+      end
+    join
+    if (core) core_release_with_headers();
+    ring_wait_index(first + 12);
+    accepted = ring_entry(first + 8)[8] && ring_entry(first + 8)[1:0] == 2'b00;
+    for (int i = -40; i < 14; i++) ring_claim(first + i);
+    ring_check_on = 1'b1;
+    note($sformatf("%s: commit frame %s", what, accepted ? "accepted" : "refused or cut"));
+    if (!core) begin
+      staging_reset();
+      staging[REG_CONTROL] = 32'h0;
+    end
+
+    // Let the handshakes settle, then judge the outcome
+    wait_clk(600);
+    do reg_read_raw(REG_COMMIT, value, value[1:0]); while (value[0]);
+    wait_status(32'h402, 32'h0, 3000, {what, ": sweep"});
+    reg_read(REG_GENERATION, value);
+    if (core) begin
+      applied = 0;
+      if (value != 0) fail($sformatf("%s: GENERATION %0d after the core reset", what, value));
+      expected_generation = 0;
+      read_status(value);
+      if ((value & 32'h403) != 0) fail($sformatf("%s: STATUS %08x after the core reset", what, value));
+      if (value[ST_COMMIT_ABORTED] && !accepted) fail($sformatf("%s: COMMIT_ABORTED after a refused commit", what));
+
+      // A completed commit clears COMMIT_ABORTED
+      reg_write(REG_CONTROL, 32'h0, 2'b00);
+      commit(2'b00);
+      wait_status(32'hC03, 32'h0, 3000, {what, ": commit after the reset"});
+    end else begin
+      if (value == generation_before + 1) applied = 1;
+      else if (value == generation_before) applied = 0;
+      else begin
+        fail($sformatf("%s: GENERATION %0d, expected %0d or %0d", what, value, generation_before, generation_before + 1));
+        applied = 0;
+      end
+      expected_generation = value;
+      note($sformatf("%s: commit %s", what, applied ? "applied" : "not applied"));
+      expect_status(32'hC03, applied ? 32'h1 : 32'h0, {what, applied ? ": commit applied" : ": commit not applied"});
+    end
+    reg_read(REG_CONTROL, value);
+    reg_read(REG_EPOCH_LENGTH, value);
+    check_counters(what);
+
+    // Back to a disabled engine
+    if (applied) begin
+      reg_write(REG_CONTROL, 32'h0, 2'b00);
+      commit(2'b00);
+      wait_status(32'h3, 32'h0, 3000, "disable after a step");
+    end
+  endtask
+
+  task reset_final_decode();
+    logic [31:0] heavy;
+    logic [31:0] value;
+    heavy = random_key();
+    enable_engine(MIN_EPOCH_LENGTH, 500);
+    plan_add(heavy, 600);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    plan_add(heavy, 1400);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    wait_clk(3000);
+    check_decode_done("decode after the resets");
+    check_counters("end of resets");
+  endtask
+
+  // Release rst_n at a falling clk edge and offer headers at the second and fourth edges after it
+  task core_release_with_headers();
+    @(negedge bus.clk);
+    bus.rst_n = 1'b1;
+    @(negedge bus.clk);
+    bus.hdr_valid = 1'b1;
+    bus.hdr_key = random_key();
+    @(negedge bus.clk);
+    bus.hdr_valid = 1'b0;
+    @(negedge bus.clk);
+    bus.hdr_valid = 1'b1;
+    bus.hdr_key = random_key();
+    @(negedge bus.clk);
+    bus.hdr_valid = 1'b0;
+    core_reset_active = 1'b0;
+    report_check_on = 1'b1;
+    core_state_reset();
+    headers_expected_dropped = 1;
+  endtask
