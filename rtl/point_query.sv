@@ -25,6 +25,8 @@ module point_query #(
   logic [2:0]             read_pointer;
   logic [3:0]             fill;
   logic                   arrive;
+  logic [ROWS-1:0][19:0]  row_last;
+  logic [ROWS-1:0][19:0]  row_prior;
 
   logic [7:0][19:0]       padded_last;
   logic [7:0][19:0]       padded_prior;
@@ -49,9 +51,20 @@ module point_query #(
     return (a < b) ? a : b;
   endfunction
 
-  // Keep issued keys in order
-  assign arrive = &query_valid;
+  // Register the row results
+  // The rows sit in the macro channel and this unit in the east strip, so the
+  // results cross the east macro column in a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrive <= 1'b0;
+    end else begin
+      arrive <= &query_valid;
+    end
+    row_last <= query_last;
+    row_prior <= query_prior;
+  end
 
+  // Keep issued keys in order
   always_ff @(posedge clk) begin
     if (issue_valid) begin
       key_queue[write_pointer] <= issue_key;
@@ -86,8 +99,8 @@ module point_query #(
   always_comb begin
     for (int r = 0; r < 8; r++) begin
       if (r < ROWS) begin
-        padded_last[r] = query_last[r];
-        padded_prior[r] = query_prior[r];
+        padded_last[r] = row_last[r];
+        padded_prior[r] = row_prior[r];
       end else begin
         padded_last[r] = '1;
         padded_prior[r] = '1;
