@@ -1,0 +1,264 @@
+# Clock tree
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/corners.tcl
+source $flow_dir/clock_nets.tcl
+source $flow_dir/reports.tcl
+
+read_db $results_dir/3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Stitch the scan chains
+source $flow_dir/scan_stitch.tcl
+
+# Read constraints and apply the grade
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+read_sdc $sdc_file
+
+# Set wire values
+# Clock wires are estimated on M5, whose resistance is close to that of the
+# M6 and M7 trunks, and far below the platform's clock figure.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Bar cells that synthesis does not use
+# The hold delay cells (HB*) are freed, since each one replaces two or three
+# small buffers in hold repair.
+set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"}]
+set_dont_use [get_lib_cells $dont_use]
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers. They are hung on the register tree after it is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "cts: [$inst getName] has no clock"
+  }
+  lappend memory_clocks $inst
+  $pin disconnect
+}
+puts "cts: [llength $memory_clocks] SRAM clock pins taken off their nets"
+
+# Build the trees
+# The slew aim leaves room below the 60 ps limit for routed wires at the slow
+# corner. The skew bound keeps port registers near the mean arrival.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_slew [expr {[info exists ::env(CTS_MAX_SLEW)] ? $::env(CTS_MAX_SLEW) : 45}]
+set tree_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 25}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -max_slew $tree_slew -max_skew $tree_skew
+set ::clock_tree_built 1
+
+# Buffer each clock port
+# The port's driving cell and its 10 fF load leave little slew for the wire to
+# the root buffer, which the tree builder puts at the middle of the tree. The
+# root is moved to the port, and a small buffer ahead of it shows the driving
+# cell the least input capacitance.
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set y [expr {max([$pin_box yMin], [$core yMin])}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root [$iterm getInst]
+    $root setLocation [expr {max([$pin_box xMin] - [[$root getMaster] getWidth] / 2, [$core xMin])}] $y
+    puts "cts: [$root getName] moved beside port $port"
+  }
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Find the arrival of a rising clock edge at a pin
+# The arrival is taken midway between early and late, as for the register mean.
+proc rise_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# List the ungated tree buffers of clk with their arrival and place
+set register_mean [mean_clock_arrival clk ss]
+set taps {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [rise_arrival [$inst getName]/Y clk ss]
+    if {$arrival ne ""} {
+      lassign [$inst getLocation] x y
+      lappend taps [list [$output getNet] $arrival $x $y]
+    }
+    lappend queue [$output getNet]
+  }
+}
+puts [format "cts: register mean arrival %.1f ps at ss, %d tree buffers to tap" $register_mean [llength $taps]]
+
+# Hang the SRAMs on the register tree
+# Each macro gets a buffer of its own beside its clock pin, fed from a tree
+# buffer within reach. Each trial takes the untried tap whose arrival plus the
+# delay of the new stage lands nearest the lead ahead of the register mean,
+# and the delay of the stage is measured again. The closest trial is kept.
+# The lead pays for the 50 ps of hold that SRAM inputs need, out of the setup
+# slack that the paths into them have.
+set memory_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : 40}]
+set target [expr {$register_mean - $memory_lead}]
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set nearby [dict create]
+set stage_delay [dict create]
+set buffers [dict create]
+set index 0
+foreach inst $memory_clocks {
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set macro_box [$inst getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+
+  foreach reach {60 120 240 100000} {
+    set near {}
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) <= $reach} {
+        lappend near [list $net $arrival]
+      }
+    }
+    if {[llength $near] >= 8} {
+      break
+    }
+  }
+  dict set nearby $inst $near
+  dict set stage_delay $inst 25.0
+
+  set buffer [odb::dbInst_create $block $tap_master sram_clock_buffer_$index]
+  set leaf [odb::dbNet_create $block sram_clock_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  $buffer setLocation [expr {$pin_x + $side * round(1.5 * $dbu) - ($side < 0 ? [$tap_master getWidth] : 0)}] \
+    [expr {$pin_y - [$tap_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set buffers $inst $buffer
+  incr index
+}
+global_connect
+detailed_placement
+
+# Try the taps
+set best [dict create]
+for {set trial 0} {$trial < 6} {incr trial} {
+  set tried [dict create]
+  dict for {inst near} $nearby {
+    set delay [dict get $stage_delay $inst]
+    set ranked [lsort -real -index 0 [lmap tap $near {
+      list [expr {abs([lindex $tap 1] + $delay - $target)}] {*}$tap
+    }]]
+    lassign [lindex $ranked 0] miss net arrival
+    dict set nearby $inst [lmap item [lrange $ranked 1 end] {lrange $item 1 2}]
+    dict set tried $inst [list $net $arrival]
+    set input [[dict get $buffers $inst] findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  estimate_parasitics -placement
+  dict for {inst choice} $tried {
+    lassign $choice net tap_arrival
+    set arrival [rise_arrival [$inst getName]/clk clk ss]
+    dict set stage_delay $inst [expr {$arrival - $tap_arrival}]
+    set miss [expr {abs($arrival - $target)}]
+    if {![dict exists $best $inst] || $miss < [lindex [dict get $best $inst] 0]} {
+      dict set best $inst [list $miss $net]
+    }
+  }
+}
+dict for {inst choice} $best {
+  set input [[dict get $buffers $inst] findITerm A]
+  $input disconnect
+  $input connect [lindex $choice 1]
+}
+estimate_parasitics -placement
+foreach inst $memory_clocks {
+  set arrival [rise_arrival [$inst getName]/clk clk ss]
+  puts [format "cts: %s clock at %.1f ps, %.1f ps ahead of the register mean" \
+    [$inst getName] $arrival [expr {$register_mean - $arrival}]]
+}
+
+# Restrict the trunks to their layers
+# Set before repair, so that estimates price the trunks on these layers.
+set trunk_nets [clock_trunk_nets {clk ring_clk}]
+puts "cts: [llength $trunk_nets] clock trunk nets on $::clock_trunk_layers"
+if {![info exists ::env(CLOCK_TRUNK_HOOK)]} {
+  error "cts: CLOCK_TRUNK_HOOK names no script to keep the trunks on $::clock_trunk_layers"
+}
+source $::env(CLOCK_TRUNK_HOOK)
+
+# Time ports against the tree
+# The SDC is read again now that the tree is built, so that port budgets count
+# from the register nearest the mean arrival.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Time scan shift too
+# The functional SDC holds scan_en and test_mode low. Freeing them here brings
+# the shift paths into hold repair, which sign-off times in its own mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+report_clock_tree_figures "after the tree"
+
+# Repair limits and setup
+repair_design
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold at both corners
+# Hold is aimed 10 ps past the 8 ps uncertainty. In a trial, 4 ps saved only
+# 250 of some 6,700 hold cells, most of which sit on scan paths, and cost
+# 18 ps of setup slack after routing.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+puts "cts: hold repair added $hold_cells cells"
+
+# Mend slew left by setup repair
+repair_design
+
+# Legalize
+detailed_placement
+check_placement
+global_connect
+
+# Write the design
+write_db $results_dir/4_cts.odb
+write_def $results_dir/4_cts.def
+
+# Report
+estimate_parasitics -placement
+report_clock_tree_figures "after repair"
+report_timing_figures

@@ -1,0 +1,145 @@
+# Placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/libraries.tcl
+source $flow_dir/checks.tcl
+
+read_db $results_dir/2_scan.odb
+set block [ord::get_db_block]
+
+# Read constraints and apply the grade
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+set grade_tcl [expr {[info exists ::env(GRADE_TCL)] ? $::env(GRADE_TCL) : "constraints/grade.tcl"}]
+read_sdc $sdc_file
+source $grade_tcl
+
+# Set wire values
+# M8 and M9 get a resistance only so that grid analysis runs, as the
+# technology gives them none. No signal uses them.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
+
+# Keep signals under the supply mesh
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Bar cells that synthesis does not use
+set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"}]
+set_dont_use [get_lib_cells $dont_use]
+
+# Guard the channel mouths
+# Soft blockages at both ends of each channel between macro columns keep the
+# placer from packing the mouths, where the memory buses turn out of it.
+set guides {}
+set mouth_depth [expr {[info exists ::env(CHANNEL_MOUTH_DEPTH)] ? $::env(CHANNEL_MOUTH_DEPTH) : 6}]
+if {$mouth_depth > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+      set box [$inst getBBox]
+      dict lappend columns [$box xMin] [list [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set lefts [lsort -integer [dict keys $columns]]
+  foreach west [lrange $lefts 0 end-1] east [lrange $lefts 1 end] {
+    set channel_x0 [lindex [dict get $columns $west] 0 0]
+    if {$east - $channel_x0 < $dbu} {
+      continue
+    }
+    set ys {}
+    foreach box [concat [dict get $columns $west] [dict get $columns $east]] {
+      lappend ys [lindex $box 1] [lindex $box 2]
+    }
+    set x0 [expr {$channel_x0 / double($dbu)}]
+    set x1 [expr {$east / double($dbu)}]
+    set y0 [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}]
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]
+    set core [$block getCoreArea]
+    set core_y0 [expr {[$core yMin] / double($dbu)}]
+    set core_y1 [expr {[$core yMax] / double($dbu)}]
+    if {$y0 - $core_y0 > 1} {
+      lappend guides [create_blockage -soft -region [list $x0 [expr {max($core_y0, $y0 - $mouth_depth)}] $x1 $y0]]
+    }
+    if {$core_y1 - $y1 > 1} {
+      lappend guides [create_blockage -soft -region [list $x0 $y1 $x1 [expr {min($core_y1, $y1 + $mouth_depth)}]]]
+    }
+    puts [format "place: soft blockages at the mouths of the channel from %.1f to %.1f um" $x0 $x1]
+  }
+}
+
+# Place globally
+# The cells fill only about a third of the free rows. A target density of
+# 0.45 met timing best in trial placements at 0.40 to 0.70.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.45}]
+global_placement -timing_driven -routability_driven -density $density
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+# The channel guides go once the cells are legal, as later stages need none.
+detailed_placement
+foreach guide $guides {
+  odb::dbBlockage_destroy $guide
+}
+
+# Repair what legalization moved past the limits
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Check tap reach of every cell
+lassign [tap_reach cells TAPCELL_ASAP7_75t_L] reach reach_at
+puts [format "place: tap reach %.2f um at worst (%s)" $reach $reach_at]
+if {$reach > 30.0} {
+  error "place: $reach_at lies [format %.2f $reach] um from a tap, over 30 um"
+}
+
+# Connect supplies of new cells
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "place: $open_supplies supply pins are unconnected"
+}
+
+# Write the placed design
+write_db $results_dir/3_place.odb
+write_def $results_dir/3_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results_dir/3_place.v
+
+# Report area
+estimate_parasitics -placement
+report_design_area
+
+# Count cells by threshold flavor
+set flavors [dict create L 0 R 0 SL 0]
+set cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    dict incr flavors $flavor
+    incr cells
+  }
+}
+dict for {flavor count} $flavors {
+  puts [format "place: %-2s %6d cells, %4.1f%%" $flavor $count [expr {100.0 * $count / $cells}]]
+}
+
+# Report slow-corner setup timing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Estimate routing overflow
+global_route -verbose -allow_congestion -congestion_report_file $results_dir/place_congestion.rpt

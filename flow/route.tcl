@@ -1,0 +1,119 @@
+# Routing
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/corners.tcl
+source $flow_dir/clock_nets.tcl
+source $flow_dir/reports.tcl
+
+read_db $results_dir/4_cts.odb
+set block [ord::get_db_block]
+
+# Read constraints against the built tree
+set ::clock_tree_built 1
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Time scan shift too
+# As in the clock tree stage, scan_en and test_mode are freed so that repairs
+# keep the shift paths.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Set wire values
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Bar cells that synthesis does not use
+set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"}]
+set_dont_use [get_lib_cells $dont_use]
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+
+# Keep signals under the supply mesh
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Restrict the trunks to their layers
+set trunk_nets [clock_trunk_nets {clk ring_clk}]
+puts "route: [llength $trunk_nets] clock trunk nets on $::clock_trunk_layers"
+if {![info exists ::env(CLOCK_TRUNK_HOOK)]} {
+  error "route: CLOCK_TRUNK_HOOK names no script to keep the trunks on $::clock_trunk_layers"
+}
+source $::env(CLOCK_TRUNK_HOOK)
+
+# Route globally
+# Overflow beyond the real tracks stops the router with an error, and so the
+# stage, since detailed routing would only spend hours on it. Edges over the
+# adjusted capacity with free tracks left are counted from its report.
+set congestion_report $results_dir/route_congestion.rpt
+proc route_globally {report} {
+  if {[catch {global_route -verbose -congestion_report_file $report} message]} {
+    puts "route: global routing left overflow, see $report"
+    error $message
+  }
+  set handle [open $report]
+  set edges [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  puts "route: no overflow, $edges gcell edges over the adjusted capacity with tracks free"
+}
+route_globally $congestion_report
+
+# Repair timing on global routes
+estimate_parasitics -global_routing
+report_timing_figures
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+repair_timing -setup -setup_margin $setup_margin
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+detailed_placement
+check_placement
+global_connect
+route_globally $congestion_report
+estimate_parasitics -global_routing
+report_timing_figures
+
+# Check antenna rules
+# ASAP7 defines no antenna rules and has no diode cell, so there is nothing to
+# repair. A technology with rules gets them checked here.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers == 0} {
+  puts "route: the technology has no antenna rules, antenna repair skipped"
+} else {
+  set diode [expr {[info exists ::env(DIODE_CELL)] ? $::env(DIODE_CELL) : ""}]
+  if {$diode eq ""} {
+    error "route: $antenna_layers layers have antenna rules, and DIODE_CELL names no diode"
+  }
+  repair_antennas $diode
+}
+
+# Route in detail
+# Markers left are counted, not judged here, because sign-off's routing check
+# runs the rules afresh on the written database.
+set drc_report $results_dir/5_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "route: $markers router violations left, see $drc_report"
+
+# Write the routed design
+write_db $results_dir/5_route.odb
+write_def $results_dir/5_route.def
+
+# Report on extracted wires
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results_dir/5_route.spef
+read_spef $results_dir/5_route.spef
+report_clock_tree_figures "after routing"
+report_timing_figures
