@@ -49,7 +49,7 @@ module reverse_hash #(
   logic [2:0]                              capture_row;
 
   logic [ROWS-1:0][ENTRIES-1:0][9:0]       entry_index;
-  logic [LEVELS-1:0][ROWS-1:0][ENTRIES-1:0] level_mask;
+  logic [LEVELS-2:0][ROWS-1:0][ENTRIES-1:0] level_mask;
   logic [25:0]                             prefix_key;
 
   logic [LEVELS-1:0]                       level;
@@ -193,9 +193,8 @@ module reverse_hash #(
     localparam int unsigned WIDTH = (j <= 2) ? 7 : 6;
     localparam int unsigned LOW = (j == 1) ? 19 : (j == 2) ? 12 : (j == 3) ? 6 : 0;
 
-    logic                         level_clock;
-    logic [ROWS-1:0][ENTRIES-1:0] mask;
-    logic [WIDTH-1:0]             value;
+    logic             level_clock;
+    logic [WIDTH-1:0] value;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -205,12 +204,21 @@ module reverse_hash #(
     );
 
     always_ff @(posedge level_clock) begin
-      mask <= next_mask;
       value <= pick_value[WIDTH-1:0];
     end
 
-    assign level_mask[j] = mask;
     assign prefix_key[LOW+WIDTH-1:LOW] = value;
+
+    // Keep the masks only where a return reads them
+    if (j < LEVELS - 1) begin : saved
+      logic [ROWS-1:0][ENTRIES-1:0] mask;
+
+      always_ff @(posedge level_clock) begin
+        mask <= next_mask;
+      end
+
+      assign level_mask[j] = mask;
+    end
   end
 
   // Select the state of the current level
@@ -242,10 +250,14 @@ module reverse_hash #(
 
   // Test the lanes against every row
   for (genvar r = 0; r < ROWS; r++) begin : row_test
+    logic                     row_clock;
     logic [6:0]               field0;
     logic [6:0]               field1;
     logic [ENTRIES-1:0][1:0]  entry_field;
+    logic [ENTRIES-1:0][1:0]  descend_field;
+    logic [ENTRIES-1:0][1:0]  return_field;
     logic [ENTRIES-1:0]       cur_mask;
+    logic [ENTRIES-1:0]       return_mask;
     logic [3:0]               bucket_live;
     logic                     group_parity0;
     logic                     group_parity1;
@@ -265,20 +277,52 @@ module reverse_hash #(
               | ({7{next_level[4]}} & {1'b0, mask1[r][5:0]});
     end
 
-    // Cut the entries and masks to the current level
+    // Cut the entries and masks to the levels on either side
     always_comb begin
-      cur_mask = '0;
-      for (int j = 0; j < LEVELS; j++) begin
-        cur_mask = cur_mask | ({ENTRIES{level[j]}} & level_mask[j][r]);
+      return_mask = '0;
+      for (int j = 1; j < LEVELS; j++) begin
+        return_mask = return_mask | ({ENTRIES{level[j]}} & level_mask[j-1][r]);
       end
     end
 
     for (genvar e = 0; e < ENTRIES; e++) begin : entry
-      assign entry_field[e] = ({2{level[0]}} & entry_index[r][e][9:8])
-                            | ({2{level[1]}} & entry_index[r][e][7:6])
-                            | ({2{level[2]}} & entry_index[r][e][5:4])
-                            | ({2{level[3]}} & entry_index[r][e][3:2])
-                            | ({2{level[4]}} & entry_index[r][e][1:0]);
+      assign descend_field[e] = ({2{level[0]}} & entry_index[r][e][7:6])
+                              | ({2{level[1]}} & entry_index[r][e][5:4])
+                              | ({2{level[2]}} & entry_index[r][e][3:2])
+                              | ({2{level[3]}} & entry_index[r][e][1:0]);
+      assign return_field[e] = ({2{level[1]}} & entry_index[r][e][9:8])
+                             | ({2{level[2]}} & entry_index[r][e][7:6])
+                             | ({2{level[3]}} & entry_index[r][e][5:4])
+                             | ({2{level[4]}} & entry_index[r][e][3:2]);
+    end
+
+    // Hold the entries and mask of the current level
+    // They follow the list load at level 0 and are reloaded on every descend and return, so
+    // that the lane test reads registers only and no level select sits in front of it.
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || start || (capture_valid && capture_row == 3'(r)) || do_descend || do_return),
+      .test_enable (test_enable),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      if (reset || start) begin
+        cur_mask <= '0;
+      end else if (do_descend) begin
+        cur_mask <= next_mask[r];
+      end else if (do_return) begin
+        cur_mask <= return_mask;
+      end else begin
+        cur_mask <= {cur_mask[ENTRIES-2:0], 1'b1};
+      end
+      if (do_descend) begin
+        entry_field <= descend_field;
+      end else if (do_return) begin
+        entry_field <= return_field;
+      end else begin
+        entry_field <= {entry_field[ENTRIES-2:0], list_data[9:8]};
+      end
     end
 
     // Find which hash values still have a live entry
