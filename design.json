@@ -45,7 +45,8 @@
       "+test=commits",
       "+test=overrun",
       "+test=saturate",
-      "+test=warmup"
+      "+test=warmup",
+      "+test=decode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -798,6 +798,7 @@ class sketch_bench;
       "overrun": test_overrun();
       "saturate": test_saturate();
       "warmup": test_warmup();
+      "decode": test_decode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

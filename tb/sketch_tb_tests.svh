@@ -958,10 +958,14 @@
 
   // No report at the first close after an init sweep
   task test_warmup();
+    logic [31:0] zero_candidates[$];
+    logic [31:0] zero_key;
+    logic [9:0] low_list[8][$];
+    longint steps;
     logic [31:0] steady;
     logic [31:0] riser;
     logic [31:0] value;
-    watchdog_cycles = 200000;
+    watchdog_cycles = 280000;
     start_run();
     steady = random_key();
     riser = random_key();
@@ -1010,8 +1014,50 @@
     run_epoch(KIND_COUNTED);
     check_reports_drained("close after clear");
     wait_close(4000);
+
+    // Epoch 4 closes with THRESHOLD 0, so every bucket is heavy and every candidate is reported
+    for (int r = 0; r < 8; r++) begin
+      for (int b = 0; b < LIST_ENTRIES; b++) low_list[r].push_back(b[9:0]);
+    end
+    model.enumerate(low_list, zero_candidates, steps);
+    if (zero_candidates.size() == 0) fail("bench: no key has its buckets below 32 in every row");
+    zero_key = unmix(zero_candidates[zero_candidates.size() - 1], model.mix_key[0], model.mix_key[1]);
+    note($sformatf("%0d keys with every bucket below 32, using %08x", zero_candidates.size(), zero_key));
+    plan_add(zero_key, 40);
+    plan_add(steady, 700);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 4000, KIND_COUNTED);
     wait_clk(3000);
     check_decode_done("decode after clear");
+    reg_write(REG_THRESHOLD, 0, 2'b00);
+    commit(2'b00);
+    pending_threshold = 0;
+    plan_add(steady, 800);
+    plan_add(zero_key, 15);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    if (last_record == null || last_record.list_dropped <= 4096) fail("bench: threshold 0 drops too few buckets");
+    if (last_record.reports.size() != zero_candidates.size()) fail("bench: not every candidate reported at threshold 0");
+
+    // Epoch 5 carries that decode, then closes at threshold 1000
+    plan_add(steady, 700);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 4000, KIND_COUNTED);
+    wait_until_clk(epoch_start_clk + 26000);
+    check_decode_done("decode at threshold 0");
+    reg_write(REG_THRESHOLD, 1000, 2'b00);
+    commit(2'b00);
+    pending_threshold = 1000;
+    wait_until_clk(epoch_start_clk + epoch_length - GUARD);
+    wait_close(4000);
+
+    // Epoch 6 carries the last decode
+    plan_add(steady, 100);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 4000, KIND_COUNTED);
+    wait_clk(3000);
+    check_decode_done("decode after threshold 0");
+    expect_status(32'h7EF, 32'h021, "end of warmup");
     check_counters("end of warmup");
   endtask
 
@@ -1281,4 +1327,115 @@
     report_check_on = 1'b1;
     core_state_reset();
     headers_expected_dropped = 1;
+  endtask
+
+  // A key that shares the bucket of the target in one row only and no bucket of the others
+  function logic [31:0] row_partner(input logic [31:0] target, input int row, input logic [31:0] others[$]);
+    forever begin
+      logic [31:0] key;
+      bit fits;
+      key = random_key();
+      fits = model.index_of(key, row) == model.index_of(target, row);
+      for (int r = 0; r < rows && fits; r++) begin
+        if (r != row && model.index_of(key, r) == model.index_of(target, r)) fits = 0;
+        foreach (others[k]) begin
+          if (model.index_of(key, r) == model.index_of(others[k], r)) fits = 0;
+        end
+      end
+      if (fits) return key;
+    end
+  endfunction
+
+  // Decodes under new hashing: a small fall below the threshold and a CLEAR with traffic
+  task test_decode();
+    logic [31:0] target;
+    logic [31:0] partners[8];
+    logic [31:0] heavy[$];
+    logic [31:0] used[$];
+    logic [31:0] stale;
+    int half;
+    watchdog_cycles = 260000;
+    start_run();
+
+    // Commit the complement of every reset mask and new mix keys while disabled
+    for (int r = 0; r < rows; r++) begin
+      reg_write(8'(REG_HASH_MASK + 2 * r), ~default_mask(r, 0), 2'b00);
+      reg_write(8'(REG_HASH_MASK + 2 * r + 1), ~default_mask(r, 1), 2'b00);
+    end
+    reg_write(REG_MIX_KEY0, $urandom, 2'b00);
+    reg_write(REG_MIX_KEY1, $urandom, 2'b00);
+    enable_engine(MIN_EPOCH_LENGTH, 500);
+
+    // Pick a target, one partner per row, heavy keys and a stale key, all apart
+    target = random_key();
+    for (int r = 0; r < rows; r++) begin
+      partners[r] = row_partner(target, r, used);
+      used.push_back(partners[r]);
+    end
+    used.push_back(target);
+    while (heavy.size() < 8) begin
+      logic [31:0] key;
+      key = random_key();
+      if (model.disjoint(key, used)) begin
+        heavy.push_back(key);
+        used.push_back(key);
+      end
+    end
+    do stale = random_key(); while (!model.disjoint(stale, used));
+
+    // Epoch 0 warm-up: the target and the partners of the upper rows at 1000
+    half = rows / 2;
+    plan_add(target, 1000);
+    for (int r = half; r < rows; r++) plan_add(partners[r], 1000);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Epoch 1: the target falls by 10, the lower partners rise and the upper ones stop, so the
+    // target is listed in every row and its change of -10 stays below the threshold
+    plan_add(target, 990);
+    for (int r = 0; r < half; r++) plan_add(partners[r], 1000);
+    foreach (heavy[i]) plan_add(heavy[i], 700);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    foreach (last_record.reports[i]) begin
+      if (last_record.reports[i][31:0] == target) fail("bench: the change of the target reaches the threshold");
+    end
+    if (last_record.reports.size() < heavy.size() + rows) fail("bench: rises and falls not all expected");
+
+    // Epoch 2: the stale key before a CLEAR while enabled, then no more of it
+    plan_add(stale, 3000);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 8000, KIND_COUNTED);
+    wait_until_clk(epoch_start_clk + 20000);
+    check_decode_done("decode under the complemented masks");
+    reg_write(REG_CONTROL, 32'h3, 2'b00);
+    commit(2'b00);
+    wait_status(32'h13, 32'h11, 5000, "clear with traffic");
+    epoch_start_clk = last_address_clk;
+    model.sweep();
+    closes_since_sweep = 0;
+    last_record = null;
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    if (last_record != null) fail("bench: close after clear decoded");
+
+    // Epoch 3: the stale key comes back at the rate it had before the CLEAR, a rise from 0
+    plan_add(stale, 3000);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    begin
+      bit found;
+      found = 0;
+      if (last_record != null) foreach (last_record.reports[i]) if (last_record.reports[i][31:0] == stale) found = 1;
+      if (!found) fail("bench: rise of the stale key not expected");
+    end
+
+    // Epoch 4 carries the last decode
+    plan_add(stale, 100);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 4000, KIND_COUNTED);
+    wait_clk(3000);
+    check_decode_done("decode after the clear");
+    expect_status(32'h7EF, 32'h001, "end of decode");
+    check_counters("end of decode");
   endtask

@@ -1,0 +1,18 @@
+// Clock gate cell model
+
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg open;
+
+  // Latch the enable while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK) open = ENA | SE;
+
+  assign GCLK = CLK & open;
+
+endmodule
