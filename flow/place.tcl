@@ -75,6 +75,11 @@ if {$mouth_depth > 0} {
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.45}]
 global_placement -timing_driven -routability_driven -density $density
 
+# Buffer the input ports
+# Sign-off wants a buffer between every switching input and its logic; the
+# reset pins otherwise drive their synchronizer and bypass gates directly.
+buffer_ports -inputs
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

@@ -58,3 +58,40 @@ output_ns = [0.0, 5.0]
 name = "scan_*"
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "core reset pin, synchronized on clk in assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+modes = ["func"]
+reason = "ring reset pin, synchronized on ring_clk in assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage[2]", "u_ring_reset.stage[1]", "u_config_sync.u_core_reset_ring.stage[1]", "u_config_sync.u_ring_reset_core.stage[2]"]
+reason = "each domain's synchronized reset, synchronized again into the other domain to hold its side of the handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request", "u_config_sync.commit_acknowledge", "u_config_sync.status_request", "u_config_sync.status_acknowledge"]
+reason = "four-phase request and acknowledge of the commit and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.staging_*"]
+to = ["u_config_sync.control", "u_config_sync.epoch_length", "u_config_sync.threshold", "u_config_sync.mix_key0", "u_config_sync.mix_key1", "u_config_sync.hash_mask", "u_config_sync.keys_differ"]
+reason = "staging registers are refused writes while a commit is pending, and the core loads them only in the cycle that its synchronized commit request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_data"]
+to = ["u_ring_node.mirror"]
+reason = "the core holds its status snapshot while the status request is up, and the ring loads the mirror only when the synchronized request rises"
