@@ -177,5 +177,19 @@ layout-checks: $(BUILD)/final/done
 signoff: final
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) || failed=1; \
 	$(MAKE) layout-checks || failed=1; \
+	$(MAKE) xprop || failed=1; \
+	$(MAKE) scan-sim || failed=1; \
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(FINAL_DEF) --chains || failed=1; \
 	exit $${failed:-0}
+
+# Own simulations
+# xprop runs the RTL from unknown state through the reset, scan-sim shifts every chain of the final netlist.
+SCAN_NETLIST = $(FLOW_RESULTS)/6_final.v
+
+.PHONY: xprop scan-sim
+
+xprop:
+	$(XPROP) $(BUILD)/xprop
+
+scan-sim: $(SCAN_NETLIST)
+	$(SCAN_SIM) $(BUILD)/scan $(SCAN_NETLIST)
