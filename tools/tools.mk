@@ -18,3 +18,7 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Simulation
 SIMULATOR = poppy sim
+
+# Reset and scan simulations
+XPROP = SIMULATOR="$(SIMULATOR)" sh tools/xprop.sh
+SCAN_SIM = SIMULATOR="$(SIMULATOR)" PLATFORM_DIR="$(PLATFORM_DIR)" sh tools/scan_sim.sh
