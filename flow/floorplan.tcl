@@ -146,6 +146,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # loss of slack. M6 and M7 carry only the via stacks from M5 to M8. The cut
 # pitches keep V6 and the M8 to M9 vias within the spacing rules, which the
 # default via arrays break.
+# The stacks are held to 8 cuts, so that their M6 pads stay 600 nm tall, under
+# the deck's 640 nm limit for horizontal M6 (M6.W.2). V7 is built from the
+# kit's VIA78, whose M7 pad encloses the cut by 11 nm at both ends
+# (V7.M7.EN.1). A generated V7 array has no such enclosure, and where a strap
+# ends under M8 it can hold one cut more than V6.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -154,7 +159,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8 -fixed_vias VIA78
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build memory grid
@@ -170,7 +175,7 @@ define_pdn_grid -name memories -macro -cells [lsort -unique $memory_cells] -volt
   -halo {0 0 0 0} -grid_over_boundary
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 8 -fixed_vias VIA78
 pdngen
 
 # Place pins
