@@ -386,7 +386,21 @@ def check_scan(design, need_chains):
             match = SCAN_IN.match(pin) if inst == "PIN" else None
             if match:
                 heads[int(match.group(1))] = net
-    stitched = any(pin == "SI" for net in heads.values() for inst, pin in loads.get(net, []))
+    # Look for a scan input behind the head's buffers
+    def reaches_scan_input(net):
+        for _ in range(64):
+            following = None
+            for inst, pin in loads.get(net, []):
+                if pin == "SI":
+                    return True
+                if PASS_THROUGH.match(masters.get(inst, "")) and pin == "A":
+                    following = pin_net.get((inst, "Y"))
+            if not following:
+                return False
+            net = following
+        return False
+
+    stitched = any(reaches_scan_input(net) for net in heads.values())
     if not stitched:
         if need_chains:
             report(False, "scan chains stitched")
@@ -421,15 +435,23 @@ def check_scan(design, need_chains):
         while net and net not in seen:
             seen.add(net)
             following = None
-            for inst, pin in loads.get(net, []):
-                if inst == "PIN" and SCAN_OUT.match(pin):
-                    end = int(SCAN_OUT.match(pin).group(1))
-                elif pin == "SI" and masters.get(inst, "").startswith("SDF"):
-                    following = pin_net.get((inst, "QN"))
-                    roots.add(clock_root(pin_net.get((inst, "CLK"))))
-                    length += 1
-                elif PASS_THROUGH.match(masters.get(inst, "")) and pin == "A":
-                    following = pin_net.get((inst, "Y"))
+            # Search the buffers behind this net for the next scan input or the scan output
+            frontier = [net]
+            searched = set()
+            while frontier and following is None and end is None:
+                current = frontier.pop(0)
+                if current in searched:
+                    continue
+                searched.add(current)
+                for inst, pin in loads.get(current, []):
+                    if inst == "PIN" and SCAN_OUT.match(pin):
+                        end = int(SCAN_OUT.match(pin).group(1))
+                    elif pin == "SI" and masters.get(inst, "").startswith("SDF") and following is None:
+                        following = pin_net.get((inst, "QN"))
+                        roots.add(clock_root(pin_net.get((inst, "CLK"))))
+                        length += 1
+                    elif PASS_THROUGH.match(masters.get(inst, "")) and pin == "A":
+                        frontier.append(pin_net.get((inst, "Y")))
             if end is not None:
                 break
             net = following
