@@ -175,7 +175,7 @@ were found, each shown by a failing case.
      - Traffic with no idle slot holds a close, and the held epoch stretches
        to 5 ms. The next decode compares it with a 0.5 ms epoch and reports
        steady keys as heavy changes.
-     - medium
+     - high
      - Full-epoch rule. A close decodes only when the epoch that it ends and
        the one before were both full, not held, and of the same length.
        Other closes are counted in ``DECODES_SKIPPED``.
@@ -185,14 +185,14 @@ were found, each shown by a failing case.
        epoch, and a held close released by the sweep can end an epoch of
        almost no length. The second close then compares a full epoch with a
        partial one.
-     - medium
+     - high
      - The epoch timer restarts at the end of every init sweep, and a sweep
        cancels a held close. The full-epoch rule covers the rest.
      - ``test=warmup``
    * - 3
      - A change of ``EPOCH_LENGTH`` in service gives one decode that
        compares a 2.0 ms epoch with a 0.5 ms one, with false reports.
-     - medium
+     - high
      - The full-epoch rule requires the same ``EPOCH_LENGTH`` for both
        epochs, so that decode is skipped.
      - ``test=commits``
@@ -206,7 +206,7 @@ were found, each shown by a failing case.
        aborted, ``CLEAR`` and ``CLEAR_FLAGS`` stay in staging, and
        ``COMMIT_ABORTED`` (``STATUS`` bit 11) is set. ``CORE_IN_RESET``
        (bit 10) can be read, and commits are refused while it is 1.
-     - ``test=resets``
+     - ``test=resets``, ``test=ring``
    * - 5
      - A commit during the init sweep that an enable started has no defined
        outcome.

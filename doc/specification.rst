@@ -734,6 +734,42 @@ The outline is fixed at RTL freeze from the routed cell area of the first
 full pass, with scan, clock tree, hold buffers and repair included, because
 an outline from synthesized area would end at 54 to 58% once these are in.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d8e708e`` (the last change to rtl/). From there
+on a change to the RTL needs a reason from a report, a review or a failing
+test, named in its commit message. The routed layout of that RTL (the full
+sign-off run recorded in runs/, flow scripts of commit ``333f6ec``) gives the
+area that fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - placed cells, without taps and fill
+     - 73,981
+   * - of which hold buffers
+     - 8,176
+   * - cell area, scan, clock trees, hold buffers and repair included
+     - 10,348 um2
+   * - taps and end caps
+     - 217 um2
+   * - macros
+     - 18,162 um2
+   * - total at 52%, (10,348 + 217 + 18,162) / 0.52
+     - 55,246 um2
+   * - core, width by height at 1:1.5
+     - 191.9 x 287.9 um
+   * - die, with the 1.08 um margin on each side
+     - 194.1 x 290.0 um (56,290 um2)
+
+The layout that gave these figures was still built on the first outline
+(182.3 x 273.5 um core) and ended at 57.6% utilization. The floorplan takes
+the frozen outline at the next pass.
+
 The six row SRAMs stand in two columns of three, pins facing a central
 channel. The macros have their pins on one long edge, so the west column is
 mirrored (``MY``) and the east column is unrotated (``R0``). A column of

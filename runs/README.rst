@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The records beside
+this table give the reports, the cause and what followed. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
+FF. Runs before routing use the placer's wire estimates, so their figures are
+estimates. Cell area is the standard-cell area without macros, taps included
+in runs 2, 4 and 5 and left out in runs 3 and 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 9 9 9 9 8 12
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1
+     - first full RTL
+     - synthesis
+     - +41.2
+     - 0
+     - +5.5
+     -
+     -
+     - 6,958
+   * - 2
+     - first full RTL
+     - placement
+     - -10.6
+     - -26.3
+     -
+     - 62 edges
+     -
+     - 9,073
+   * - 3
+     - first full RTL
+     - sign-off, subset
+     - +38.5
+     - 0
+     - +8.0
+     - 0
+     - 730
+     - 9,611
+   * - 4
+     - review fixes
+     - placement
+     - -60.2
+     - -1,639.5
+     -
+     - 0
+     -
+     - 9,154
+   * - 5
+     - point query registered
+     - routing
+     - +42.9
+     - 0
+     - +8.4
+     - 0
+     - 14
+     - 10,126
+   * - 6
+     - review fixes
+     - sign-off DRC, grid, IR
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - 7
+     - frozen RTL
+     - full sign-off
+     - +51.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 10,348
+
+The records are:
+
+* `Run 1, first synthesis and the row count <01_first_synthesis.rst>`_
+* `Run 2, first placement <02_first_placement.rst>`_
+* `Run 3, first pass to GDS and sign-off <03_first_pass.rst>`_
+* `Runs 4 and 5, the point query path <04_point_query.rst>`_
+* `Run 6, power grid via stacks <05_grid_vias.rst>`_
+* `Run 7, first full sign-off <06_first_signoff.rst>`_
