@@ -193,6 +193,7 @@ class sketch_bench;
   longint ring_log_clk [RING_LOG];
   bit ring_check_on;
   bit ring_busy;
+  longint ring_judge_from;
 
   // Each entry is indexed by the ring edge at which a following node would take it
   task ring_monitor();
@@ -205,7 +206,7 @@ class sketch_bench;
       ring_claimed[index % RING_LOG] = 1'b0;
       ring_log_clk[index % RING_LOG] = bus.clk_cycle;
       old = index - 40;
-      if (ring_check_on && old > 0 && ring_log[old % RING_LOG][8] && !ring_claimed[old % RING_LOG]) begin
+      if (ring_check_on && old >= ring_judge_from && ring_log[old % RING_LOG][8] && !ring_claimed[old % RING_LOG]) begin
         fail($sformatf("ring output byte %02x at ring cycle %0d belongs to no frame", ring_log[old % RING_LOG][7:0], old));
         ring_claimed[old % RING_LOG] = 1'b1;
       end
@@ -735,6 +736,11 @@ class sketch_bench;
     bus.ring_rst_n = 1'b0;
     core_reset_active = 1'b1;
     core_reset_start = 0;
+
+    // Judge no ring byte before the reset has reached the output register
+    // The synchronized ring reset clears ring_out_valid at the third ring_clk
+    // edge after ring_rst_n falls; until then a netlist holds its power-up state.
+    ring_judge_from = bus.ring_cycle + 4;
     #200;
     bus.rst_n = 1'b1;
     bus.ring_rst_n = 1'b1;
