@@ -96,7 +96,7 @@ units:
 
 # CI runs the bench with mutants, then proves and checks the placed design
 ci:
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) units
 	$(MAKE) place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
