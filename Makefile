@@ -40,6 +40,8 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 
 # Floorplan and placement
 FLOW_RESULTS = $(BUILD)/flow
+export RESULTS_DIR = $(FLOW_RESULTS)
+export SYNTH_NETLIST_FILES = $(NETLIST)
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 

@@ -5,7 +5,10 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Drivers and loads
+# The chip's clock distribution drives the two clock pins with BUFx8, and every
+# other input with BUFx2. Every port carries 10 fF.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 set_load 10 [get_ports *]
 
 # Grade

@@ -53,7 +53,17 @@ name = "ring_out_*"
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
-# Drivers and loads of every port
+# Clock pins, driven by the chip's clock distribution, which meets the
+# same 60 ps clock transition limit at the block's pins
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+# Drivers and loads of every other port
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
@@ -71,3 +81,16 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_headers_per_kcycle"
 min = 480.7
+
+# Outline, fixed at RTL freeze: 52% utilization of the frozen design's routed
+# area on a 1:1.5 rectangle, 194.1 x 290.0 um die (56,290 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 55700
+max = 56400
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.45
+max = 1.55
