@@ -7,8 +7,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Drivers and loads
 # The chip's clock distribution drives the two clock pins with BUFx8, and every
 # other input with BUFx2. Every port carries 10 fF.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+# A session that writes the block's timing model sets ::without_port_drivers to
+# 1, because the model would count the driving cell into every arc.
+if {![info exists ::without_port_drivers] || !$::without_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+}
 set_load 10 [get_ports *]
 
 # Grade
