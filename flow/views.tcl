@@ -1,0 +1,64 @@
+# Hand-off view sessions
+
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set design_name [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "sketch_engine"}]
+set view_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "build/flow/6_final.odb"}]
+set view_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "build/flow/5_route.spef"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/handoff"}]
+set num_cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 2}]
+set_thread_count $num_cores
+file mkdir $view_dir
+
+# Read one corner's cell views
+# The SRAMs have a typical view only, which serves every corner.
+proc read_corner_libraries {corner} {
+  global platform_dir
+  if {$corner ni {SS TT FF}} {
+    error "views: corner $corner is none of SS, TT and FF"
+  }
+  foreach vt {LVT RVT SLVT} {
+    foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                    OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                    SEQ_${vt}_${corner}_nldm_220123.lib] {
+      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$file
+    }
+  }
+  foreach memory {fakeram7_256x256 fakeram_256x64} {
+    read_liberty $platform_dir/lib/NLDM/$memory.lib
+  }
+}
+
+# Read the routed design and its parasitics
+proc read_routed_design {corner} {
+  global view_db view_spef
+  read_db $view_db
+  read_corner_libraries $corner
+  read_spef $view_spef
+}
+
+# Replace a written file's leading comment lines with our own
+# The writers put their own name and inputs there, which a committed view
+# must not carry from one tool version to the next. Comment lines inside a
+# Liberty file go too, for the same reason.
+proc set_view_header {path lines} {
+  set handle [open $path]
+  set body [split [read $handle] \n]
+  close $handle
+  while {[llength $body] > 0 && [regexp {^\s*(#|/\*)} [lindex $body 0]]} {
+    set body [lrange $body 1 end]
+  }
+  if {[file extension $path] eq ".lib"} {
+    set body [lsearch -all -inline -not -regexp $body {^\s*/\*.*\*/\s*$}]
+  }
+  set header {}
+  foreach line $lines {
+    if {[file extension $path] eq ".lib"} {
+      lappend header "/* $line */"
+    } else {
+      lappend header "# $line"
+    }
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join [concat $header $body] \n]
+  close $handle
+}
