@@ -2,17 +2,20 @@
 """Sketch engine outline, macro and pin placement."""
 
 import argparse
-import math
 import os
 import re
 import sys
 
-SITE_WIDTH = 0.054
-ROW_HEIGHT = 0.27
+# Frozen outline, width by height, with the margin on each side. The
+# floorplan check compares the layout with the table of the RTL freeze, so a
+# change here goes there too.
+FROZEN_CORE = (191.9, 287.9)
+CORE_MARGIN = 1.08
+
 # Macro origins sit on multiples of 2.16 um in y, so that rows (0.27 um) and
 # the M4 tracks of the macro pins (0.048 um) both stay in step.
 MACRO_Y_STEP = 2.16
-CORE_MARGIN = 1.08
+PIN_STEP = 0.048
 KEEPOUT = 24.0
 # Row pieces beside a macro under 14 um get no tap, so every strip beside a
 # macro column is kept wider than that.
@@ -20,10 +23,10 @@ MIN_STRIP = 16.2
 MACRO_HALO = (2.16, 1.08)
 TAP_CELL = "TAPCELL_ASAP7_75t_L"
 TAP_DISTANCE = 25.0
+SITE = "asap7sc7p5t"
 
 ROW_MACRO = "fakeram7_256x256"
 SIDE_MACRO = "fakeram_256x64"
-ESTIMATED_CELL_AREA = 8000.0
 
 # Share of the free width, beyond the least, given to each strip, from the
 # cell counts of the units planned there (front end, row updates, decode).
@@ -36,20 +39,28 @@ def snap(value, step):
 
 
 def snap_down(value, step):
-    return round(math.floor(value / step + 1e-6) * step, 3)
+    return round(int(value / step + 1e-6) * step, 3)
 
 
-def read_lef_macros(paths):
+def read_lefs(paths):
     macros = {}
+    sites = {}
     for path in paths:
         name = None
         pin = None
+        site = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] == "SITE" and not name:
+                    site = words[1]
+                elif site and words[0] == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif site and words[0] == "END" and words[1:] == [site]:
+                    site = None
+                elif words[0] == "MACRO":
                     name = words[1]
                     macros[name] = {"size": None, "pin_x": []}
                 elif name and words[0] == "SIZE":
@@ -65,7 +76,7 @@ def read_lef_macros(paths):
                     pin = None
                 elif name and words[0] == "END" and words[1:] == [name]:
                     name = None
-    return macros
+    return macros, sites
 
 
 def pin_edge(macro):
@@ -83,21 +94,15 @@ def facing(macro, side):
     return "R0" if pin_edge(macro) == side else "MY"
 
 
-def netlist_cells(path, macros):
-    area = 0.0
+def netlist_macros(path, macros):
     counts = {}
     pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
     with open(path) as netlist:
         for line in netlist:
             match = pattern.match(line)
-            if not match or match.group(1) not in macros:
-                continue
-            master = match.group(1)
-            counts[master] = counts.get(master, 0) + 1
-            if master not in (ROW_MACRO, SIDE_MACRO):
-                width, height = macros[master]["size"]
-                area += width * height
-    return area, counts
+            if match and match.group(1) in (ROW_MACRO, SIDE_MACRO):
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
 
 
 def columns_for(rows):
@@ -109,34 +114,24 @@ def columns_for(rows):
     return west, east, third
 
 
-def outline(cell_area, rows, macros, utilization, aspect):
-    row_w, row_h = macros[ROW_MACRO]["size"]
-    side_w, side_h = macros[SIDE_MACRO]["size"]
-    macro_area = rows * row_w * row_h + 2 * side_w * side_h
-    tap_w, tap_h = macros[TAP_CELL]["size"]
-
-    # Iterate, as the tap count follows the core size
-    taps = 0.0
-    for _ in range(5):
-        core_area = (cell_area + macro_area + taps) / utilization
-        width = math.sqrt(core_area / aspect)
-        height = width * aspect
-        segments = height / ROW_HEIGHT * (width / TAP_DISTANCE + 4)
-        taps = segments * tap_w * tap_h
-
-    width = snap(width, SITE_WIDTH)
-    height = snap(core_area / width, ROW_HEIGHT)
-    return width, height, macro_area, taps
+def frozen_outline(site):
+    site_width, row_height = site
+    sites = round(FROZEN_CORE[0] / site_width)
+    rows = round(FROZEN_CORE[1] / row_height)
+    width = round(sites * site_width, 3)
+    height = round(rows * row_height, 3)
+    core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + width, 3), round(CORE_MARGIN + height, 3))
+    die = (0.0, 0.0, round(width + 2 * CORE_MARGIN, 3), round(height + 2 * CORE_MARGIN, 3))
+    return die, core, sites, rows
 
 
-def plan(width, height, rows, macros):
+def plan(die, core, rows, macros, site_width):
     row_w, row_h = macros[ROW_MACRO]["size"]
     side_w, side_h = macros[SIDE_MACRO]["size"]
     west, east, third = columns_for(rows)
-    x0 = CORE_MARGIN
-    y0 = CORE_MARGIN
-    x1 = x0 + width
-    y1 = y0 + height
+    x0, y0, x1, y1 = core
+    width = x1 - x0
+    height = y1 - y0
 
     stack = max(len(west), len(east)) * row_h
     if stack + 2 * MACRO_HALO[1] > height:
@@ -159,8 +154,8 @@ def plan(width, height, rows, macros):
 
     # Line up the column tops, with more of the spare height to the south
     top = snap_down(y1 - (height - stack) * 0.4, MACRO_Y_STEP)
-    west_x = snap(x0 + strips["west"], SITE_WIDTH)
-    east_x = snap(west_x + row_w + strips["channel"], SITE_WIDTH)
+    west_x = snap(x0 + strips["west"], site_width)
+    east_x = snap(west_x + row_w + strips["channel"], site_width)
     placements = []
     for column, x, side in ((west, west_x, "east"), (east, east_x, "west")):
         for k, r in enumerate(column):
@@ -168,17 +163,17 @@ def plan(width, height, rows, macros):
             placements.append((ROW_MACRO, f"u_row\\W*{r}\\W+u_ram\\W+u_macro", x, y, facing(macros[ROW_MACRO], side), r))
     strip_x0 = east_x + row_w
     if third:
-        third_x = snap(east_x + row_w, SITE_WIDTH)
+        third_x = snap(east_x + row_w, site_width)
         for k, r in enumerate(third):
             y = snap_down(top - (k + 1) * row_h, MACRO_Y_STEP)
             placements.append((ROW_MACRO, f"u_row\\W*{r}\\W+u_ram\\W+u_macro", third_x, y, facing(macros[ROW_MACRO], "east"), r))
         strip_x0 = third_x + row_w
 
     # Put the list and report memories in the east strip, clear of the keep-out
-    side_x = snap(x1 - MIN_STRIP - side_w, SITE_WIDTH)
+    side_x = snap(x1 - MIN_STRIP - side_w, site_width)
     if side_x - strip_x0 < MIN_STRIP:
         sys.exit(f"floorplan: east strip too narrow for {SIDE_MACRO}")
-    keepout_y0 = y1 + CORE_MARGIN - KEEPOUT
+    keepout_y0 = die[3] - KEEPOUT
     list_y = snap_down(min(y0 + 0.70 * height - side_h / 2, keepout_y0 - MACRO_Y_STEP * 2 - side_h), MACRO_Y_STEP)
     report_y = snap_down(y0 + 0.40 * height - side_h / 2, MACRO_Y_STEP)
     orient = facing(macros[SIDE_MACRO], "west")
@@ -187,22 +182,25 @@ def plan(width, height, rows, macros):
     return placements, strips
 
 
-def write_fragments(width, height, placements, out_dir):
-    die_w = round(width + 2 * CORE_MARGIN, 3)
-    die_h = round(height + 2 * CORE_MARGIN, 3)
-    keepout = (round(die_w - KEEPOUT, 3), round(die_h - KEEPOUT, 3), die_w, die_h)
-    os.makedirs(out_dir, exist_ok=True)
-
-    with open(os.path.join(out_dir, "outline.tcl"), "w") as out:
+def write_outline(die, core, path):
+    with open(path, "w") as out:
         out.write("# Outline\n")
-        out.write(f"set die_area {{0 0 {die_w} {die_h}}}\n")
-        out.write(f"set core_area {{{CORE_MARGIN} {CORE_MARGIN} {round(CORE_MARGIN + width, 3)} {round(CORE_MARGIN + height, 3)}}}\n")
-        out.write(f"set keepout {{{keepout[0]} {keepout[1]} {keepout[2]} {keepout[3]}}}\n")
+        out.write("set die_area {%s}\n" % " ".join(f"{v:.3f}" for v in die))
+        out.write("set core_area {%s}\n" % " ".join(f"{v:.3f}" for v in core))
+
+
+def write_placement(die, placements, path):
+    die_w = die[2] - die[0]
+    die_h = die[3] - die[1]
+    keepout = (round(die[2] - KEEPOUT, 3), round(die[3] - KEEPOUT, 3), die[2], die[3])
+
+    with open(path, "w") as out:
+        out.write("# Keep-out, halos and taps\n")
+        out.write("set keepout {%s}\n" % " ".join(f"{v:.3f}" for v in keepout))
         out.write(f"set macro_halo {{{MACRO_HALO[0]} {MACRO_HALO[1]}}}\n")
         out.write(f"set tap_distance {TAP_DISTANCE}\n")
 
-    with open(os.path.join(out_dir, "placement.tcl"), "w") as out:
-        out.write("# Row memories, pins towards their channel\n")
+        out.write("\n# Row memories, pins towards their channel\n")
         for master, pattern, x, y, orient, row in placements:
             if row is None:
                 continue
@@ -214,56 +212,67 @@ def write_fragments(width, height, placements, out_dir):
         out.write(f"check_macro_count {ROW_MACRO} {sum(1 for p in placements if p[5] is not None)}\n")
         out.write(f"check_macro_count {SIDE_MACRO} 2\n")
 
-        west_lo = round(die_h * 0.25, 3)
-        west_hi = round(die_h * 0.85, 3)
-        east_lo = round(die_h * 0.25, 3)
+        west_lo = round(die[1] + die_h * 0.25, 3)
+        west_hi = round(die[1] + die_h * 0.85, 3)
+        east_lo = round(die[1] + die_h * 0.25, 3)
         east_hi = round(keepout[1] - 2.0, 3)
+        clock_x = snap(die[0] + die_w / 2, PIN_STEP)
         out.write("\n# Headers on the west edge\n")
         out.write(f"set_io_pin_constraint -region left:{west_lo}-{west_hi} -pin_names [port_names input hdr_*]\n")
         out.write("\n# Reports on the east edge, below the keep-out\n")
         out.write(f"set_io_pin_constraint -region right:{east_lo}-{east_hi} -pin_names [port_names any rpt_*]\n")
         out.write("\n# Ring, clocks, resets and test on the south edge\n")
-        out.write(f"place_pin -pin_name [port_names input clk] -layer M5 -location {{{snap(die_w / 2, 0.048)} 0}} -force_to_die_boundary\n")
+        out.write(f"place_pin -pin_name [port_names input clk] -layer M5 -location {{{clock_x} {die[1]}}} -force_to_die_boundary\n")
         out.write("set_io_pin_constraint -region bottom:* -pin_names [port_names any ring_* ring_clk rst_n ring_rst_n test_mode scan_en scan_in* scan_out*]\n")
 
 
-parser = argparse.ArgumentParser(description="Derive the outline and write the macro and pin placement.")
+def box(text):
+    values = [float(v) for v in text.split()]
+    if len(values) != 4:
+        raise argparse.ArgumentTypeError(f"'{text}' is not four numbers")
+    return tuple(values)
+
+
+parser = argparse.ArgumentParser(description="Write the frozen outline, or the macro and pin placement on a floorplan.")
+parser.add_argument("step", choices=("outline", "placement"))
+parser.add_argument("--die", type=box, help="die box of the floorplan in um, 'x0 y0 x1 y1' (placement)")
+parser.add_argument("--core", type=box, help="core box of the floorplan in um (placement)")
 parser.add_argument("--rows", type=int, default=int(os.environ.get("ROWS", "6")))
-parser.add_argument("--cell-area", type=float, help="standard-cell area in um2; overrides --netlist")
-parser.add_argument("--netlist", help="synthesized netlist whose cell area sizes the core")
-parser.add_argument("--lef", action="append", default=[], help="LEF files with cell and macro sizes")
-parser.add_argument("--utilization", type=float, default=0.52)
-parser.add_argument("--aspect", type=float, default=1.5, help="core height over width")
+parser.add_argument("--netlist", help="netlist whose memories are counted against ROWS")
+parser.add_argument("--lef", action="append", default=[], help="LEF files with sites, cell and macro sizes")
 parser.add_argument("--out-dir", default="build/flow")
 args = parser.parse_args()
 
-lefs = read_lef_macros(args.lef)
+lefs, sites = read_lefs(args.lef)
 for needed in (ROW_MACRO, SIDE_MACRO, TAP_CELL):
     if needed not in lefs:
         sys.exit(f"floorplan: {needed} is in none of the LEF files")
+if SITE not in sites:
+    sys.exit(f"floorplan: site {SITE} is in none of the LEF files")
+os.makedirs(args.out_dir, exist_ok=True)
 
-if args.cell_area:
-    cell_area = args.cell_area
-    source = "given"
-elif args.netlist:
+if args.step == "outline":
+    die, core, site_count, row_count = frozen_outline(sites[SITE])
+    write_outline(die, core, os.path.join(args.out_dir, "outline.tcl"))
+    die_w, die_h = die[2] - die[0], die[3] - die[1]
+    print(f"floorplan: frozen core {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um, on the grid "
+          f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um ({site_count} sites, {row_count} rows)")
+    print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, {die_w * die_h:.0f} um2, height over width {die_h / die_w:.3f}")
+    sys.exit(0)
+
+if not args.die or not args.core:
+    sys.exit("floorplan: the placement step needs --die and --core from the floorplan")
+if args.netlist:
     if not os.path.exists(args.netlist):
         sys.exit(f"floorplan: no netlist {args.netlist}")
-    cell_area, counts = netlist_cells(args.netlist, lefs)
-    source = f"netlist {args.netlist}"
+    counts = netlist_macros(args.netlist, lefs)
     if counts.get(ROW_MACRO, 0) != args.rows:
         sys.exit(f"floorplan: netlist has {counts.get(ROW_MACRO, 0)} {ROW_MACRO}, ROWS is {args.rows}")
     if counts.get(SIDE_MACRO, 0) != 2:
         sys.exit(f"floorplan: netlist has {counts.get(SIDE_MACRO, 0)} {SIDE_MACRO}, expected 2")
-else:
-    cell_area = ESTIMATED_CELL_AREA
-    source = "estimate"
 
-width, height, macro_area, taps = outline(cell_area, args.rows, lefs, args.utilization, args.aspect)
-placements, strips = plan(width, height, args.rows, lefs)
-write_fragments(width, height, placements, args.out_dir)
-
-print(f"floorplan: cell area {cell_area:.0f} um2 ({source}), macros {macro_area:.0f} um2, taps about {taps:.0f} um2")
-print(f"floorplan: core {width:.3f} x {height:.3f} um, utilization {(cell_area + macro_area + taps) / (width * height) * 100:.1f}%")
+placements, strips = plan(args.die, args.core, args.rows, lefs, sites[SITE][0])
+write_placement(args.die, placements, os.path.join(args.out_dir, "placement.tcl"))
 print("floorplan: strips " + ", ".join(f"{k} {v:.1f} um" for k, v in strips.items()))
 for master, pattern, x, y, orient, row in placements:
     print(f"floorplan: {master} {pattern} at {x:.3f} {y:.3f} {orient}")

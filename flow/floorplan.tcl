@@ -15,20 +15,33 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 
-# Derive outline and placement
-set outline_args [list --rows [expr {[info exists ::env(ROWS)] ? $::env(ROWS) : 6}] --netlist $netlist --out-dir $results_dir]
-if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
-  lappend outline_args --cell-area $::env(FLOORPLAN_CELL_AREA)
-}
+# Take the frozen outline
+set lef_args {}
 foreach lef [lrange $lef_files 1 end] {
-  lappend outline_args --lef $lef
+  lappend lef_args --lef $lef
 }
-puts [exec python3 $flow_dir/floorplan.py {*}$outline_args]
+puts [exec python3 $flow_dir/floorplan.py outline {*}$lef_args --out-dir $results_dir]
 source $results_dir/outline.tcl
 
 # Make rows and tracks
 initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
+
+# Derive macros, keep-out and pins from the floorplan
+proc box_um {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set values {}
+  foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    lappend values [format %.3f [expr {$value / double($dbu)}]]
+  }
+  return $values
+}
+set die [box_um [$block getDieArea]]
+set core [box_um [$block getCoreArea]]
+puts "floorplan: die $die, core $core um"
+set rows [expr {[info exists ::env(ROWS)] ? $::env(ROWS) : 6}]
+puts [exec python3 $flow_dir/floorplan.py placement --die $die --core $core --rows $rows \
+  --netlist $netlist {*}$lef_args --out-dir $results_dir]
 
 # Place a macro found by master and instance name
 proc place_macro_matching {master pattern x y orient} {

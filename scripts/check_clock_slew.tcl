@@ -3,12 +3,14 @@
 # Run with openroad -exit, once for each corner (SS, TT or FF) and mode (func
 # or shift), given by CHECK_CORNER and CHECK_MODE.
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
-set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/6_final.def"}]
+set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/flow"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$results_dir/6_final.def"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 
 # Take sign-off's parasitics of the corner where they exist, else the router's
-set spef_file build/flow/5_route.spef
-foreach file [glob -nocomplain build/signoff/sketch_engine/parasitics/*.spef] {
+set spef_file $results_dir/5_route.spef
+set parasitics_dir [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "build/signoff/sketch_engine/parasitics"}]
+foreach file [glob -nocomplain $parasitics_dir/*.spef] {
   if {[string match -nocase "*[string tolower $corner]*" [file tail $file]]} {
     set spef_file $file
   }

@@ -8,12 +8,16 @@ import re
 import sys
 import tomllib
 
+import utilization
+
 ROW_MACRO = "fakeram7_256x256"
 SIDE_MACRO = "fakeram_256x64"
-# Keep-out at the north-east corner of the die, and floorplan utilization of
-# 52% within two points (cells, taps and macros over the core)
+# Keep-out at the north-east corner of the die, and the routed layout's
+# utilization within two points of the figure that sized the outline
 KEEPOUT = 24.0
-UTILIZATION = (50.0, 54.0)
+MACRO_HALO = (2.16, 1.08)
+UTILIZATION_BAND = 2.0
+SPEC_SECTION = "RTL freeze"
 MIN_CHANNEL = 14.0
 LOW_METAL = {"M1", "M2", "M3", "M4", "M5"}
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -22,6 +26,8 @@ EDGE_PORTS = [("west", re.compile(r"^hdr_")), ("east", re.compile(r"^rpt_")),
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+SPARE = re.compile(r"^spare_")
+TIE = re.compile(r"^TIE(HI|LO)")
 
 failures = []
 
@@ -34,22 +40,31 @@ def report(ok, text):
 
 def read_lefs(paths):
     macros = {}
-    name = pin = None
+    sites = {}
+    name = pin = site = None
     for path in paths:
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] == "SITE" and not name:
+                    site = words[1]
+                elif site and words[0] == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif site and words[0] == "END" and words[1:] == [site]:
+                    site = None
+                elif words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": (0.0, 0.0), "pin_x": [], "class": ""}
+                    macros[name] = {"size": (0.0, 0.0), "pin_x": [], "class": "", "inputs": []}
                 elif name and words[0] == "CLASS" and not pin:
                     macros[name]["class"] = words[1]
                 elif name and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
                     pin = words[1]
+                elif name and pin and words[0] == "DIRECTION" and words[1].startswith("INPUT"):
+                    macros[name]["inputs"].append(pin)
                 elif name and pin and words[0] == "USE" and not words[1].startswith("SIGNAL"):
                     pin = None
                 elif name and pin and words[0] == "RECT":
@@ -58,7 +73,48 @@ def read_lefs(paths):
                     pin = None
                 elif name and words[0] == "END" and words[1:] == [name]:
                     name = None
-    return macros
+    return macros, sites
+
+
+def read_frozen_outline(path):
+    """Core, die and margin of the frozen outline, and the utilization that sized it."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise ValueError(f"cannot read {path}: {error.strerror}")
+    heading = re.search(rf"^{re.escape(SPEC_SECTION)}\n-+\n", text, re.M)
+    if not heading:
+        raise ValueError(f"{path} has no section {SPEC_SECTION}")
+    body = text[heading.end():]
+    following = re.search(r"^\S.*\n[-=~^]{3,}\n", body, re.M)
+    body = body[:following.start()] if following else body
+    rows = re.findall(r"^\s*\* - (.+?)\n\s+- (.+?)\n", body, re.M)
+    if not rows:
+        raise ValueError(f"{path}, section {SPEC_SECTION}, has no table")
+
+    def row(prefix):
+        found = [(item, value) for item, value in rows if item.startswith(prefix)]
+        if len(found) != 1:
+            raise ValueError(f"{path}, section {SPEC_SECTION}: {len(found)} table rows begin with '{prefix}'")
+        return found[0]
+
+    frozen = {}
+    for key in ("core", "die"):
+        item, value = row(key)
+        size = re.match(r"(\d+\.\d+) x (\d+\.\d+) um", value)
+        if not size:
+            raise ValueError(f"{path}, section {SPEC_SECTION}: '{value}' is not 'W x H um'")
+        frozen[key] = (float(size.group(1)), float(size.group(2)))
+        frozen[key + "_digits"] = len(size.group(1).split(".")[1])
+    margin = re.search(r"(\d+\.\d+) um margin", row("die")[0])
+    if not margin:
+        raise ValueError(f"{path}, section {SPEC_SECTION}: the die row gives no margin")
+    frozen["margin"] = float(margin.group(1))
+    target = re.match(r"total at (\d+(?:\.\d+)?)%", row("total at")[0])
+    if not target:
+        raise ValueError(f"{path}, section {SPEC_SECTION}: the total row gives no utilization")
+    frozen["utilization"] = float(target.group(1))
+    return frozen
 
 
 def statements(text):
@@ -338,19 +394,76 @@ def check_macros(design, lefs, rows_wanted):
         report(ok, f"{name} in the east strip below the keep-out")
 
 
-def check_utilization(design, lefs, limits=UTILIZATION):
+def check_outline(design, frozen, site):
+    site_width, row_height = site
     rows = design["rows"]
-    core = (min(r[2] for r in rows), min(r[3] for r in rows), max(r[4] for r in rows), max(r[3] for r in rows) + 0.27)
-    area = 0.0
-    for name, (master, place) in design["components"].items():
-        if master in lefs and not master.startswith(("FILLER", "DECAP")):
-            width, height = lefs[master]["size"]
-            area += width * height
-    utilization = 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
-    if limits:
-        report(limits[0] <= utilization <= limits[1], f"utilization {utilization:.1f}% within {limits[0]:.0f} to {limits[1]:.0f}%")
+    x0, y0 = min(r[2] for r in rows), min(r[3] for r in rows)
+    x1, y1 = max(r[4] for r in rows), max(r[3] for r in rows) + row_height
+    width, height = x1 - x0, y1 - y0
+    want = (round(frozen["core"][0] / site_width) * site_width, round(frozen["core"][1] / row_height) * row_height)
+    report(abs(width - want[0]) < 5e-4 and abs(height - want[1]) < 5e-4,
+           f"core {width:.3f} x {height:.3f} um is the frozen {frozen['core'][0]} x {frozen['core'][1]} um "
+           f"on the site grid ({want[0]:.3f} x {want[1]:.3f})")
+
+    die = design["die"]
+    margins = (x0 - die[0], y0 - die[1], die[2] - x1, die[3] - y1)
+    report(all(abs(m - frozen["margin"]) < 5e-4 for m in margins),
+           f"core margin {min(margins):.3f} to {max(margins):.3f} um, frozen {frozen['margin']} um on each side")
+    die_w, die_h = die[2] - die[0], die[3] - die[1]
+    tolerance = 0.5 * 10 ** -frozen["die_digits"] + 1e-6
+    report(abs(die_w - frozen["die"][0]) <= tolerance and abs(die_h - frozen["die"][1]) <= tolerance,
+           f"die {die_w:.3f} x {die_h:.3f} um rounds to the frozen {frozen['die'][0]} x {frozen['die'][1]} um")
+
+
+def check_utilization(path, lef_paths, frozen, routed):
+    try:
+        result = utilization.measure(path, lef_paths)
+    except (utilization.UtilizationError, OSError, ValueError) as error:
+        report(False, f"utilization measured ({error})")
+        return
+    parts = ", ".join(f"{part} {area:.0f}" for part, area in result["areas"].items())
+    figure = result["utilization"]
+    if routed:
+        low, high = frozen["utilization"] - UTILIZATION_BAND, frozen["utilization"] + UTILIZATION_BAND
+        report(low <= figure <= high, f"utilization {figure:.1f}% of the routed layout within {low:.0f} to {high:.0f}% ({parts} um2)")
     else:
-        print(f"info  utilization {utilization:.1f}% (cells, taps and macros over the core)")
+        print(f"info  utilization {figure:.1f}% ({parts} um2), judged on the routed layout only")
+
+
+def check_spares(design, lefs):
+    components = design["components"]
+    spares = {name: (master, place) for name, (master, place) in components.items() if SPARE.match(name)}
+    kinds = {}
+    for master, place in spares.values():
+        kinds[master] = kinds.get(master, 0) + 1
+    listing = ", ".join(f"{count} {master.split('_')[0]}" for master, count in sorted(kinds.items()))
+    report(bool(spares), f"spare cells placed ({len(spares)}{': ' + listing if spares else ''})")
+    unknown = sorted(master for master in kinds if master not in lefs)
+    if unknown:
+        report(False, f"spare cells of known masters ({', '.join(unknown)} in no LEF file)")
+    if not spares or unknown:
+        return
+
+    die = design["die"]
+    blocked = [(die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])]
+    for name, (master, place) in components.items():
+        if place and lefs.get(master, {}).get("class") == "BLOCK":
+            x0, y0, x1, y1 = component_box(master, place, lefs)
+            blocked.append((x0 - MACRO_HALO[0], y0 - MACRO_HALO[1], x1 + MACRO_HALO[0], y1 + MACRO_HALO[1]))
+    inside = [name for name, (master, place) in spares.items()
+              if not place or any(overlaps(component_box(master, place, lefs), box) for box in blocked)]
+    report(not inside, f"spare cells placed clear of the keep-out and the macro halos ({len(inside)} not{': ' + inside[0] if inside else ''})")
+
+    pin_net = {}
+    tie_driven = set()
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+            if TIE.match(components.get(inst, ("", None))[0]):
+                tie_driven.add(net)
+    loose = [f"{name}/{pin}" for name, (master, place) in spares.items() if not TIE.match(master)
+             for pin in lefs[master]["inputs"] if pin_net.get((name, pin)) not in tie_driven]
+    report(not loose, f"every spare input on a tie cell, flop clocks included ({len(loose)} not{': ' + loose[0] if loose else ''})")
 
 
 def check_flow_settings(flow_dir, top_layer, supply_layer):
@@ -462,7 +575,8 @@ def check_scan(design, need_chains):
     report(len(lengths) == 16 and not broken, f"16 chains from scan_in[i] to scan_out[i] ({len(broken)} broken)")
     report(not mixed, f"each chain keeps to one clock ({len(mixed)} mixed or untraced)")
     total = sum(length for length, end in lengths.values())
-    report(total == len(scan), f"chains hold every scan flop ({total} of {len(scan)})")
+    chained = [name for name in scan if not SPARE.match(name)]
+    report(total == len(chained), f"chains hold every scan flop but the spares ({total} of {len(chained)})")
     if lengths:
         sizes = [length for length, end in lengths.values()]
         print(f"info  chain lengths {min(sizes)} to {max(sizes)}")
@@ -472,6 +586,7 @@ parser = argparse.ArgumentParser(description="Check the floorplan, pins, macros,
 parser.add_argument("--floorplan", help="DEF written by the floorplan stage")
 parser.add_argument("--placed", help="DEF written by placement (or later)")
 parser.add_argument("--limits", default="signoff/sketch_engine.limits.toml")
+parser.add_argument("--spec", default="doc/specification.rst", help="specification with the frozen outline")
 parser.add_argument("--flow-dir", default="flow")
 parser.add_argument("--rows", type=int, help="expected row memories; default: as many as the DEF has")
 parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
@@ -481,13 +596,20 @@ args = parser.parse_args()
 platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 lef_paths = args.lef or (glob.glob(os.path.join(platform, "lef/asap7sc7p5t_28_*_1x_*.lef"))
                          + [os.path.join(platform, "lef", f"{m}.lef") for m in (ROW_MACRO, SIDE_MACRO)])
-lefs = read_lefs(lef_paths)
+lefs, sites = read_lefs(lef_paths)
 routing = tomllib.load(open(args.limits, "rb")).get("routing", {})
 top_layer = routing.get("top_layer", "M7")
 supply_layer = routing.get("top_supply_layer", "M9")
 
 print(f"check: layers from {args.limits}: signals to {top_layer}, supply pins on {supply_layer}")
 check_flow_settings(args.flow_dir, top_layer, supply_layer)
+try:
+    frozen = read_frozen_outline(args.spec)
+    print(f"check: frozen outline from {args.spec}, section {SPEC_SECTION}: core {frozen['core'][0]} x {frozen['core'][1]} um, "
+          f"die {frozen['die'][0]} x {frozen['die'][1]} um, margin {frozen['margin']} um, sized at {frozen['utilization']:g}%")
+except ValueError as error:
+    frozen = None
+    report(False, f"frozen outline read from the specification ({error})")
 if not args.floorplan and not args.placed:
     report(False, "a floorplan or placed DEF to check")
 for path, stage in ((args.floorplan, "floorplan"), (args.placed, "placed")):
@@ -498,11 +620,18 @@ for path, stage in ((args.floorplan, "floorplan"), (args.placed, "placed")):
         report(False, f"{path} exists")
         continue
     design = read_def(path)
-    check_utilization(design, lefs, UTILIZATION if stage == "floorplan" else None)
+    row_sites = {site for name, site, x0, y, x1 in design["rows"]}
+    if not design["rows"] or not row_sites <= set(sites):
+        report(False, f"rows on a site of the LEF files ({', '.join(sorted(row_sites - set(sites))) or 'no rows'})")
+        continue
+    if frozen:
+        check_outline(design, frozen, sites[design["rows"][0][1]])
+        check_utilization(path, lef_paths, frozen, bool(design["routed_layers"]))
     check_keepout(design, lefs)
     check_pins(design, top_layer, supply_layer)
     check_macros(design, lefs, args.rows)
     if stage == "placed":
+        check_spares(design, lefs)
         check_scan(design, args.chains)
 
 print(f"check: {'FAILED, ' + str(len(failures)) + ' misses' if failures else 'all passed'}")
