@@ -9,8 +9,18 @@ read_db $results_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Stitch the scan chains
-source $flow_dir/scan_stitch.tcl
+# Print the cell count across a step
+proc count_cells {before step} {
+  set after [llength [[ord::get_db_block] getInsts]]
+  puts [format "cts: cells %d to %d (%+d), %s" $before $after [expr {$after - $before}] $step]
+  return $after
+}
+
+# Print the pins over each limit
+proc count_limits {step} {
+  puts [format "cts: pins over the limits before %s: %d slew, %d capacitance, %d fanout" $step \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
 
 # Read constraints and apply the grade
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
@@ -56,9 +66,11 @@ puts "cts: [llength $memory_clocks] SRAM clock pins taken off their nets"
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_slew [expr {[info exists ::env(CTS_MAX_SLEW)] ? $::env(CTS_MAX_SLEW) : 45}]
 set tree_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 25}]
+set cell_count [llength [$block getInsts]]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -max_slew $tree_slew -max_skew $tree_skew
 set ::clock_tree_built 1
+set cell_count [count_cells $cell_count "clock tree"]
 
 # Buffer each clock port
 # The port's driving cell and its 10 fF load leave little slew for the wire to
@@ -208,6 +220,13 @@ foreach inst $memory_clocks {
     [$inst getName] $arrival [expr {$register_mean - $arrival}]]
 }
 
+set cell_count [count_cells $cell_count "clock port buffers and SRAM clock taps"]
+
+# Stitch the scan chains along the clock leaves
+source $flow_dir/scan_stitch.tcl
+estimate_parasitics -placement
+set cell_count [count_cells $cell_count "scan stitching"]
+
 # Restrict the trunks to their layers
 # Set before repair, so that estimates price the trunks on these layers.
 set trunk_nets [clock_trunk_nets {clk ring_clk}]
@@ -232,22 +251,26 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 report_clock_tree_figures "after the tree"
 
 # Repair limits and setup
+count_limits "limit repair"
 repair_design
+set cell_count [count_cells $cell_count "limit repair"]
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 repair_timing -setup -setup_margin $setup_margin
+set cell_count [count_cells $cell_count "setup repair"]
 
 # Repair hold at both corners
-# Hold is aimed 10 ps past the 8 ps uncertainty. In a trial, 4 ps saved only
-# 250 of some 6,700 hold cells, most of which sit on scan paths, and cost
-# 18 ps of setup slack after routing.
+# Hold is aimed 10 ps past the 8 ps uncertainty. With the chains stitched by
+# leaf, runs at 0, 2 and 5 ps left hold positive after extraction (FF +8.2 to
+# +8.6 ps, SS +28.7 to +29.7 ps) but saved no cells: this stage added fewer,
+# and routing added them back (2,100 to 2,145 in all, against 2,090 at 10 ps).
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
-set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
-set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
-puts "cts: hold repair added $hold_cells cells"
+set cell_count [count_cells $cell_count "hold repair"]
 
 # Mend slew left by setup repair
+count_limits "second limit repair"
 repair_design
+set cell_count [count_cells $cell_count "second limit repair"]
 
 # Legalize
 detailed_placement

@@ -7,6 +7,19 @@ source $flow_dir/checks.tcl
 read_db $results_dir/2_scan.odb
 set block [ord::get_db_block]
 
+# Print the cell count across a step
+proc count_cells {before step} {
+  set after [llength [[ord::get_db_block] getInsts]]
+  puts [format "place: cells %d to %d (%+d), %s" $before $after [expr {$after - $before}] $step]
+  return $after
+}
+
+# Print the pins over each limit
+proc count_limits {step} {
+  puts [format "place: pins over the limits before %s: %d slew, %d capacitance, %d fanout" $step \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
 # Read constraints and apply the grade
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
 set grade_tcl [expr {[info exists ::env(GRADE_TCL)] ? $::env(GRADE_TCL) : "constraints/grade.tcl"}]
@@ -72,17 +85,32 @@ if {$mouth_depth > 0} {
 # Place globally
 # The cells fill only about a third of the free rows. A target density of
 # 0.45 met timing best in trial placements at 0.40 to 0.70.
+# The placer's own repair passes are not kept. They buffer the cells while
+# the placement is still rough, and the buffers stay when the cells move
+# closer. In a trial, kept passes left 15,500 buffers where the repair below
+# needed 5,500, and 8,000 more cells after routing. Setup after routing was
+# 10 ps better with them in that pair of runs, less than the 25 ps over
+# which runs that differ only in the hold margin spread.
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.45}]
-global_placement -timing_driven -routability_driven -density $density
+set cell_count [llength [$block getInsts]]
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
+set cell_count [count_cells $cell_count "global placement"]
+
+# Place the spare cells
+source $flow_dir/spares.tcl
+set cell_count [count_cells $cell_count "spare cells"]
 
 # Buffer the input ports
 # Sign-off wants a buffer between every switching input and its logic; the
 # reset pins otherwise drive their synchronizer and bypass gates directly.
 buffer_ports -inputs
+set cell_count [count_cells $cell_count "input port buffers"]
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
+count_limits "limit repair"
 repair_design
+set cell_count [count_cells $cell_count "limit repair"]
 
 # Legalize
 # The channel guides go once the cells are legal, as later stages need none.
@@ -93,7 +121,9 @@ foreach guide $guides {
 
 # Repair what legalization moved past the limits
 estimate_parasitics -placement
+count_limits "second limit repair"
 repair_design
+set cell_count [count_cells $cell_count "second limit repair"]
 detailed_placement
 check_placement
 

@@ -48,13 +48,18 @@ source $::env(CLOCK_TRUNK_HOOK)
 # adjusted capacity with free tracks left are counted from its report.
 set congestion_report $results_dir/route_congestion.rpt
 proc route_globally {report} {
+  file delete -force $report
   if {[catch {global_route -verbose -congestion_report_file $report} message]} {
     puts "route: global routing left overflow, see $report"
     error $message
   }
-  set handle [open $report]
-  set edges [regexp -all -line {^violation type} [read $handle]]
-  close $handle
+  # The router writes no report when no edge is over its capacity.
+  set edges 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set edges [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
   puts "route: no overflow, $edges gcell edges over the adjusted capacity with tracks free"
 }
 route_globally $congestion_report
@@ -63,8 +68,11 @@ route_globally $congestion_report
 estimate_parasitics -global_routing
 report_timing_figures
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold at both corners
+# The margin is that of the clock tree stage, and chosen there.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

@@ -1,6 +1,8 @@
 # Scan chain stitching
 
-# A stage sources this with the placed design loaded, before the clock tree.
+# The clock tree stage sources this once the trees are built, so that the
+# chains can follow the clock leaves. Until then each SI pin loops to its own
+# flop's QN. Spare flops stay off the chains.
 
 set block [ord::get_db_block]
 set chain_count 16
@@ -64,23 +66,34 @@ proc remove_unloaded {net} {
   }
 }
 
-# Group scan flops by clock
+# Group scan flops by clock and by clock leaf
+# The leaf of a flop is the net on its clock pin, whether a tree buffer or a
+# clock gate drives it.
 set domains [dict create]
 set domain_of [dict create]
+set leaf_of [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [clock_root [$inst findITerm CLK]]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set root [clock_root $clock_pin]
   if {$root eq ""} {
     error "scan_stitch: no clock port reaches [$inst getName]"
   }
   dict lappend domains $root $inst
   dict set domain_of [$inst getName] $root
+  dict set leaf_of [$inst getName] [[$clock_pin getNet] getName]
 }
 dict for {root flops} $domains {
   puts "scan_stitch: [llength $flops] flops on $root"
 }
+puts "scan_stitch: $spare_flops spare flops left off the chains"
 
 # Share the chains out between the domains
 # Every domain but the largest gets the fewest chains that keep its chains
@@ -164,22 +177,74 @@ dict for {root flops} $domains {
 }
 puts "scan_stitch: [dict size $first_stages] flops sample a port or another clock"
 
-# Order each domain in a serpentine over bands of the core
+# Order the flops of one leaf by nearest neighbour from a point
+proc order_leaf {flops x y} {
+  set left {}
+  foreach inst $flops {
+    lassign [$inst getLocation] fx fy
+    lappend left [list $inst $fx $fy]
+  }
+  set ordered {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend ordered $inst
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
+# Order each domain leaf by leaf
+# Flops on one leaf share every clock cell, and in a run stitched by bands no
+# shift path between two of them needed a hold cell. Leaves are taken in a
+# serpentine over bands of the core by their centre, and each leaf is entered
+# at the flop nearest the last one.
 set core [$block getCoreArea]
 set band_height [expr {([$core yMax] - [$core yMin]) / 24}]
 set chains {}
 foreach root $roots {
-  set keyed {}
+  set leaves [dict create]
   foreach inst [dict get $domains $root] {
-    lassign [$inst getLocation] x y
+    dict lappend leaves [dict get $leaf_of [$inst getName]] $inst
+  }
+  set keyed {}
+  dict for {leaf flops} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $flops]}]
+    set y [expr {$sum_y / [llength $flops]}]
     set band [expr {($y - [$core yMin]) / $band_height}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $key $inst]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $leaf]
   }
   set ordered {}
+  set x [$core xMin]
+  set y [$core yMin]
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+    foreach inst [order_leaf [dict get $leaves [lindex $entry 2]] $x $y] {
+      lappend ordered $inst
+      lassign [$inst getLocation] x y
+    }
   }
+  puts "scan_stitch: [dict size $leaves] clock leaves on $root"
+
+  # Cut the domain into chains of equal length
+  # A chain that would end on a synchronizer first stage takes its last
+  # other flop to the end instead, which keeps the rest of the order.
   set count [dict get $chains_of $root]
   set size [llength $ordered]
   for {set c 0} {$c < $count} {incr c} {
@@ -192,9 +257,8 @@ foreach root $roots {
       error "scan_stitch: chain $c on $root holds only synchronizer first stages"
     }
     if {$k != $tail} {
-      set last_flop [lindex $chain $tail]
-      lset chain $tail [lindex $chain $k]
-      lset chain $k $last_flop
+      set moved [lindex $chain $k]
+      set chain [linsert [lreplace $chain $k $k] end $moved]
     }
     lappend chains [list $root $chain]
   }
@@ -224,13 +288,22 @@ foreach entry $chains {
     $scan_in connect $in_net
   }
   set previous $in_net
+  set previous_leaf ""
+  set leaf_changes 0
   foreach inst $chain {
     set si [$inst findITerm SI]
+    set loop_net [$si getNet]
     $si disconnect
     $si connect $previous
+    remove_unloaded $loop_net
     set previous [[$inst findITerm QN] getNet]
+    set leaf [dict get $leaf_of [$inst getName]]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr leaf_changes
+    }
+    set previous_leaf $leaf
   }
   $scan_out connect $previous
-  puts "scan_stitch: chain $index on $root, [llength $chain] flops"
+  puts "scan_stitch: chain $index on $root, [llength $chain] flops, $leaf_changes links between leaves"
   incr index
 }

@@ -11,6 +11,7 @@ RING_CHAINS = (14, 15)
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")
 
 
 def parse_netlist(path):
@@ -86,6 +87,8 @@ def next_stage(net, instances, loads, out_net, visited):
         for index, pin in loads.get(current, []):
             cell, _, pins = instances[index]
             if SCAN_FLOP.match(cell) and pin == "SI":
+                if SPARE.match(instances[index][1]):
+                    raise ValueError(f"spare flop {instances[index][1]} sits on a chain")
                 ends.append(("flop", index, inversions))
             elif PASS_THROUGH.match(cell) and pin == "A" and "Y" in pins:
                 queue.append((pins["Y"], inversions))
@@ -129,8 +132,9 @@ def main():
     instances, aliases = parse_netlist(args.netlist)
     loads = build_loads(instances)
     drivers = build_drivers(instances)
-    flop_count = sum(1 for cell, _, _ in instances if SCAN_FLOP.match(cell))
-    print(f"scan_chains: {len(instances)} instances, {flop_count} scan flops in {args.netlist}")
+    flop_count = sum(1 for cell, name, _ in instances if SCAN_FLOP.match(cell) and not SPARE.match(name))
+    spare_count = sum(1 for cell, name, _ in instances if SCAN_FLOP.match(cell) and SPARE.match(name))
+    print(f"scan_chains: {len(instances)} instances, {flop_count} scan flops and {spare_count} spare flops in {args.netlist}")
 
     # Trace every chain from its input port
     lengths = []
