@@ -23,14 +23,21 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
+# Input hold
+# Inputs are timed for hold as if they changed 20 ps before the edge, not at
+# it. The timing views leave the port drivers out, and without them the
+# inputs read up to 19.5 ps less hold slack at FF, so the block must hold
+# with any driver the chip gives it.
+set input_min_delay -20
+
 # Headers
 set header_ports [get_ports {hdr_valid hdr_key[*]}]
 set_input_delay {*}$core_edge -max 450 $header_ports
-set_input_delay {*}$core_edge -min 0 $header_ports
+set_input_delay {*}$core_edge -min $input_min_delay $header_ports
 
 # Reports
 set_input_delay {*}$core_edge -max 400 [get_ports rpt_ready]
-set_input_delay {*}$core_edge -min 0 [get_ports rpt_ready]
+set_input_delay {*}$core_edge -min $input_min_delay [get_ports rpt_ready]
 set report_ports [get_ports {rpt_valid rpt_data[*]}]
 set_output_delay {*}$core_edge -max 400 $report_ports
 set_output_delay {*}$core_edge -min 0 $report_ports
@@ -38,7 +45,7 @@ set_output_delay {*}$core_edge -min 0 $report_ports
 # Ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring_edge -max 5000 $ring_inputs
-set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_input_delay {*}$ring_edge -min $input_min_delay $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_edge -max 5000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
@@ -61,11 +68,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
 }
 set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports $core_scan_in]
-set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core_edge -min $input_min_delay [get_ports $core_scan_in]
 set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring_edge -max [expr {0.4 * $ring_period}] [get_ports $ring_scan_in]
-set_input_delay {*}$ring_edge -min 0 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_edge -min $input_min_delay [get_ports $ring_scan_in]
 set_output_delay {*}$ring_edge -max [expr {0.4 * $ring_period}] [get_ports $ring_scan_out]
 set_output_delay {*}$ring_edge -min 0 [get_ports $ring_scan_out]
 
