@@ -182,6 +182,7 @@ package sketch_tb_pkg;
     int candidates;
     int list_dropped;
     int list_count[8];
+    logic [9:0] listed[8][$];
     longint steps;
 
     function new(int unsigned epoch_in);
@@ -376,6 +377,7 @@ package sketch_tb_pkg;
           end
         end
         record.list_count[r] = list[r].size();
+        record.listed[r] = list[r];
       end
 
       enumerate(list, candidates, record.steps);

@@ -595,7 +595,7 @@
     logic [31:0] fall;
     logic [31:0] background[$];
     logic [31:0] keys[$];
-    watchdog_cycles = 200000;
+    watchdog_cycles = 420000;
     start_run();
     enable_engine(MIN_EPOCH_LENGTH, 200);
     rise = random_key();
@@ -637,6 +637,142 @@
     wait_clk(4000);
     check_decode_done("decode of the full lists");
     expect_status(32'h7EF, 32'h021, "after overflow");
+    check_counters("after overflow");
+    list_position_phase();
+  endtask
+
+  // Word of a mixed-key prefix in one row
+  function logic [7:0] prefix_word(input logic [25:0] prefix, input int row);
+    logic [9:0] index;
+    index = bucket_index({prefix, 6'd0}, model.mask[row][0], model.mask[row][1]);
+    return index[9:2];
+  endfunction
+
+  // Prefixes whose words lie in [low, high) in every row, each word used once
+  function void prefixes_between(input int count, input int low, input int high, ref logic [25:0] prefixes[$]);
+    while (prefixes.size() < count) begin
+      logic [25:0] prefix;
+      bit fits;
+      prefix = 26'($urandom);
+      fits = 1;
+      for (int r = 0; r < rows && fits; r++) begin
+        int word;
+        word = prefix_word(prefix, r);
+        if (word < low || word >= high) fits = 0;
+        foreach (prefixes[p]) begin
+          if (fits && prefix_word(prefixes[p], r) == word) fits = 0;
+        end
+      end
+      if (fits) prefixes.push_back(prefix);
+    end
+  endfunction
+
+  // Keys whose words lie in [low, high) in every row, each word used once
+  function void keys_between(input int count, input int low, input int high, ref logic [31:0] keys[$]);
+    while (keys.size() < count) begin
+      logic [31:0] mixed;
+      bit fits;
+      mixed = $urandom;
+      fits = 1;
+      for (int r = 0; r < rows && fits; r++) begin
+        int word;
+        word = prefix_word(mixed[31:6], r);
+        if (word < low || word >= high) fits = 0;
+        foreach (keys[k]) begin
+          if (fits && prefix_word(model.mixed(keys[k]) >> 6, r) == word) fits = 0;
+        end
+      end
+      if (fits) keys.push_back(unmix(mixed, model.mix_key[0], model.mix_key[1]));
+    end
+  endfunction
+
+  // Lanes seen at each list position on the path of a reported key
+  bit position_lane[8][32][4];
+
+  function void mark_position_lanes(input decode_record record, input int entries);
+    for (int r = 0; r < rows; r++) begin
+      bit reported[logic [9:0]];
+      reported.delete();
+      foreach (record.reports[i]) reported[model.index_of(record.reports[i][31:0], r)] = 1'b1;
+      if (record.listed[r].size() != entries) begin
+        fail($sformatf("bench: row %0d lists %0d buckets, expected %0d", r, record.listed[r].size(), entries));
+      end
+      foreach (record.listed[r][k]) begin
+        logic [9:0] index;
+        int position;
+        index = record.listed[r][k];
+        position = record.listed[r].size() - 1 - k;
+        if (position >= 0 && position < 32 && reported.exists(index)) position_lane[r][position][index[1:0]] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Four decodes of seven prefix groups, which fill 28 entries of each list with four lanes a
+  // word, and one to four single keys behind them. Positions count from the last listed entry,
+  // so each added single moves the groups by one position. At the last level each entry is the
+  // only live entry of its lane, so a position whose lane compare fails loses the reports of
+  // every key behind it.
+  task list_position_phase();
+    logic [25:0] prefixes[$];
+    logic [31:0] behind[$];
+    int missing;
+    note("list positions against lanes");
+    prefixes_between(28, 0, 128, prefixes);
+    keys_between(10, 128, 256, behind);
+    foreach (position_lane[r, p, h]) position_lane[r][p][h] = 1'b0;
+
+    // Clear, and let the first close pass without traffic
+    reg_write(REG_THRESHOLD, 20, 2'b00);
+    reg_write(REG_CONTROL, 32'h3, 2'b00);
+    commit(2'b00);
+    wait_status(32'h13, 32'h11, 5000, "clear before the list positions");
+    epoch_start_clk = last_address_clk;
+    model.sweep();
+    closes_since_sweep = 0;
+    last_record = null;
+    pending_threshold = 20;
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Each layout rises while the earlier ones stay steady
+    for (int layout = 0; layout < 4; layout++) begin
+      for (int g = 0; g < 7 * (layout + 1); g++) begin
+        for (int v = 0; v < 64; v++) begin
+          plan_add(unmix({prefixes[g], 6'(v)}, model.mix_key[0], model.mix_key[1]), 2);
+        end
+      end
+      for (int i = 0; i < (layout + 1) * (layout + 2) / 2; i++) plan_add(behind[i], 40);
+      plan_shuffle();
+      plan_send(epoch_start_clk + 22000, KIND_COUNTED);
+      if (layout > 0) check_decode_done($sformatf("decode of list layout %0d", layout - 1));
+      wait_until_clk(epoch_start_clk + epoch_length - GUARD);
+      wait_close(4000);
+      if (last_record == null) begin
+        fail($sformatf("bench: list layout %0d not decoded", layout));
+      end else begin
+        mark_position_lanes(last_record, 29 + layout);
+      end
+    end
+
+    // The last layout's decode runs in the next epoch
+    wait_until_clk(epoch_start_clk + 20000);
+    check_decode_done("decode of list layout 3");
+
+    // Positions 0 to 3 and 29 to 31 hold single keys in some decodes, whose lanes the bench
+    // cannot choose in every row
+    missing = 0;
+    for (int r = 0; r < rows; r++) begin
+      for (int p = 4; p < 29; p++) begin
+        for (int h = 0; h < 4; h++) begin
+          if (!position_lane[r][p][h]) begin
+            missing++;
+            note($sformatf("row %0d position %0d never held lane %0d on a reported key's path", r, p, h));
+          end
+        end
+      end
+    end
+    if (missing != 0) fail($sformatf("bench: %0d pairs of position and lane from 4 to 28 never reached", missing));
+    expect_status(32'h7EF, 32'h021, "end of change");
     check_counters("end of change");
   endtask
 
@@ -1354,7 +1490,7 @@
     logic [31:0] used[$];
     logic [31:0] stale;
     int half;
-    watchdog_cycles = 260000;
+    watchdog_cycles = 420000;
     start_run();
 
     // Commit the complement of every reset mask and new mix keys while disabled
@@ -1436,6 +1572,83 @@
     plan_send(epoch_start_clk + 4000, KIND_COUNTED);
     wait_clk(3000);
     check_decode_done("decode after the clear");
+    expect_status(32'h7EF, 32'h001, "after the clear");
+    check_counters("after the clear");
+    stale_count_phase();
+  endtask
+
+  localparam int unsigned STALE_EPOCH_LENGTH = 49152;
+
+  // Counts written before a CLEAR must not survive its sweep in any row or lane. One target for
+  // each row and lane has its bucket to itself in that row and shares its bucket with a partner
+  // in every other row, so that row alone holds the target's minimum and a stale count in it
+  // changes the report.
+  task stale_count_phase();
+    logic [31:0] targets[$];
+    logic [31:0] partners[$];
+    note("stale counts after a clear");
+
+    // Pick the targets, then the partners apart from every other key
+    for (int r = 0; r < rows; r++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] key;
+        do key = random_key(); while (model.index_of(key, r) % 4 != lane || !model.disjoint(key, targets));
+        targets.push_back(key);
+      end
+    end
+    foreach (targets[t]) begin
+      for (int r = 0; r < rows; r++) begin
+        logic [31:0] others[$];
+        if (r == t / 4) continue;
+        others = partners;
+        foreach (targets[u]) if (u != t) others.push_back(targets[u]);
+        partners.push_back(row_partner(targets[t], r, others));
+      end
+    end
+
+    // Targets counted in the open epoch, then a CLEAR with a new threshold and a longer epoch,
+    // because 24 random keys in every list take about 31,000 enumeration steps
+    reg_write(REG_THRESHOLD, 40, 2'b00);
+    reg_write(REG_EPOCH_LENGTH, STALE_EPOCH_LENGTH, 2'b00);
+    foreach (targets[t]) plan_add(targets[t], 150);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 24000, KIND_COUNTED);
+    reg_write(REG_CONTROL, 32'h3, 2'b00);
+    commit(2'b00);
+    wait_status(32'h13, 32'h11, 5000, "clear after the targets");
+    epoch_start_clk = last_address_clk;
+    model.sweep();
+    closes_since_sweep = 0;
+    last_record = null;
+    pending_threshold = 40;
+    epoch_length = STALE_EPOCH_LENGTH;
+    pending_epoch_length = STALE_EPOCH_LENGTH;
+
+    // The partners alone, then the targets rise by 100 over them
+    foreach (partners[p]) plan_add(partners[p], 5);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    foreach (partners[p]) plan_add(partners[p], 5);
+    foreach (targets[t]) plan_add(targets[t], 100);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    foreach (targets[t]) begin
+      bit found;
+      found = 0;
+      if (last_record != null) begin
+        foreach (last_record.reports[i]) begin
+          if (last_record.reports[i] == report_word(last_record.epoch, 100, targets[t])) found = 1;
+        end
+      end
+      if (!found) fail($sformatf("bench: target %0d not expected as a rise of 100", t));
+    end
+
+    // The next epoch carries the decode
+    foreach (partners[p]) plan_add(partners[p], 5);
+    plan_shuffle();
+    plan_send(epoch_start_clk + 4000, KIND_COUNTED);
+    wait_until_clk(epoch_start_clk + 40000);
+    check_decode_done("decode after the stale-count clear");
     expect_status(32'h7EF, 32'h001, "end of decode");
     check_counters("end of decode");
   endtask
