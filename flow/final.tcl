@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/corners.tcl
 source $flow_dir/reports.tcl
 
-read_db $results_dir/5_route.odb
+read_db $results_dir/5_eco.odb
 set block [ord::get_db_block]
 
 # Read constraints against the built tree
@@ -46,6 +46,6 @@ write_def $results_dir/6_final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $filler_masters] $results_dir/6_final.v
 
 # Report on the routed wires
-read_spef $results_dir/5_route.spef
+read_spef $results_dir/5_eco.spef
 report_clock_tree_figures "at the end"
 report_timing_figures
