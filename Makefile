@@ -57,12 +57,13 @@ $(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha
 place: $(BUILD)/place/done
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/done FORCE
-	$(call stamp,$(BUILD)/floorplan/done $(CONSTRAINTS) flow/scan_swap.tcl flow/place.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/floorplan/done $(CONSTRAINTS) flow/scan_swap.tcl flow/place.tcl flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 $(BUILD)/place/done: $(BUILD)/place/inputs.sha
 	$(LAYOUT) -log $(BUILD)/place/scan_swap.log flow/scan_swap.tcl
 	$(LAYOUT) -log $(BUILD)/place/place.log flow/place.tcl
 	@if grep -E 'STA-036[67]|not found' $(BUILD)/place/place.log; then echo "place: a constraint matches nothing"; exit 1; fi
+	python3 scripts/utilization.py $(PLACED_DEF) | tee $(BUILD)/place/utilization.log
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(PLACED_DEF) | tee $(BUILD)/place/check_floorplan.log
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW_RESULTS)/place.png $(OPENROAD) flow/image.tcl > $(BUILD)/place/image.log 2>&1
 	cp $< $@
@@ -122,15 +123,18 @@ GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x64.lef)
 GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 
-.PHONY: cts route final layout-checks
+.PHONY: cts route eco final layout-checks
 
 cts: $(BUILD)/cts/done
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/done FORCE
-	$(call stamp,$(BUILD)/place/done $(CONSTRAINTS) flow/scan_stitch.tcl flow/cts.tcl $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/place/done $(CONSTRAINTS) flow/scan_stitch.tcl flow/cts.tcl scripts/buffer_report.py $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION))
 
 $(BUILD)/cts/done: $(BUILD)/cts/inputs.sha
 	CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT) -log $(BUILD)/cts/cts.log flow/cts.tcl
+	python3 scripts/buffer_report.py --def scan=$(FLOW_RESULTS)/2_scan.def --def place=$(PLACED_DEF) \
+		--def cts=$(FLOW_RESULTS)/4_cts.def --log $(BUILD)/place/place.log --log $(BUILD)/cts/cts.log \
+		| tee $(BUILD)/cts/buffer_report.log
 	cp $< $@
 
 route: $(BUILD)/route/done
@@ -142,10 +146,24 @@ $(BUILD)/route/done: $(BUILD)/route/inputs.sha
 	CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) NUM_CORES=$(ROUTE_THREADS) $(ROUTE_LAYOUT) -log $(BUILD)/route/route.log flow/route.tcl
 	cp $< $@
 
+# Engineering changes on the routed design
+# ECO_CHANGES names another change list for one run; the committed list is empty.
+ECO_CHANGES = flow/eco_changes.txt
+
+eco: $(BUILD)/eco/done
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/done FORCE
+	$(call stamp,$(BUILD)/route/done $(CONSTRAINTS) $(ECO_CHANGES) flow/eco.tcl $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION))
+
+$(BUILD)/eco/done: $(BUILD)/eco/inputs.sha
+	ECO_CHANGES=$(ECO_CHANGES) CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) NUM_CORES=$(ROUTE_THREADS) \
+		$(ROUTE_LAYOUT) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	cp $< $@
+
 final: $(BUILD)/final/done
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/done FORCE
-	$(call stamp,$(BUILD)/route/done $(CONSTRAINTS) flow/final.tcl flow/image.tcl scripts/merge_gds.py $(LATE_FLOW),$(LAYOUT_VERSION))
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/done FORCE
+	$(call stamp,$(BUILD)/eco/done $(CONSTRAINTS) flow/final.tcl flow/image.tcl scripts/merge_gds.py $(LATE_FLOW),$(LAYOUT_VERSION))
 
 $(BUILD)/final/done: $(BUILD)/final/inputs.sha
 	NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT) -log $(BUILD)/final/final.log flow/final.tcl
@@ -166,9 +184,11 @@ layout-checks: $(BUILD)/final/done
 	failed=0; \
 	python3 scripts/check_trunk_layers.py $(FINAL_DEF) | tee $(BUILD)/checks/trunk_layers.log || failed=1; \
 	python3 scripts/check_slvt.py $(FINAL_DEF) | tee $(BUILD)/checks/slvt.log || failed=1; \
+	python3 scripts/utilization.py $(FINAL_DEF) | tee $(BUILD)/checks/utilization.log || failed=1; \
 	for mode in $(CHECK_MODES); do \
 		for corner in $(CHECK_CORNERS); do \
-			CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock_slew.tcl \
+			CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(FINAL_DEF) \
+				CHECK_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics $(OPENROAD) scripts/check_clock_slew.tcl \
 				> $(BUILD)/checks/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
 			grep '^check_clock_slew:' $(BUILD)/checks/clock_slew_$${mode}_$$corner.log || true; \
 		done; \
@@ -176,8 +196,13 @@ layout-checks: $(BUILD)/final/done
 	exit $$failed
 
 # Sign-off of the final layout, then the own checks
+# The hand-off views are built first, because sign-off compares the committed
+# ones with them. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS =
+
 signoff: final
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) || failed=1; \
+	$(MAKE) handoff || failed=1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || failed=1; \
 	$(MAKE) layout-checks || failed=1; \
 	$(MAKE) xprop || failed=1; \
 	$(MAKE) scan-sim || failed=1; \
@@ -195,3 +220,96 @@ xprop:
 
 scan-sim: $(SCAN_NETLIST)
 	$(SCAN_SIM) $(BUILD)/scan $(SCAN_NETLIST)
+
+# Hand-off views
+# Every view is written from the final database of one run and checked. The
+# target fails at the end if any check failed.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_THREADS = 2
+VIEW_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+FINAL_SPEF = $(FLOW_RESULTS)/5_eco.spef
+VIEW_ENV = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_SPEF) \
+	VIEW_DIR=$(HANDOFF) NUM_CORES=$(HANDOFF_THREADS)
+VIEW_FILES = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) grade.tcl
+SIGNOFF_REPORT = $(BUILD)/signoff/$(TOP)/report.json
+
+.PHONY: handoff manifest views release
+
+handoff: $(BUILD)/final/done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/spef $(HANDOFF)/constraints
+	@echo "handoff: abstract and netlists"
+	$(VIEW_ENV) $(VIEW_LAYOUT) flow/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
+	grep '^abstract:' $(HANDOFF)/logs/abstract.log
+	for corner in $(VIEW_CORNERS); do \
+		echo "handoff: timing model at $$corner"; \
+		VIEW_CORNER=$$corner $(VIEW_ENV) $(VIEW_LAYOUT) flow/timing_model.tcl > $(HANDOFF)/logs/timing_model_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/timing_model_$$corner.log; exit 1; }; \
+		grep '^timing_model:' $(HANDOFF)/logs/timing_model_$$corner.log; \
+	done
+	for mode in $(VIEW_MODES); do \
+		echo "handoff: constraints of $$mode"; \
+		VIEW_MODE=$$mode $(VIEW_ENV) $(VIEW_LAYOUT) flow/constraints_view.tcl > $(HANDOFF)/logs/constraints_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/constraints_$$mode.log; exit 1; }; \
+	done
+	@echo "handoff: GDS, parasitics, constraints and grade script"
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
+	for corner in $(VIEW_CORNERS); do cp $(FINAL_SPEF) $(HANDOFF)/spef/$(TOP)_$$corner.spef; done
+	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
+	cp constraints/grade.tcl $(HANDOFF)/grade.tcl
+	failed=0; \
+	echo "handoff: checking the abstract"; \
+	python3 scripts/check_lef.py --lef $(HANDOFF)/$(TOP).lef --def $(FINAL_DEF) \
+		| tee $(HANDOFF)/logs/check_lef.log || failed=1; \
+	echo "handoff: checking the netlists"; \
+	python3 scripts/check_netlist.py --def $(FINAL_DEF) --netlist $(HANDOFF)/$(TOP).v \
+		--physical $(HANDOFF)/$(TOP)_physical.v | tee $(HANDOFF)/logs/check_netlist.log || failed=1; \
+	for corner in $(VIEW_CORNERS); do \
+		echo "handoff: checking the timing model at $$corner"; \
+		CHECK_CORNER=$$corner CHECK_TABLE=$(HANDOFF)/logs/port_timing_$$corner.tsv $(VIEW_ENV) \
+			$(VIEW_LAYOUT) scripts/check_liberty.tcl > $(HANDOFF)/logs/port_timing_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/port_timing_$$corner.log; failed=1; continue; }; \
+		python3 scripts/check_liberty.py --corner $$corner --model $(HANDOFF)/$(TOP)_$$corner.lib \
+			--block $(HANDOFF)/logs/port_timing_$$corner.tsv | tee $(HANDOFF)/logs/check_liberty_$$corner.log || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "checks pass"; else echo "checks FAIL"; fi > $(HANDOFF)/checks.txt; \
+	$(MAKE) --no-print-directory manifest; \
+	exit $$failed
+
+# Write the hand-off manifest
+# A release writes it again after sign-off, so that it names the verdict on this GDS.
+manifest:
+	@test -f $(HANDOFF)/checks.txt || { echo "manifest: $(HANDOFF) holds no checked hand-off"; exit 1; }
+	echo "handoff: writing the manifest"
+	{ \
+		echo "commit $$(git rev-parse HEAD)"; \
+		if [ -z "$$(git status --porcelain --untracked-files=no)" ]; then echo "tree clean"; else echo "tree modified"; fi; \
+		echo "run $$(realpath $(FLOW_RESULTS)), final stage $$(cut -c1-16 $(BUILD)/final/done)"; \
+		echo "layout tool $(LAYOUT_VERSION)"; \
+		echo "parasitics one RC corner in the kit, so the three SPEF files are the same extraction"; \
+		if [ -f $(SIGNOFF_REPORT) ]; then python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+			import hashlib; gds = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+			print("sign-off", r["verdict"], "on", "this GDS" if r["inputs"].get(sys.argv[2]) == gds else "another GDS")' \
+			$(SIGNOFF_REPORT) $(FINAL_GDS); else echo "sign-off no report"; fi; \
+		cat $(HANDOFF)/checks.txt; \
+		(cd $(HANDOFF) && find . -type f ! -name manifest.txt ! -name checks.txt | sort | xargs sha256sum); \
+	} > $(HANDOFF)/manifest.txt
+	head -8 $(HANDOFF)/manifest.txt
+
+# Copy the reviewable views of a checked hand-off into views/
+views:
+	grep -qx 'checks pass' $(HANDOFF)/manifest.txt || { echo "views: $(HANDOFF) has no passing hand-off"; exit 1; }
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
+
+# Release
+# From a clean checkout and an empty build folder: the whole flow, the
+# hand-off views, sign-off with the release bars and its record, the own
+# checks, and the manifest again with the verdict on this GDS.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record" || failed=1; \
+	$(MAKE) manifest || failed=1; \
+	exit $${failed:-0}

@@ -222,3 +222,102 @@ under held closes (at most 1 at every close), the header capacity of
 in a 2 ms epoch (no saturation), the list depth of 16 at 4 rows (needed and
 sufficient) and the 80 ns reset against every 2- and 3-flop synchronizer,
 and found each of them sound.
+
+
+Review of the physical plan changes
+===================================
+
+The changes made after RTL freeze (the clock port drivers, the frozen
+outline, spare cells, scan chains stitched by clock leaf after the clock
+tree, placement repair, the ECO stage and the hand-off views) were reviewed
+against the customer's requirements and a note of the changes alone. Nine
+faults were shown, each by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The timing views leave the port drivers out. Without them the
+       inputs read -4.9 ps of hold at FF on the routed layout, so a chip
+       that drives the headers or the ring harder than BUFx2 misses hold.
+     - high
+     - The inputs are timed for hold 20 ps ahead of the edge (minimum
+       input delay -20 ps, tighter than the budget). On the next layout
+       the inputs read +10.0 ps with drivers, and about +10.7 ps without
+       them at the budget's 0 ps.
+     - sign-off slack at FF, the hand-off timing model check
+   * - P-2
+     - With the hold and repair buffers gone, the routed area may fall
+       under the 50% floor of the floorplan check on the frozen outline.
+     - medium
+     - None needed. The outline stays frozen and utilization is measured:
+       50.6% on the routed layout.
+     - floorplan check, utilization script
+   * - P-3
+     - The clock pins are on M5, so the nets from the pin to the root
+       buffer might route on low metal outside the trunk rule.
+     - medium
+     - None needed. The trunk is traced from the clock port, so the port
+       net and the port buffer's output are trunk nets, routed on M6 and
+       M7 and checked as such.
+     - trunk layer check
+   * - P-4
+     - The views are SS, TT and FF. An SS hold view seemed missing, and
+       input arcs might lack the derates.
+     - medium
+     - None needed. Each view holds setup and hold arcs of its corner with
+       the grade, and the check compares every arc kind with the block's
+       own derated timing within 2 ps or 0.5%. It failed on a setup arc
+       moved by 10 ps.
+     - hand-off timing model check
+   * - P-5
+     - The timing views are written in the functional mode, with
+       ``scan_en`` held at 0, so the scan ports have no arcs and the chip
+       cannot time scan shift from them.
+     - medium
+     - Open. The chip times shift from the block's netlist, its SPEF and
+       the flat shift constraints of the hand-off set.
+     - listed in the integration notes
+   * - P-6
+     - A metal-only change through the ECO stage can also resize, swap or
+       add cells, which changes the base layers, and nothing refuses it.
+     - medium
+     - Open. The stage prints every change it applies, so a metal-only
+       change can be seen to use spare cells alone, but nothing refuses
+       the other kinds.
+     - ECO stage report
+   * - P-7
+     - The change list is read by the main flow, so a change after
+       sign-off would alter what the frozen flow builds.
+     - medium
+     - The list serves closure and is empty when nothing is left. A change
+       asked for after sign-off is kept apart, as the requirements ask,
+       with its own configuration.
+     - ECO run record
+   * - P-8
+     - A spare flop used in an ECO is neither scanned nor reset, and its
+       clock joins a leaf up to 15 um away.
+     - low
+     - The integration notes say so. Clock slew is measured at every tree
+       pin on the final layout, which comes after the ECO stage.
+     - clock slew check
+   * - P-9
+     - Some counts in the note did not add up, the SRAM figures rest on a
+       typical-only model, and the 1.11 late derate is the sum of 5% and
+       6% rather than their product (1.113).
+     - low
+     - Counts are taken from the run records. The SRAM figures are marked
+       as estimates. The grade adds its derates, as the specification's
+       Grade section states.
+     - run records
+
+The review also recomputed the outline on the site grid, the strip and
+column widths, the pin counts on each edge against the keep-out, the spare grid
+and its area, the chain lengths (12,860 flops in 16 chains) and the hold
+derates, and found them sound.

@@ -706,33 +706,12 @@ a closed gate. Valid bits, state machines and counters stay ungated.
 Floorplan
 =========
 
-The outline is a tall rectangle, width to height 1:1.5, at 52% utilization
-(cells, taps and macros over the core area). The first estimate is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Item
-     - Area
-   * - six row macros, 6 x 33.25 x 84 um
-     - 16,758 um2
-   * - two 256x64 macros, 2 x 16.72 x 42 um
-     - 1,404 um2
-   * - macros, total
-     - about 18,200 um2
-   * - cells, first estimate from 48,000 cells
-     - about 8,000 um2
-   * - core at 52%, (18,200 + 8,000) / 0.52
-     - about 50,300 um2
-   * - width, the square root of 50,300 / 1.5
-     - about 183 um
-   * - height, 1.5 x 183
-     - about 274 um
-
-The outline is fixed at RTL freeze from the routed cell area of the first
-full pass, with scan, clock tree, hold buffers and repair included, because
-an outline from synthesized area would end at 54 to 58% once these are in.
+The outline is a tall rectangle, width to height 1:1.5, sized for 52%
+utilization of the routed design. Until RTL freeze the floorplan sized the
+core from the synthesized cell area (about 8,000 um2 of cells and 18,200 um2
+of macros, for a core of 182.3 x 273.5 um). Scan, clock trees, hold buffers
+and repair took that outline to 57.6%, so the outline is now fixed from the
+routed area of the frozen RTL.
 
 RTL freeze
 ----------
@@ -766,30 +745,42 @@ area that fixes the outline:
    * - die, with the 1.08 um margin on each side
      - 194.1 x 290.0 um (56,290 um2)
 
-The layout that gave these figures was still built on the first outline
-(182.3 x 273.5 um core) and ended at 57.6% utilization. The floorplan takes
-the frozen outline at the next pass.
+The layout that gave these figures was built on the first outline and ended
+at 57.6% utilization. The floorplan takes the frozen core as its one input.
+The core is rounded to the nearest whole number of sites and rows, which gives
+191.916 x 287.82 um of core and a die of 194.076 x 289.98 um (56,278 um2,
+height over width 1.494). The macro columns, the strips, the keep-out, the
+pin ranges and the power grid are derived from the die and core that the
+floorplan reports, so no coordinate in the flow belongs to one outline. The
+floorplan check reads the core, die and margin from the table above and fails
+when a floorplan, placed or routed layout has another outline. It fails as
+well when it cannot read the table.
+
+Macros, pins and grid
+---------------------
 
 The six row SRAMs stand in two columns of three, pins facing a central
 channel. The macros have their pins on one long edge, so the west column is
 mirrored (``MY``) and the east column is unrotated (``R0``). A column of
-three is 252 um tall, which leaves about 22 um of rows above and below it in
-the 274 um core. Across the width, the two columns take 66.5 um. The channel
-takes about 40 um, for the six ``row_update`` units (about 2,600 um2 of
-cells) at low density, so that the M2 to M5 tracks stay free for the 256-bit
-read and write buses. The east strip takes about 46 um, for the decode side
-(about 3,700 um2 of cells), the two small macros and the keep-out. The west
-strip takes the remaining 30 um or so for the front end, the epoch control
-and the ring node. The floorplan script computes this split from the macro
-sizes and the outline. It takes ``ROWS``: 4 and 5 rows use columns of 2 + 2
-and 3 + 2, and 7 and 8 rows add a third column of one or two macros facing a
-second channel beside the east strip, because a column of four is 336 um
-tall, more than the core at any row count (about 291 um at 7 rows and
-307 um at 8).
+three is 252 um tall, which leaves about 20 um of rows below it and 15 um
+above it in the 288 um core. Across the width, the two columns take 66.5 um.
+The channel takes about 31 um, for the six ``row_update`` units (about
+2,600 um2 of cells) at low density, so that the M2 to M5 tracks stay free for
+the 256-bit read and write buses. The east strip takes about 70 um, for the
+decode side (about 3,700 um2 of cells), the two small macros and the
+keep-out. The west strip takes the remaining 25 um for the front end, the
+epoch control and the ring node. The floorplan script computes this split
+from the macro sizes and the core. It takes ``ROWS``: 4 and 5 rows use
+columns of 2 + 2 and 3 + 2, and 7 and 8 rows add a third column of one or two
+macros facing a second channel beside the east strip, because a column of
+four is 336 um tall, more than the core. The frozen outline is sized for six
+rows, so another row count needs an outline of its own.
 
-The two 256x64 macros stand mirrored along the west side of the east strip,
-against the back of the east row column, with their pins facing east toward
-the decode logic. The report SRAM is the lower one, near the report pins.
+The two 256x64 macros stand in the east strip, 16.2 um in from the core's
+east edge, with their pins facing west toward the decode logic, which fills
+the strip between them and the east row column. The list SRAM is the upper
+one, below the keep-out, and the report SRAM the lower one, near the report
+pins.
 
 The 24 x 24 um keep-out at the north-east corner holds the pipe's thermal
 and aging monitor. It has no rows, cells, pins or M1 to M5 shapes of any
@@ -798,8 +789,10 @@ kind, power included, and the report pins stay below it.
 Headers enter on the west edge (33 pins), reports leave on the east edge
 (66 pins, below the keep-out), and the clocks, resets, ring, scan and test
 pins are on the south edge (56 pins). East and west pins are on M4. South
-pins are on M5, except ``clk`` and ``ring_clk``, which are on M7 so that the
-root net of each tree starts on a trunk layer.
+pins are on M5, the clocks included. ``clk`` sits at the middle of the south
+edge. The clock tree stage moves the root buffer of each tree beside its
+pin, so the port net is a short stub and the trunk starts on M6 and M7 at the
+root buffer.
 
 Signals route on M1 to M7, and M8 and M9 carry power. M5 and M7 run north to
 south and M4 and M6 east to west. Every east to west crossing of a macro
@@ -826,6 +819,80 @@ The early tap costs the paths into the SRAMs 40 ps of setup, which they
 have, and gives it to the read data paths. ``ring_clk`` has its own small
 tree by the ring node, built the same way. Clock slew is held to 60 ps at
 every pin of both trees at every corner.
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells and the macros over the core
+area. The cells include taps, end caps and spare cells, and fill is left out.
+The core area is the bounding box of the rows. You can measure it on any
+DEF of the flow with ``scripts/utilization.py``, which prints each part, and
+the placement stage and the layout checks print it.
+
+The figure is measured, not forced. The frozen outline puts the routed design
+of RTL freeze at 52%, and the floorplan check holds a routed layout within
+two points of the figure in the RTL freeze table (50 to 54%). A routed layout
+outside that band has gained or lost about 1,100 um2 of cells since the
+freeze, and the outline is not moved to meet the band. At the floorplan and
+at placement the clock trees, hold buffers and most of the repair are not in
+yet, so the figure there is reported and not judged.
+
+Spare cells
+-----------
+
+Spare cells allow a fix in the metal layers alone. They are placed after
+global placement and before legalization, in clusters on a grid over the
+core with one point for every 500 um2 of core (9 by 13 points, 21.3 um apart
+across and 22.1 um up the frozen core). A point gets a cluster when a row
+within a quarter of the pitch holds the whole cluster. Because the rows stop
+at the macro halos and the keep-out, no cluster stands there, and a point
+that falls on them is dropped rather than moved. At this pitch every point of
+the rows lies within about 23 um of a cluster, for 0.1% of the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - In each cluster
+     - On the frozen outline (68 clusters)
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 136
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 136
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 136
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 68
+   * - ``SDFHx1_ASAP7_75t_L``, the scan flop of the flow
+     - 1
+     - 68
+   * - ``TIELOx1_ASAP7_75t_L``, the tie of the cluster
+     - 1
+     - 68
+   * - total
+     - 9 cells, 0.92 um2
+     - 612 cells, 62.5 um2
+
+Every input of a cluster is on its own tie-low cell, the flop's clock, data,
+scan input and scan enable included, so the flop sits on no clock tree and
+holds 0. Tie cells are used rather than the supply nets so that the spare
+inputs are ordinary signal nets for the router, LVS and the equivalence
+check. The gates, the tie cells and their nets are dont_touch, so that repair
+neither sizes nor removes them. The flops are not, because a dont_touch flop
+stops the clock tree builder.
+
+Spare instances are named ``spare_c<column>_r<row>_<kind>_<index>`` (for
+example ``spare_c3_r07_nand2_1``), with the tie cell
+``spare_c<column>_r<row>_tie_low`` and its net ``spare_c<column>_r<row>_low``.
+Every script that walks the flops must skip instances whose names begin with
+``spare_``. The chain stitcher leaves the spare flops off the scan chains, and
+the floorplan check counts the chains without them. The spares count among
+the placed cells and in the utilization.
 
 
 Grade
@@ -896,10 +963,10 @@ credit for insertion delay.
      - ``ring_clk``
      - 5 ns each way
      - about 5 ns
-   * - ``scan_in``, ``scan_out`` (``shift``)
+   * - ``scan_in``, ``scan_out``
      - chain clock
-     - 5 ns each way
-     - about 5 ns
+     - 40% of the chain clock's period each way (4 ns in ``shift``)
+     - 60% of the period
 
 The ``rpt_ready`` path runs from the pin through the transfer condition and
 a buffer tree to the load enables of the 65 output registers, the buffer
@@ -940,6 +1007,51 @@ The read data path from a row SRAM into R1 takes the SRAM's clock-to-output
 at the 1.16 derate and gains the 40 ps of the early SRAM clock tap. The
 write data and address paths into the SRAMs lose those 40 ps and start from
 plain registers.
+
+
+Engineering changes
+===================
+
+The ECO stage sits between routing and the final stage. It reads the routed
+database and the change list ``flow/eco_changes.txt``, checks every line
+against the database, applies the changes and routes again only the nets
+they touch. The final stage, and so the GDS, the final netlist and sign-off,
+always read its output. The committed list is empty, and the stage then
+passes the routed database, DEF and SPEF on unchanged.
+
+The header of the change list gives its format. Five kinds of change are
+accepted: a resize to a cell of the same pins and functions, a swap to
+another threshold flavor, a buffer after a driver or in front of named load
+pins, the removal of a buffer, and the use of a spare cell in place of its
+ties. Names are written as the timing reports print them. The stage stops
+with an error, before anything is changed, on a line that it cannot read, on
+an unknown kind or cell, and on a name that matches no object or several.
+
+To try a change, write it to a list of your own and pass the list on each
+make call that reaches the stage, because a call without it goes back to the
+committed list and runs the stage again:
+
+::
+
+   make final ECO_CHANGES=build/my_changes.txt
+
+Only the new and resized cells are legalized. Every other cell is locked for
+that step. The wires of each net whose pins changed or moved are removed and
+routed again, first globally and then in detail, and the layout is extracted
+with the rules of the routing stage. The stage prints setup and hold at SS
+and FF in both modes before and after the changes, and the slack at the pins
+that each line touched. It stops after writing its output, so that the final
+stage does not run, when the changes add slew, capacitance or fanout
+violations, or leave a negative worst or total slack that is worse than
+before.
+
+A change must keep the function of the netlist, because the final netlist is
+proved equal to the RTL. Use a buffer or a pair of spare inverters, for
+example, and synthesize again for a change of logic.
+
+In the ``shift`` scenes the timer passes no edge through a clock gate whose
+test enable is held high, so the registers behind the gates are not timed
+there. Sign-off times them.
 
 
 Sign-off

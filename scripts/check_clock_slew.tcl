@@ -8,7 +8,10 @@ set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$resul
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 
 # Take sign-off's parasitics of the corner where they exist, else the router's
-set spef_file $results_dir/5_route.spef
+set spef_file $results_dir/5_eco.spef
+if {![file exists $spef_file]} {
+  set spef_file $results_dir/5_route.spef
+}
 set parasitics_dir [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "build/signoff/sketch_engine/parasitics"}]
 foreach file [glob -nocomplain $parasitics_dir/*.spef] {
   if {[string match -nocase "*[string tolower $corner]*" [file tail $file]]} {
