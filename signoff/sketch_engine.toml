@@ -95,3 +95,20 @@ scheme = "qualified"
 from = ["u_config_sync.status_data"]
 to = ["u_ring_node.mirror"]
 reason = "the core holds its status snapshot while the status request is up, and the ring loads the mirror only when the synchronized request rises"
+
+# Hand-off views, committed in views/ from make handoff
+[[rebuilt]]
+committed = "views/sketch_engine.lef"
+built = "build/handoff/sketch_engine.lef"
+
+[[rebuilt]]
+committed = "views/sketch_engine_*.lib"
+built = "build/handoff/sketch_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/sketch_engine_*.sdc"
+built = "build/handoff/sketch_engine_*.sdc"
+
+[[rebuilt]]
+committed = "views/grade.tcl"
+built = "build/handoff/grade.tcl"
