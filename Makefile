@@ -185,12 +185,19 @@ layout-checks: $(BUILD)/final/done
 	python3 scripts/check_trunk_layers.py $(FINAL_DEF) | tee $(BUILD)/checks/trunk_layers.log || failed=1; \
 	python3 scripts/check_slvt.py $(FINAL_DEF) | tee $(BUILD)/checks/slvt.log || failed=1; \
 	python3 scripts/utilization.py $(FINAL_DEF) | tee $(BUILD)/checks/utilization.log || failed=1; \
+	python3 scripts/buffer_report.py --def cts=$(FLOW_RESULTS)/4_cts.def --def final=$(FINAL_DEF) \
+		> $(BUILD)/checks/buffer_report.log || failed=1; \
+	grep -E '^buffer_report: (final|hold|repair buffers)' $(BUILD)/checks/buffer_report.log || true; \
 	for mode in $(CHECK_MODES); do \
 		for corner in $(CHECK_CORNERS); do \
 			CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(FINAL_DEF) \
 				CHECK_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics $(OPENROAD) scripts/check_clock_slew.tcl \
 				> $(BUILD)/checks/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
 			grep '^check_clock_slew:' $(BUILD)/checks/clock_slew_$${mode}_$$corner.log || true; \
+			REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DEF=$(FINAL_DEF) \
+				REPORT_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics $(OPENROAD) scripts/report_paths.tcl \
+				> $(BUILD)/checks/paths_$${mode}_$$corner.log 2>&1 || failed=1; \
+			grep '^report_paths:' $(BUILD)/checks/paths_$${mode}_$$corner.log || true; \
 		done; \
 	done; \
 	exit $$failed
