@@ -6,7 +6,7 @@ The sketch engine counts packets per IPv4 destination in a reversible
 count-min sketch and reports every key whose count changed by at least a
 threshold between the two last closed epochs. One engine sits in each
 400 Gb/s pipe of an access router. It is one flat hardened block,
-``sketch_engine``, in ASAP7 at 1.0 GHz, with about 50,000 placed cells, six
+``sketch_engine``, in ASAP7 at 1.0 GHz, with about 59,000 placed cells, six
 row SRAMs of 256 x 256 bits, a heavy-bucket list SRAM of 256 x 64 bits and a
 report queue SRAM of 256 x 64 bits.
 
@@ -297,9 +297,43 @@ Units and pipeline
      -
      - 48,000
 
-Clock tree, scan and repair bring this to about the planned 50,000 placed
-instances. Each added row costs about 2,800 cells and one macro. The row
-count is checked at the first synthesis.
+Each added row costs about 2,800 cells and one macro. The row count is
+checked at the first synthesis.
+
+The planned size is corrected from the layout of the frozen RTL on the
+frozen outline (flow of commit ``89906fa``, the build that the hand-off
+views in views/ come from). Synthesis at ``ROWS`` 6 gives 49,803 cells.
+Scan, the clock trees, repair and the spare cells bring the placed count to
+59,372, against the requirement's 50,000 or so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Placed cells, without taps, end caps and fill
+     - Count
+   * - synthesized cells, after the scan swap and the repairs' resizing
+     - 49,154
+   * - logic rebuilt by setup repair
+     - 1,037
+   * - repair buffers for slew and load
+     - 5,447
+   * - hold cells (565 on scan links, 562 at SRAM inputs, 1,068 on
+       functional paths)
+     - 2,195
+   * - clock tree buffers
+     - 882
+   * - spare cells
+     - 612
+   * - input port buffers
+     - 45
+   * - total
+     - 59,372
+
+Taps and end caps add 8,218 cells. Most repair buffers sit on long data
+nets, whose wire synthesis prices at about two thirds of the placed figure,
+and 963 of them on ``scan_en``. The trials against them are recorded in
+runs/.
 
 The front end is ``header_input`` (two stages), ``key_mix`` (four), a
 broadcast register to the rows, then ``row_hash`` with its address register.
@@ -689,8 +723,14 @@ Test
 The block has full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Chains do not mix clock domains. The ring domain takes
 as many chains as keeps its chains no longer than the core's, and the rest
-are on ``clk``, balanced. The split is fixed from the flop counts of the
-first scan netlist. Scan ports stand in the RTL with the outputs tied low
+are on ``clk``, balanced: 14 chains of 851 or 852 flops on ``clk`` and 2
+of 470 on ``ring_clk``. The split is fixed from the flop counts of the
+first scan netlist. The chains are stitched after the clock tree is built
+and before hold repair. The flops of each domain are grouped by the leaf net
+on their clock pin, leaves follow each other by position, and the flops of
+a leaf are taken by nearest neighbour, so that most links join two flops of
+one leaf and need no hold cell. No chain ends on a synchronizer's first
+stage, and the spare flops are on no chain. Scan ports stand in the RTL with the outputs tied low
 until the flow replaces the flops and stitches the chains. In ``shift``
 mode both clocks run at 10 ns and ``test_mode`` is 1, so scan controls both
 resets directly.
@@ -1075,7 +1115,9 @@ The project's own scripts cover what the sign-off command does not measure:
 utilization, skew, insertion delay, clock slew at every pin of the trees at
 every corner, trunk layers, the SLVT share, a scan shift simulation through
 every chain, and a four-state simulation in which no control output is
-unknown after reset. CI runs the lock, design and testbench checks, the flow
+unknown after reset. The layout checks also print the three worst setup and
+hold endpoints of each mode and corner and the hold and repair buffers by
+class, and the hand-off views are each checked against the routed design. CI runs the lock, design and testbench checks, the flow
 through global placement with its early sign-off run, equivalence of its
 netlist with the RTL, mutants once the testbench passes, coverage from RTL
 freeze on, and the floorplan check (utilization, keep-out, pin
