@@ -204,7 +204,7 @@ layout-checks: $(BUILD)/final/done
 
 # Sign-off of the final layout, then the own checks
 # The hand-off views are built first, because sign-off compares the committed
-# ones with them. SIGNOFF_FLAGS takes --record or --release.
+# ones with them. SIGNOFF_FLAGS takes --record or --release, never both.
 SIGNOFF_FLAGS =
 
 signoff: final
@@ -314,9 +314,11 @@ views:
 
 # Release
 # From a clean checkout and an empty build folder: the whole flow, the
-# hand-off views, sign-off with the release bars and its record, the own
-# checks, and the manifest again with the verdict on this GDS.
+# hand-off views, sign-off with the release bars, the own checks, and the
+# manifest again with the verdict on this GDS. The release compares its
+# figures with runs/signoff.csv, which an earlier run of the same layout
+# writes (make signoff SIGNOFF_FLAGS=--record).
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record" || failed=1; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || failed=1; \
 	$(MAKE) manifest || failed=1; \
 	exit $${failed:-0}
