@@ -304,7 +304,7 @@ The planned size is corrected from the layout of the frozen RTL on the
 frozen outline (flow of commit ``89906fa``, the build that the hand-off
 views in views/ come from). Synthesis at ``ROWS`` 6 gives 49,803 cells.
 Scan, the clock trees, repair and the spare cells bring the placed count to
-59,372, against the requirement's 50,000 or so:
+59,364, against the requirement's 50,000 or so:
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ Scan, the clock trees, repair and the spare cells bring the placed count to
    * - Placed cells, without taps, end caps and fill
      - Count
    * - synthesized cells, after the scan swap and the repairs' resizing
-     - 49,154
+     - 49,146
    * - logic rebuilt by setup repair
      - 1,037
    * - repair buffers for slew and load
@@ -328,9 +328,9 @@ Scan, the clock trees, repair and the spare cells bring the placed count to
    * - input port buffers
      - 45
    * - total
-     - 59,372
+     - 59,364
 
-Taps and end caps add 8,218 cells. Most repair buffers sit on long data
+Taps and end caps add 8,218 cells, and the eight macros are not counted. Most repair buffers sit on long data
 nets, whose wire synthesis prices at about two thirds of the placed figure,
 and 963 of them on ``scan_en``. The trials against them are recorded in
 runs/.
