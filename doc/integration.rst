@@ -10,12 +10,13 @@ at the north-east is left free for the chip's thermal and aging monitor. This
 guide tells you how to place, power, clock and time the block in a chip. What
 the ports and registers do is described in the Sketch engine interface.
 
-The views in views/ were written from the layout of run 7, the full sign-off
-run of commit ``333f6ec`` recorded in runs/. That layout is on the first
-outline of 184.464 x 275.670 um. The floorplan now draws the frozen outline of
-194.076 x 289.980 um, and no views of that outline exist yet. Positions and
-timing figures below are from run 7 unless another source is named, so take
-them again from the views of the run that you integrate.
+The figures below come from run 12, the full sign-off of commit ``940e9de``
+on the frozen outline of 194.076 x 289.980 um, unless another source is
+named. The views in views/ were written from a later build of the same layout
+(the flow of commit ``89906fa``, with an empty ECO change list), whose final
+DEF is equal to that of run 12 byte for byte. The recorded sign-off (run 13)
+and the release run (run 14) rebuild that same layout, so the figures hold for
+the released block too.
 
 
 Hand-off views
@@ -35,7 +36,7 @@ flat constraints and the grade script into views/.
    * - ``sketch_engine.lef``
      - floorplan, placement and routing of the chip
    * - ``sketch_engine.gds``
-     - GDS merge, DRC and LVS of the chip
+     - GDS merge, DRC and LVS of the chip. The SRAMs are black boxes in it.
    * - ``sketch_engine_physical.v``
      - LVS, because it holds the taps and fillers
    * - ``sketch_engine.v``
@@ -63,16 +64,27 @@ flat constraints and the grade script into views/.
 
 Each timing model is written on its own for one corner and carries the
 grade's derates on every arc. It leaves out the port driving cells and the
-clock uncertainty, so your constraints supply both. In the flat constraint
-files the input and output delays count from the clock pin of one named
-register near the mean arrival at SS (``u_bucket_scan.diff[141]$_DFF_P_`` on
-``clk`` and ``u_ring_node.staging_epoch_length[30]$_DFFE_PP_`` on
-``ring_clk`` in run 7). That register changes from run to run.
+clock uncertainty, so your constraints supply both. The models are of the
+functional mode, with ``scan_en`` held at 0, so the scan ports have no arcs
+in them. Time scan shift flat, from ``sketch_engine.v``, its SPEF and
+``sketch_engine_shift.sdc``. In the flat constraint files the input and
+output delays count from the clock pin of one named register near the mean
+arrival at SS (``u_reverse_hash.list_row[5].index[33]$_DFF_P_`` on ``clk``
+and ``u_ring_node.holding[23]$_DFFE_PP_`` on ``ring_clk`` in run 12). That
+register changes from run to run.
 
-The models and the SPEF files are taken from the extraction of the routing
-stage, not from the one that sign-off makes. On run 7 the model writer read
-+39.1 ps of setup at SS with that extraction and no drivers, where sign-off
-read +51.5 ps.
+The models and the SPEF files are taken from the extraction that the ECO
+stage writes with the router's rules, not from the one that sign-off makes.
+With an empty change list it is the extraction of the routing stage. On the
+layout of run 12 the model writer read +46.7 ps of setup at SS with that
+extraction and no drivers, where sign-off read +47.8 ps.
+
+The GDS is written again by every build, and its bytes differ between builds
+of the same layout. Take the GDS from a hand-off set whose manifest gives the
+sign-off verdict on that GDS. In run 12 sign-off ran its DRC deck on 116 of
+the 580 windows of the die, and its LVS traced the metal to the cell pins without
+device extraction, because the kit has no LVS deck. Run DRC over the whole
+block in your chip run.
 
 
 Outline and pins
@@ -80,7 +92,7 @@ Outline and pins
 
 The LEF describes a ``CLASS BLOCK`` macro with its origin at the lower left
 corner. It has 155 signal pins at the die edge, each 0.024 um wide and
-0.084 um deep, and two supply pins on M9.
+0.084 um deep, and two supply pins on M9. Positions are pin centers.
 
 .. list-table::
    :header-rows: 1
@@ -90,50 +102,46 @@ corner. It has 155 signal pins at the die edge, each 0.024 um wide and
      - Layer
      - Pins
      - Count
-     - Position in run 7 (um)
+     - Position in run 12 (um)
    * - west
      - M4
      - ``hdr_valid``, ``hdr_key[31:0]``
      - 33
-     - y 68.93 to 72.00
+     - y 72.59 to 85.84
    * - east
      - M4
      - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_ready``
      - 66
-     - y 89.76 to 108.00
+     - y 97.55 to 111.85
    * - south
      - M5
      - ``clk``
      - 1
-     - x 92.26
+     - x 97.07
    * - south
      - M5
      - ``ring_clk``, ``ring_in_valid``, ``ring_in_data[7:0]``,
        ``ring_out_valid``, ``ring_out_data[7:0]``, ``rst_n``,
        ``ring_rst_n``, ``test_mode``, ``scan_en``
      - 23
-     - x 128.35 to 134.02
+     - x 130.38 to 144.88
    * - south
      - M5
      - ``scan_out[15:0]``
      - 16
-     - x 151.39 to 153.50
+     - x 154.19 to 156.11
    * - south
      - M5
      - ``scan_in[15:0]``
      - 16
-     - x 2.02 to 2.79 (chains 0 to 2 and 10 to 15), x 181.15 to 182.40
-       (chains 3 to 9)
+     - x 2.03 to 2.41 (chains 0 and 10 to 13), x 190.00 to 192.01
+       (chains 1 to 9, 14 and 15)
 
 The floorplan script places the pins by rule, so they move with the outline.
 The header pins lie between 25% and 85% of the die height. The report pins lie
 between 25% of the die height and 2 um below the keep-out. ``clk`` is placed
 at the middle of the south edge, and the other south pins anywhere on that
 edge. Every pin keeps 2 um from the corners.
-
-The Sketch engine specification, section Macros, pins and grid, puts ``clk``
-and ``ring_clk`` on M7. The floorplan script places both on M5 like the other
-south pins, and the LEF gives M5. Connect to the layer that the LEF gives.
 
 
 Routing over the block
@@ -151,7 +159,7 @@ Routing over the block
      - open
    * - M6, M7
      - obstructed
-     - open, except where the block routes there (no such wire in run 7)
+     - open, except where the block routes there (no such wire in run 12)
    * - M8
      - obstructed, the block's supply mesh
      - obstructed
@@ -159,12 +167,14 @@ Routing over the block
      - supply pins, open between them
      - supply pins, open between them
 
-The keep-out of run 7 spans x 160.464 to 184.464 um and y 251.670 to
-275.670 um. It holds no rows, cells, pins or power on M1 to M5, and the
-block's router is kept off those layers there. The router may still use M6
-and M7 over it, so check the LEF of your run for obstructions on those layers
-before you plan the monitor's wiring. The M9 straps cross the keep-out like
-the rest of the block.
+The keep-out spans x 170.076 to 194.076 um and y 265.980 to 289.980 um. It
+holds no rows, cells, pins or power on M1 to M5, and the block's router is
+kept off those layers there. The router may still use M6 and M7 over it. In
+run 12 it left no wire there, and the LEF has no obstruction on M1 to M7
+over the keep-out. A later layout can differ, so check the LEF that you
+integrate before you plan the monitor's wiring. M8 is obstructed over the
+whole block, and the M9 straps cross the keep-out like the rest of the
+block.
 
 
 Power
@@ -178,19 +188,19 @@ Power
      - Layer
      - Straps
      - Width
-     - Position in run 7
+     - Position in run 12
    * - ``VDD``
      - M9
-     - 17
+     - 18
      - 1.6 um
-     - x = 8.38 + 10.8 k um, k = 0 to 16
+     - x = 8.38 + 10.8 k um, k = 0 to 17
    * - ``VSS``
      - M9
-     - 17
+     - 18
      - 1.6 um
-     - x = 2.98 + 10.8 k um, k = 0 to 16
+     - x = 2.98 + 10.8 k um, k = 0 to 17
 
-The straps run north to south from y 1.071 to 274.599 um. Inside the block
+The straps run north to south from y 1.071 to 288.909 um. Inside the block
 the grid has M1 and M2 rails, M5 straps 0.12 um wide every 2.16 um, further
 M5 straps over the SRAMs that pick up their M4 supply pins, via stacks from M5
 to M8, and M8 and M9 straps of 1.6 um at a 10.8 um pitch. M6 and M7 carry
@@ -198,7 +208,7 @@ only the via stacks. Rails and M5 straps stop at the keep-out.
 
 The specification allows a static drop of 2% of the supply on each rail
 (14 mV at 0.7 V), all of it the block's own. Sign-off measures it with ideal
-supplies on the 17 straps of each net, at TT with the power of the workload
+supplies on the 18 straps of each net, at TT with the power of the workload
 run.
 
 .. list-table::
@@ -207,18 +217,18 @@ run.
 
    * - Rail
      - Limit
-     - Run 7
+     - Run 12
      - Worst point
    * - ``VDD``
      - 2% (14 mV)
-     - 0.63% (4.43 mV)
-     - ``u_list_ram.u_macro``
+     - 0.63% (4.41 mV)
+     - ``u_report_ram.u_macro``
    * - ``VSS``
      - 2% (14 mV)
-     - 0.61% (4.25 mV)
+     - 0.60% (4.18 mV)
      - ``u_report_ram.u_macro``
 
-The power in that run was 73.5 mW, about 105 mA at 0.7 V, and 63.0 mW of it
+The power in that run was 73.3 mW, about 105 mA at 0.7 V, and 62.9 mW of it
 was the SRAMs. The SRAM figures are the stated power of their models, so the
 drop is an estimate. The drop in your grid up to the straps comes on top of
 the block's 2%, so feed every strap along its length.
@@ -244,9 +254,10 @@ Clocks
      - 10 ns
      - ring node, asynchronous to ``clk``
 
-The clock checks of run 7, with a BUFx2 at each clock pin, measured the
-rising clock arrival at the registers of each tree. The mean is the insertion
-delay that the port budgets count from.
+The clock checks of run 12, with a BUFx8 at each clock pin and sign-off's
+extraction, measured the rising clock arrival at the registers of each tree
+in the functional mode. The mean is the insertion delay that the port budgets
+count from.
 
 .. list-table::
    :header-rows: 1
@@ -260,26 +271,26 @@ delay that the port budgets count from.
      - ``ring_clk`` range
      - Skew
    * - SS
-     - 367.8 ps
-     - 353.3 to 383.8 ps
-     - 30.5 ps
-     - 211.1 ps
-     - 208.3 to 214.0 ps
-     - 5.7 ps
+     - 350.4 ps
+     - 336.7 to 372.0 ps
+     - 35.2 ps
+     - 148.7 ps
+     - 138.2 to 154.7 ps
+     - 16.5 ps
    * - TT
-     - 275.1 ps
-     - 263.0 to 285.5 ps
-     - 22.5 ps
-     - 154.7 ps
-     - 151.8 to 157.7 ps
-     - 5.8 ps
+     - 262.2 ps
+     - 250.5 to 275.5 ps
+     - 25.0 ps
+     - 111.6 ps
+     - 101.9 to 117.2 ps
+     - 15.4 ps
    * - FF
-     - 222.8 ps
-     - 212.3 to 230.2 ps
-     - 17.9 ps
-     - 123.1 ps
-     - 120.0 to 126.2 ps
-     - 6.2 ps
+     - 212.0 ps
+     - 200.9 to 221.7 ps
+     - 20.8 ps
+     - 90.6 ps
+     - 81.5 to 96.2 ps
+     - 14.7 ps
 
 Balance your tree so that the block's registers see the same edge as the chip
 registers that they exchange data with. For clock tree synthesis, take each
@@ -288,8 +299,8 @@ balance at. With the models loaded, the timer takes the latency from their
 clock tree arcs instead. At an input slew of 20 ps these give, rising, the
 range below. The arcs take the early derates for the minimum and the late
 ones for the maximum, and the ``clk`` minimum is at an SRAM clock pin, which is
-tapped ahead of the registers. Their range is therefore much wider than the
-spread of the registers.
+tapped ahead of the registers (34 to 59 ps ahead of their mean at SS). Their
+range is therefore much wider than the spread of the registers.
 
 .. list-table::
    :header-rows: 1
@@ -299,23 +310,23 @@ spread of the registers.
      - ``clk`` model arcs
      - ``ring_clk`` model arcs
    * - SS
-     - 235.7 to 376.8 ps
-     - 147.4 to 192.8 ps
+     - 247.6 to 397.3 ps
+     - 112.5 to 161.4 ps
    * - TT
-     - 182.8 to 285.3 ps
-     - 112.6 to 147.2 ps
+     - 187.2 to 296.3 ps
+     - 85.3 to 124.5 ps
    * - FF
-     - 152.7 to 233.7 ps
-     - 92.6 to 121.7 ps
+     - 152.4 to 240.2 ps
+     - 69.7 to 103.1 ps
 
 Clock transitions are limited to 60 ps at every pin of both trees, the nets
 from the clock pins included. The models give the clock pins only the 120 ps
 data limit, so set the 60 ps limit on ``clk`` and ``ring_clk`` in your own
-constraints. Run 7 was checked with a BUFx2 driving each clock pin, and the
-two clock pin nets reached about 68 ps at SS. The constraints now model a
-BUFx8 with 10 fF at each clock pin, and the records hold no layout check with
-it yet. Drive each clock pin at least as strongly as a BUFx8 placed next to
-the pin.
+constraints, as the flat constraint files do. The constraints model a BUFx8
+with 10 fF at each clock pin. With that driver the worst transition in run 12
+was 52.1 ps, at the input of a ``ring_clk`` tree buffer at SS, and the nets
+from the clock pins were no worse. Drive each clock pin at least as strongly
+as a BUFx8 placed next to the pin.
 
 
 Resets
@@ -355,10 +366,11 @@ Port budgets
 
 A budget is the time that the chip takes outside the block. Input and output
 delays count from the mean clock arrival at the block's registers, not from
-the clock pin. The ``clk`` port registers sit within 14.1 ps of that mean at
-SS in run 7, against a limit of 50 ps. The maximum is the latest arrival at an
+the clock pin. The ``clk`` port registers sit within 13.6 ps of that mean at
+SS in run 12, against a limit of 50 ps. The maximum is the latest arrival at an
 input or the time the chip needs after an output. The minimum is 0 ps on
-every port in both modes.
+every port in both modes. The block's own constraints time the inputs 20 ps
+tighter, as described in Drivers and hold at the inputs.
 
 .. list-table::
    :header-rows: 1
@@ -413,28 +425,31 @@ every port in both modes.
      - 4 ns
      - 0 ps
 
-The scan ports get 40% of their chain's clock period on each side. The
-Sketch engine specification, section Timing budgets, gives them 5 ns in
-``shift``, but the constraints that sign-off checks give 4 ns, so plan for
-4 ns. ``test_mode`` and ``scan_en`` are held constant in each mode and are
-not timed.
+The scan ports get 40% of their chain's clock period on each side.
+``test_mode`` and ``scan_en`` are held constant in each mode and are not
+timed.
 
 Drivers and hold at the inputs
 ------------------------------
 
 The block's constraints model the chip as a BUFx2 at every input, a BUFx8 at
-each clock pin and 10 fF on every port. Run 7 was signed off with a BUFx2 at
-the clock pins as well. The timing models leave the drivers out, so your
+each clock pin and 10 fF on every port, and the flat constraint files carry
+the same drivers and loads. The timing models leave the drivers out, so your
 timer times each port with your own driver and wire.
 
-Hold at the inputs depends on that driver. On the layout of run 7, sign-off
-with the modelled drivers read +8.2 ps of hold at FF. The hand-off check of
-the same layout, timed without drivers as the models are, read -6.6 ps at FF
-and -1.3 ps at TT (+9.3 ps at SS). Every path below zero there starts at an
-input port. At FF these are ``hdr_key[20]`` (-6.6 ps), ``hdr_key[12]``,
-``scan_in[0]``, ``scan_in[2]``, ``scan_in[5]`` and the nine ring inputs, and
-at TT ``scan_in[2]`` alone. Hold repair at these inputs counted on the delay
-of the modelled BUFx2, so you must do the following:
+The constraints time the inputs for hold as if they changed 20 ps before the
+mean register arrival (a minimum input delay of -20 ps, against the budgets'
+0 ps), so that the block also holds when your drivers are faster than the
+modelled BUFx2. On the
+layout of run 12, sign-off with the modelled drivers read +10.0 ps of hold at
+the inputs at FF. Timed without drivers, as the models are, and with the
+20 ps lead, the inputs read -9.3 ps at FF, which is about +10.7 ps at the
+0 ps minimum of the budgets. The log of the FF timing model therefore reports
+a hold slack of -9.3 ps. The sessions of the TT and SS models, timed the same
+way, read +1.3 ps and +20.1 ps.
+
+The hold arcs of the models carry the block's hold requirement at every
+input, independent of the lead. You must do the following:
 
 * Time hold at every input of the block at TT and FF with the models, your
   real drivers and your extracted wires.
@@ -444,8 +459,8 @@ of the modelled BUFx2, so you must do the following:
   register arrival in the first clock table, which is the 0 ps minimum of
   the budgets.
 
-The models give each output's delay for loads up to 92 fF and limit its
-transition to 120 ps. The block's sign-off assumed 10 fF.
+The models give each output's delay for loads up to 92 fF (more on some scan
+outputs) and limit its transition to 120 ps. The block's sign-off assumed 10 fF.
 
 
 Grade and derates
@@ -485,8 +500,8 @@ same derates to the whole chip, set those of the block's instance back to
 and SPEF, source ``grade.tcl`` as it is.
 
 SLVT cells are limited to 28% of instances, for the leakage budget of a
-fanless enclosure. Run 7 used 1,706 SLVT cells of 73,981 (2.3%), with 24.9%
-LVT and 72.8% RVT, and its leakage was 1.1 mW of the 73.5 mW at TT.
+fanless enclosure. Run 12 used 2,560 SLVT cells of 59,364 (4.3%), with 31.3%
+LVT and 64.4% RVT, and its leakage was 1.1 mW of the 73.3 mW at TT.
 
 
 Test
@@ -525,7 +540,7 @@ those of the core.
 
    * - Chains
      - Clock
-     - Flops in each chain, run 7
+     - Flops in each chain, run 12
    * - 0 to 13
      - ``clk``
      - 851 or 852
@@ -533,11 +548,10 @@ those of the core.
      - ``ring_clk``
      - 470
 
-Run 7 holds 12,860 scan flops, and the scan shift simulation of its final
-netlist passes through all 16 chains. The order of the flops changes from run
-to run, so take it from the netlist of your run. Each flop feeds the next from
-its QN output, the only output of the kit's scan flop, so the data inverts at
-every flop. No chain ends on the first stage of a synchronizer. Spare flops
+The chains of run 12, traced from its final netlist, hold all 12,860 scan
+flops. The order of the flops changes from run to run, so take it from the
+netlist that you integrate. Each flop feeds the next from its QN output, the
+only output of the kit's scan flop, so the data inverts at every flop. No chain ends on the first stage of a synchronizer. Spare flops
 are left off the chains.
 
 
@@ -569,30 +583,38 @@ holds the whole cluster, so no cluster stands in a macro halo or the keep-out.
    * - ``TIELOx1_ASAP7_75t_L``
      - 1
 
-Every input of a cluster is tied low, the flop's clock included, so the spare
-flop holds 0 and is on no clock tree. Spare instances are named
-``spare_c<column>_r<row>_<kind>_<index>``, and the tie cell
-``spare_c<column>_r<row>_tie_low``. Treat the spare flops as non-scan cells
-in your test flow. The layout of run 7 has no spare cells. The leaf run of
-the record Scan chains by clock leaf in runs/ placed 68 clusters, 612 cells,
-on the frozen outline.
+Run 12 holds 68 clusters, 612 cells. Every input of a cluster is tied low,
+the flop's clock included, so the spare flop holds 0 and is on no clock tree.
+Spare instances are named ``spare_c<column>_r<row>_<kind>_<index>``, and the
+tie cell ``spare_c<column>_r<row>_tie_low``. Treat the spare flops as
+non-scan cells in your test flow. A spare flop that a change puts to use is
+neither scanned nor reset, and its clock pin joins a clock leaf up to 15 um
+away.
 
 An ECO stage runs between routing and the final stage. It reads the change
 list flow/eco_changes.txt, checks every line against the routed database and
 only then applies the changes and routes again the nets they touch. It
 accepts a resize, a change of threshold flavor, a buffer, the removal of a
 buffer and the use of a spare cell. The committed list is empty, and the
-stage then passes the routed layout on unchanged. A change must keep the
-function of the netlist, because the final netlist is proved equal to the RTL.
-The rules are given in the Sketch engine specification, section Engineering
-changes.
+stage then passes the routed layout on unchanged, as it did for the views in
+views/. A change must keep the function of the netlist, because the final
+netlist is proved equal to the RTL. The stage does not refuse changes to the
+base layers, so a fix meant for the metal layers alone must be seen in the
+stage's report to use spare cells only. The hand-off views read the stage's
+extraction, so they follow a change. The rules are given in the Sketch engine
+specification, section Engineering changes.
 
 
 Open items
 ==========
 
-The block is not signed off. The full sign-off of run 7 ended in SIGNOFF FAIL
-with 27 checks passed, and the open items are kept in signoff/pending.
+In run 12 every sign-off check passed but two. The record check failed
+because the run was made without a sign-off record, and the gate-level
+simulation check failed because signoff/pending still listed it, although
+every gate-level run passed from every start on both netlists. That entry has
+since been removed. The items below stay open. The first two
+are kept in signoff/pending, and the others are limitations listed in the
+Sketch engine design review.
 
 .. list-table::
    :header-rows: 1
@@ -600,25 +622,14 @@ with 27 checks passed, and the open items are kept in signoff/pending.
 
    * - Item
      - State
-   * - gate-level simulation
-     - failed in run 7 on a fault in the bench, which is fixed. Five runs on
-       the final netlist pass, and the whole check has not been run again.
-   * - sign-off record
-     - run 7 was made without a record
-   * - clock slew at the clock pins
-     - about 68 ps at SS in run 7 with a BUFx2 model, against 60 ps, and not
-       yet checked with the BUFx8 model
-   * - outline
-     - run 7 is on the first outline, at 57.6% utilization and 73,981 placed
-       cells against 52% and about 50,000. The floorplan now draws the frozen
-       outline, which has not been through sign-off.
-   * - hand-off views
-     - written from run 7 and checked, now in views/. The list of open items
-       still names them as not written.
-   * - hold at the inputs
-     - -6.6 ps at FF without drivers, see Drivers and hold at the inputs
-   * - parasitics of the views
-     - the hand-off reads the SPEF of the routing stage, which matches the
-       final layout only while the change list is empty
+   * - placed cells
+     - 59,364 placed cells without taps against about 50,000. The
+       specification's planned size is corrected to that figure.
    * - counter saturation
      - beyond the bench's time budget, checked by a unit bench
+   * - timing models
+     - functional mode only. Time scan shift flat, see Hand-off views.
+   * - metal-only changes
+     - the ECO stage does not refuse changes to the base layers
+   * - used spare flop
+     - neither scanned nor reset, see Spare cells and engineering changes
