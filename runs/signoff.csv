@@ -1,0 +1,16 @@
+name,figure,value
+sketch_engine,bench_headers_per_kcycle,500.4
+sketch_engine,cell_area_um2,9522.42
+sketch_engine,core_area_um2,55237.3
+sketch_engine,die_area_um2,56278.2
+sketch_engine,die_aspect,1.49416
+sketch_engine,excepted_endpoints,8880
+sketch_engine,exceptions,12
+sketch_engine,hold_slack_ns,0.009709
+sketch_engine,max_delays_ns,11
+sketch_engine,period_ns,1
+sketch_engine,power_mw,73.2972
+sketch_engine,setup_slack_ns,0.047801
+sketch_engine,synth_cells,49803
+sketch_engine,timed_endpoints,55043
+sketch_engine,wire_length_um,471292
