@@ -5,8 +5,10 @@ Each row is one run of the flow that decided something. The records beside
 this table give the reports, the cause and what followed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
-estimates. Cell area is the standard-cell area without macros, taps included
-in runs 2, 4 and 5 and left out in runs 3 and 7.
+estimates. Runs 8 to 10 give the router's extraction after detailed routing,
+and runs 11 to 14 sign-off's. Cell area is the standard-cell area without
+macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
+to 14 built the same layout byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +86,69 @@ in runs 2, 4 and 5 and left out in runs 3 and 7.
      - 0
      - 0
      - 10,348
+   * - 8
+     - frozen outline, spare cells
+     - routing
+     - +33.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - -
+   * - 9
+     - chains by clock leaf
+     - GDS
+     - +20.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,517
+   * - 10
+     - planned scan_en tree (not kept)
+     - routing
+     - +29.1
+     - 0
+     - +9.1
+     - 0
+     - -
+     - 9,479
+   * - 11
+     - ECO stage, spare inverter pair
+     - sign-off, subset
+     - +47.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - -
+   * - 12
+     - closing layout
+     - full sign-off
+     - +47.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,522
+   * - 13
+     - closing layout
+     - recorded sign-off
+     - +47.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,522
+   * - 14
+     - closing layout
+     - release
+     - +47.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 9,522
 
 The records are:
 
@@ -93,3 +158,8 @@ The records are:
 * `Runs 4 and 5, the point query path <04_point_query.rst>`_
 * `Run 6, power grid via stacks <05_grid_vias.rst>`_
 * `Run 7, first full sign-off <06_first_signoff.rst>`_
+* `Run 8, frozen outline and spare cells <07_frozen_outline.rst>`_
+* `Run 9, scan chains by clock leaf <08_scan_by_leaf.rst>`_
+* `Run 10, repair buffers at their cause <09_repair_buffers.rst>`_
+* `Run 11, the ECO stage <10_eco_stage.rst>`_
+* `Runs 12 to 14, closing sign-off and release <11_closing_signoff.rst>`_
