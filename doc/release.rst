@@ -126,3 +126,7 @@ Known limitations
 * A metal-only fix through the ECO stage must be held to spare cells by
   whoever writes the change list, because the stage does not refuse
   base-layer changes.
+* The abstract obstructs M8 over the whole block, the keep-out included,
+  because the block's supply mesh runs there. The monitor in the keep-out
+  takes its supply from M9 or from beside the block, which the chip must
+  agree on.
