@@ -143,6 +143,15 @@ Headers taken while the core is in reset are ignored and not counted. A
 maintenance operation (clear, scan or query) never delays or displaces a
 header.
 
+A source that breaks the spacing rule corrupts the counts, and nothing at
+the ports shows it, so the block watches the rule. ``STATUS.HEADER_SPACING``
+is set when ``hdr_valid`` is high at two consecutive ``clk`` edges at which
+the core is out of reset, whether the engine is enabled, disabled or in an
+init sweep. A header at the first edge out of reset therefore does not pair
+with one at the edge before it (see Resets). The flag stays set until
+``CLEAR_FLAGS`` or a core reset, and the headers that broke the rule still
+have an unspecified outcome.
+
 
 Epochs and reports
 ==================
@@ -611,11 +620,14 @@ those of the core after its reset, as the mirror shows them.
      - ``COMMIT_ABORTED``
      - sticky on the ring side, the last commit was aborted by a core reset
        (see Commits)
+   * - 12
+     - ``HEADER_SPACING``
+     - sticky, headers arrived in consecutive cycles (see Headers)
    * - 31:16
      - ``ROWS``
      - the number of rows, a constant
 
-``CLEAR_FLAGS`` clears bits 5, 6, 8 and 9 of ``STATUS`` and the counters
+``CLEAR_FLAGS`` clears bits 5, 6, 8, 9 and 12 of ``STATUS`` and the counters
 ``HEADERS_APPLIED``, ``HEADERS_DROPPED``, ``REPORTS_QUEUED``,
 ``REPORTS_DROPPED``, ``LIST_DROPPED``, ``OVERRUNS``, ``CANDIDATES``,
 ``CLOSES_HELD`` and ``DECODES_SKIPPED``. It leaves ``EPOCH``,
@@ -797,6 +809,12 @@ resource, or says that the order is free.
    * - a header in the first cycles after ``rst_n`` rises
      - ignored while the core is still in reset, then counted as dropped
        (see Resets)
+   * - headers in consecutive cycles
+     - outcome of the headers not specified, ``HEADER_SPACING`` set in every
+       engine state (see Headers)
+   * - a header at the last edge in reset and one at the first edge out of
+       reset
+     - the first is ignored, and ``HEADER_SPACING`` is not set
    * - an epoch close during a scan
      - cannot happen, because the close is held until the scan completes
    * - an epoch close during a decode

@@ -203,6 +203,18 @@ every operation starts a slot. Because the source leaves at least one idle
 cycle between two headers, one register is enough for the aligner and no
 slot ever receives two headers.
 
+A source that breaks that rule can lose headers without any sign at the
+ports, so ``header_input`` watches it. It keeps the arrival of the
+previous cycle in one register and raises a one-cycle pulse on two arrivals
+in a row, in every engine state. ``epoch_control`` holds the pulse in the
+sticky flag ``HEADER_SPACING``, bit 12 of ``STATUS``, which ``CLEAR_FLAGS``
+and a core reset clear like the other core flags. The flag reaches the ring
+side in the status snapshot and mirror. An arrival is already gated by the
+delayed reset that drops headers sampled in reset, so a header at the first
+edge out of reset never pairs with one taken before it. The flag stands
+first in the status snapshot, so that the other fields keep their bit
+positions.
+
 A slot that carries no header is idle, and ``epoch_control`` fills it with
 one maintenance operation. A header never waits for maintenance, and
 maintenance only takes idle slots. Among maintenance operations the priority

@@ -43,6 +43,16 @@ SLOT_CYCLES = 2
 SWEEP_CYCLES = WORDS * SLOT_CYCLES
 DEFAULT_EPOCH_LENGTH = 500000
 
+# STATUS bits that the model keeps
+STATUS_ENABLED = 0
+STATUS_SWEEPING = 1
+STATUS_WARMUP = 4
+STATUS_LIST_OVERFLOW = 5
+STATUS_OVERRUN = 6
+STATUS_CLOSE_HELD = 7
+STATUS_MASK_IGNORED = 9
+STATUS_HEADER_SPACING = 12
+
 
 def parity(value):
     return value.bit_count() & 1
@@ -340,6 +350,7 @@ class Sketch:
         self.list_overflow = False
         self.overrun = False
         self.mask_ignored = False
+        self.header_spacing = False
         self.headers_applied = 0
         self.headers_dropped = 0
         self.reports_queued = 0
@@ -425,6 +436,33 @@ class Sketch:
 
     def clear(self):
         self.init_sweep()
+
+    def clear_flags(self):
+        self.list_overflow = False
+        self.overrun = False
+        self.mask_ignored = False
+        self.header_spacing = False
+        self.headers_applied = 0
+        self.headers_dropped = 0
+        self.reports_queued = 0
+        self.list_dropped = 0
+        self.overruns = 0
+        self.candidates = 0
+        self.closes_held = 0
+        self.decodes_skipped = 0
+
+    def status(self):
+        bits = {
+            STATUS_ENABLED: self.enabled and not self.sweeping,
+            STATUS_SWEEPING: self.sweeping,
+            STATUS_WARMUP: self.warmup,
+            STATUS_LIST_OVERFLOW: self.list_overflow,
+            STATUS_OVERRUN: self.overrun,
+            STATUS_CLOSE_HELD: self.close_held,
+            STATUS_MASK_IGNORED: self.mask_ignored,
+            STATUS_HEADER_SPACING: self.header_spacing,
+        }
+        return (self.rows << 16) | sum(1 << bit for bit, value in bits.items() if value)
 
     # Headers and queries
     def locate(self, key):
@@ -581,6 +619,8 @@ class Timeline:
         self.epoch_start = start
         self.scan_from = start
         self.sweep_end = None
+        self.last_header = None
+        self.spacing_cycle = None
 
     def _scan_left(self):
         return WORDS - self.sketch.scan_cursor
@@ -657,6 +697,10 @@ class Timeline:
                 sketch.set_threshold(value)
             else:
                 raise ValueError(f"unknown setting {name}")
+        elif item == "clear_flags":
+            # A spacing event in the clearing cycle still sets the flag
+            sketch.clear_flags()
+            sketch.header_spacing = self.spacing_cycle == cycle
         elif item == "clear":
             if sketch.enabled:
                 sketch.clear()
@@ -672,6 +716,13 @@ class Timeline:
                 sketch.enable()
                 self._start_sweep(cycle)
         else:
+            # Flag a header in the cycle after another. The hardware leaves the outcome of both headers
+            # unspecified, and the model still counts both.
+            if self.last_header == cycle - 1:
+                sketch.header_spacing = True
+                self.spacing_cycle = cycle
+            self.last_header = cycle
+
             # Give the header its slot, so the scan waits for the next one
             if self._scan_left():
                 self.scan_from = max(self.scan_from, cycle) + SLOT_CYCLES
@@ -679,8 +730,9 @@ class Timeline:
 
 
 def run_events(sketch, events, until=None, start=0):
-    # Events are (cycle, key) for a header, (cycle, "clear"), (cycle, "enable"), (cycle, "disable"),
-    # (cycle, ("epoch_length", cycles)) and (cycle, ("threshold", count)) for commits. The epoch
+    # Events are (cycle, key) for a header, (cycle, "clear"), (cycle, "clear_flags"), (cycle, "enable"),
+    # (cycle, "disable"), (cycle, ("epoch_length", cycles)) and (cycle, ("threshold", count)) for
+    # commits. A new Sketch stands for the core after its reset. The epoch
     # timer makes the closes. Every decode runs to its end at its scan end, which matches the
     # hardware only while each decode ends before the next close.
     timeline = Timeline(sketch, start)

@@ -11,6 +11,7 @@ from model.sketch_model import (
     FIELD_WIDTHS,
     MIX_MULTIPLIERS,
     SLOT_CYCLES,
+    STATUS_HEADER_SPACING,
     SWEEP_CYCLES,
     UNMIX_MULTIPLIERS,
     WORDS,
@@ -358,6 +359,47 @@ class FullEpochTest(unittest.TestCase):
         self.assertTrue(sketch.warmup)
         sketch.enable()
         self.assertTrue(sketch.warmup)
+
+
+class SpacingTest(unittest.TestCase):
+    def spacing_bit(self, sketch):
+        return (sketch.status() >> STATUS_HEADER_SPACING) & 1
+
+    def test_one_idle_cycle_keeps_flag_low(self):
+        print("spacing: headers one idle cycle apart, from even and odd cycles, never set HEADER_SPACING")
+        sketch = Sketch(epoch_length=LENGTH)
+        events = steady(0x0E000001, 100, 400, 2) + steady(0x0E000002, 401, 700, 2)
+        run_events(sketch, events, until=1000)
+        self.assertFalse(sketch.header_spacing)
+        self.assertEqual(self.spacing_bit(sketch), 0)
+        self.assertEqual(sketch.headers_applied, len(events))
+
+    def test_back_to_back_sets_flag(self):
+        print("spacing: headers in consecutive cycles set HEADER_SPACING when enabled, disabled or sweeping")
+        for first in (100, 101):
+            for state in ("enabled", "disabled", "sweeping"):
+                sketch = Sketch(epoch_length=LENGTH)
+                events = [(first, 0x0E000003), (first + 1, 0x0E000004)]
+                if state == "disabled":
+                    events.append((first - 50, "disable"))
+                elif state == "sweeping":
+                    events.append((first - 50, "clear"))
+                run_events(sketch, events, until=first + 10)
+                with self.subTest(first=first, state=state):
+                    self.assertEqual(sketch.sweeping, state == "sweeping")
+                    self.assertTrue(sketch.header_spacing)
+                    self.assertEqual(self.spacing_bit(sketch), 1)
+
+    def test_clear_flags(self):
+        print("spacing: CLEAR_FLAGS clears HEADER_SPACING, and an event in the clearing cycle sets it")
+        for pair_end, expected in ((499, False), (500, True), (501, True)):
+            sketch = Sketch(epoch_length=LENGTH)
+            events = [(100, 0x0E000005), (101, 0x0E000006)]
+            events += [(pair_end - 1, 0x0E000007), (pair_end, 0x0E000008), (500, "clear_flags")]
+            run_events(sketch, events, until=600)
+            with self.subTest(pair_end=pair_end):
+                self.assertEqual(sketch.header_spacing, expected)
+        self.assertFalse(Sketch().header_spacing)
 
 
 if __name__ == "__main__":

@@ -24,6 +24,7 @@ module epoch_control
   input  logic maint_grant,
   input  logic header_applied,
   input  logic header_dropped,
+  input  logic header_spacing,
 
   // Rows
   output logic [3:0] epoch_tag,
@@ -124,6 +125,7 @@ module epoch_control
   logic list_overflow_flag;
   logic overrun_flag;
   logic report_drop_flag;
+  logic header_spacing_flag;
   logic mask_ignored_flag;
 
   // Counters
@@ -385,6 +387,7 @@ module epoch_control
       list_overflow_flag <= 1'b0;
       overrun_flag <= 1'b0;
       report_drop_flag <= 1'b0;
+      header_spacing_flag <= 1'b0;
       mask_ignored_flag <= 1'b0;
       held_before <= 1'b0;
       report_pushed_before <= 1'b0;
@@ -392,6 +395,7 @@ module epoch_control
       list_overflow_flag <= (list_overflow_flag & ~clear_counts) | list_overflow;
       overrun_flag <= (overrun_flag & ~clear_counts) | overrun_now;
       report_drop_flag <= (report_drop_flag & ~clear_counts) | report_dropped;
+      header_spacing_flag <= (header_spacing_flag & ~clear_counts) | header_spacing;
       mask_ignored_flag <= (mask_ignored_flag & ~clear_counts) | (commit_enabled & keys_differ);
       held_before <= held;
       report_pushed_before <= report_pushed;
@@ -458,6 +462,7 @@ module epoch_control
 
   // Assemble the status snapshot
   always_comb begin
+    status.header_spacing = header_spacing_flag;
     status.flags = 10'h000;
     status.flags[STATUS_ENABLED] = enabled;
     status.flags[STATUS_SWEEPING] = sweeping;

@@ -18,13 +18,15 @@ module header_input
   output logic        op_valid,
   output logic [1:0]  op_type,
   output logic [31:0] op_key,
-  output logic        slot_phase
+  output logic        slot_phase,
+  output logic        header_spacing
 );
 
   logic        port_valid;
   logic [31:0] port_key;
   logic        reset_delayed;
   logic        arrived;
+  logic        arrived_before;
   logic        held_valid;
   logic [31:0] held_key;
   logic        header;
@@ -42,6 +44,15 @@ module header_input
 
   // Ignore a header captured while the reset was still asserted
   assign arrived = port_valid & ~reset_delayed;
+
+  // Header spacing
+  // A header needs an idle cycle after it. Two arrivals in a row break the rule, whatever the
+  // state of the engine; arrived is already low for a pin sampled while the core was in reset.
+  always_ff @(posedge clk) begin
+    arrived_before <= arrived;
+  end
+
+  assign header_spacing = arrived & arrived_before;
 
   // Slot phase, 0 in the read cycle of the slot
   always_ff @(posedge clk) begin

@@ -162,6 +162,7 @@ module ring_node
           read_value = {16'(ROWS), 6'h00, mirror.flags};
           read_value[STATUS_CORE_IN_RESET] = core_in_reset;
           read_value[STATUS_COMMIT_ABORTED] = commit_aborted;
+          read_value[STATUS_HEADER_SPACING] = mirror.header_spacing;
         end
         REG_EPOCH: read_value = {21'h0, mirror.epoch};
         REG_HEADERS_APPLIED: read_value = mirror.headers_applied;

@@ -71,6 +71,7 @@ module sketch_engine
   logic [31:0] maint_key;
   logic maint_grant;
   logic header_applied;
+  logic header_spacing;
   logic header_dropped;
   logic op_valid;
   logic [1:0] op_type;
@@ -238,6 +239,7 @@ module sketch_engine
     .maint_key(maint_key),
     .maint_grant(maint_grant),
     .header_applied(header_applied),
+    .header_spacing(header_spacing),
     .header_dropped(header_dropped),
     .epoch_tag(epoch_tag),
     .scan_returned(row_scan_valid[0]),
@@ -283,8 +285,9 @@ module sketch_engine
     .op_type(op_type),
     .op_key(op_key),
     /* verilator lint_off PINCONNECTEMPTY */
-    .slot_phase()
+    .slot_phase(),
     /* verilator lint_on PINCONNECTEMPTY */
+    .header_spacing(header_spacing)
   );
 
   // Key mix

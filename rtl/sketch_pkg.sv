@@ -57,6 +57,7 @@ package sketch_pkg;
   localparam int unsigned STATUS_MASK_IGNORED = 9;
   localparam int unsigned STATUS_CORE_IN_RESET = 10;
   localparam int unsigned STATUS_COMMIT_ABORTED = 11;
+  localparam int unsigned STATUS_HEADER_SPACING = 12;
 
   // Configuration reset values
   localparam logic [31:0] EPOCH_LENGTH_DEFAULT = 32'd500000;
@@ -80,7 +81,9 @@ package sketch_pkg;
   endfunction
 
   // Status snapshot from the core
+  // HEADER_SPACING stands first, so that the other fields keep their bit positions.
   typedef struct packed {
+    logic header_spacing;
     logic [9:0] flags;
     logic [10:0] epoch;
     logic [31:0] headers_applied;
