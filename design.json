@@ -46,7 +46,8 @@
       "+test=overrun",
       "+test=saturate",
       "+test=warmup",
-      "+test=decode"
+      "+test=decode",
+      "+test=spacing"
     ]
   },
   "spec": "doc/specification.rst",

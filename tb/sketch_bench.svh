@@ -18,6 +18,8 @@ class sketch_bench;
     report_held_data = '0;
     core_reset_active = 1'b0;
     core_reset_start = 0;
+    expected_header_spacing = 1'b0;
+    header_spacing_settled = 1'b1;
     ring_check_on = 1'b0;
     ring_busy = 1'b0;
     last_address_clk = 0;
@@ -222,6 +224,9 @@ class sketch_bench;
     ring_busy = 1'b0;
   endtask
 
+  // Raised at the negedge that drives the first entry of a stream
+  event frame_started;
+
   // Drive one {valid, data} entry a cycle; the line is left idle afterwards
   task ring_drive(input logic [8:0] stream[$], output longint first_index);
     ring_acquire();
@@ -230,7 +235,10 @@ class sketch_bench;
       @(negedge bus.ring_clk);
       bus.ring_in_valid = stream[i][8];
       bus.ring_in_data = stream[i][8] ? stream[i][7:0] : 8'($urandom);
-      if (i == 0) first_index = bus.ring_cycle + 1;
+      if (i == 0) begin
+        first_index = bus.ring_cycle + 1;
+        -> frame_started;
+      end
     end
     @(negedge bus.ring_clk);
     bus.ring_in_valid = 1'b0;
@@ -460,10 +468,18 @@ class sketch_bench;
     if (value != expected) fail($sformatf("%s reads %0d (%08x), expected %0d (%08x)", what, value, value, expected, expected));
   endtask
 
+  // HEADER_SPACING as the mirror must show it, judged only while settled
+  bit expected_header_spacing;
+  bit header_spacing_settled;
+
   task read_status(output logic [31:0] value);
     reg_read(REG_STATUS, value);
     if (value[31:16] != rows) fail($sformatf("STATUS rows field %0d, expected %0d", value[31:16], rows));
-    if (value[15:12] != 0) fail($sformatf("STATUS reserved bits set: %08x", value));
+    if (value[15:13] != 0) fail($sformatf("STATUS reserved bits set: %08x", value));
+    if (header_spacing_settled && value[ST_HEADER_SPACING] != expected_header_spacing) begin
+      fail($sformatf("STATUS %08x: HEADER_SPACING %0d, expected %0d", value, value[ST_HEADER_SPACING],
+                     expected_header_spacing));
+    end
   endtask
 
   task expect_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
@@ -507,12 +523,14 @@ class sketch_bench;
     expected_overruns = 0;
     expected_closes_held = 0;
     expected_decodes_skipped = 0;
+    expected_header_spacing = 1'b0;
     headers_offered = 0;
     headers_expected_dropped = 0;
   endfunction
 
   // CLEAR_FLAGS zeroes the event counters but not GENERATION or EPOCH
   function void expectations_clear_flags();
+    expected_header_spacing = 1'b0;
     headers_offered = 0;
     headers_expected_dropped = 0;
     expected_reports_queued = 0;
@@ -805,6 +823,7 @@ class sketch_bench;
       "saturate": test_saturate();
       "warmup": test_warmup();
       "decode": test_decode();
+      "spacing": test_spacing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

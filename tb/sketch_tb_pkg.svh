@@ -41,6 +41,7 @@ package sketch_tb_pkg;
   localparam int ST_MASK_IGNORED = 9;
   localparam int ST_CORE_IN_RESET = 10;
   localparam int ST_COMMIT_ABORTED = 11;
+  localparam int ST_HEADER_SPACING = 12;
 
   // Frame fields
   localparam logic [1:0] OP_NOP = 2'b00;

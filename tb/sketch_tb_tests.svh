@@ -902,7 +902,7 @@
       end
       begin
         repeat (12) @(negedge bus.ring_clk);
-        reg_read(REG_STATUS, value);
+        read_status(value);
         if (!value[ST_SWEEPING] || value[ST_ENABLED]) fail($sformatf("STATUS %08x right after enabling, expected a sweep", value));
       end
     join
@@ -1651,4 +1651,237 @@
     check_decode_done("decode after the stale-count clear");
     expect_status(32'h7EF, 32'h001, "end of decode");
     check_counters("end of decode");
+  endtask
+
+  // Two headers at consecutive clk edges
+  task send_pair();
+    @(negedge bus.clk);
+    bus.hdr_valid = 1'b1;
+    bus.hdr_key = random_key();
+    @(negedge bus.clk);
+    bus.hdr_key = random_key();
+    @(negedge bus.clk);
+    bus.hdr_valid = 1'b0;
+    bus.hdr_key = $urandom;
+  endtask
+
+  // Stop at a negedge before an edge of the given parity, so that both slot phases are met
+  task align_clk(input int parity);
+    @(negedge bus.clk);
+    if (bus.clk_cycle % 2 != parity) @(negedge bus.clk);
+  endtask
+
+  task spaced_headers(input int count, input int kind);
+    for (int parity = 0; parity < 2; parity++) begin
+      align_clk(parity);
+      for (int i = 0; i < count; i++) send_header(random_key(), kind);
+    end
+  endtask
+
+  // Let the flag reach the mirror, then judge it
+  task expect_spacing(input bit expected, input string what);
+    logic [31:0] value;
+    repeat (12) @(negedge bus.ring_clk);
+    note($sformatf("%s: HEADER_SPACING expected %0d", what, expected));
+    expected_header_spacing = expected;
+    header_spacing_settled = 1'b1;
+    read_status(value);
+  endtask
+
+  // Commit CLEAR_FLAGS with ENABLE unchanged
+  task clear_flags_commit(input string what);
+    reg_write(REG_CONTROL, staging[REG_CONTROL] | 32'h4, 2'b00);
+    commit(2'b00);
+    expectations_clear_flags();
+    expect_spacing(1'b0, what);
+  endtask
+
+  // Back-to-back headers in every engine state, at the clearing cycle and at the core reset edges
+  localparam logic [31:0] SPACING_EPOCH_LENGTH = 32'd4000000;
+  localparam int CLEAR_FIRST_OFFSET = 70;
+  localparam int CLEAR_LAST_OFFSET = 120;
+
+  task test_spacing();
+    logic [31:0] value;
+    bit outcome[$];
+    int switches;
+    int switch_offset;
+    bit hold_valid;
+    watchdog_cycles = 200000;
+    start_run();
+
+    // Disabled
+    note("headers one idle cycle apart and back to back, engine disabled");
+    spaced_headers(100, KIND_DROPPED);
+    expect_spacing(1'b0, "spaced headers while disabled");
+    check_counters("spaced headers while disabled");
+    for (int parity = 0; parity < 2; parity++) begin
+      align_clk(parity);
+      send_pair();
+      expect_spacing(1'b1, $sformatf("pair at parity %0d while disabled", parity));
+      clear_flags_commit($sformatf("CLEAR_FLAGS after the pair at parity %0d while disabled", parity));
+      wait_status(32'h3, 32'h0, 3000, "sweep of the clearing commit");
+    end
+
+    // Init sweep started by a commit while disabled
+    note("headers one idle cycle apart and back to back, init sweep");
+
+    // Rounds 0 and 1 send a pair at each parity, round 2 spaced headers
+    for (int round = 0; round < 3; round++) begin
+      reg_write(REG_CONTROL, 32'h0, 2'b00);
+      fork
+        commit(2'b00);
+        begin
+          @(frame_started);
+          wait_clk(150);
+          header_spacing_settled = 1'b0;
+          if (round < 2) begin
+            align_clk(round);
+            send_pair();
+          end else begin
+            for (int i = 0; i < 50; i++) send_header(random_key(), KIND_DROPPED);
+          end
+          read_status(value);
+          if (!value[ST_SWEEPING]) fail($sformatf("STATUS %08x after the headers, expected an init sweep", value));
+        end
+      join
+      if (round < 2) begin
+        expect_spacing(1'b1, $sformatf("pair at parity %0d during an init sweep", round));
+        wait_status(32'h3, 32'h0, 3000, "end of the init sweep");
+        clear_flags_commit($sformatf("CLEAR_FLAGS after the pair at parity %0d during a sweep", round));
+      end else begin
+        expect_spacing(1'b0, "spaced headers during an init sweep");
+        check_counters("spaced headers during an init sweep");
+      end
+      wait_status(32'h3, 32'h0, 3000, "end of the init sweep");
+    end
+
+    // Enabled
+    note("headers one idle cycle apart and back to back, engine enabled");
+    enable_engine(SPACING_EPOCH_LENGTH, COUNT_MAX);
+    spaced_headers(100, KIND_COUNTED);
+    expect_spacing(1'b0, "spaced headers while enabled");
+    check_counters("spaced headers while enabled");
+    for (int parity = 0; parity < 2; parity++) begin
+      align_clk(parity);
+      send_pair();
+      expect_spacing(1'b1, $sformatf("pair at parity %0d while enabled", parity));
+      clear_flags_commit($sformatf("CLEAR_FLAGS after the pair at parity %0d while enabled", parity));
+    end
+
+    // Headers on every edge through the whole clearing commit
+    note("hdr_valid high through a CLEAR_FLAGS commit");
+    reg_write(REG_CONTROL, 32'h5, 2'b00);
+    hold_valid = 1'b1;
+    fork
+      begin
+        commit(2'b00);
+        hold_valid = 1'b0;
+      end
+      begin
+        @(frame_started);
+        @(negedge bus.clk);
+        bus.hdr_valid = 1'b1;
+        while (hold_valid) begin
+          @(negedge bus.clk);
+          bus.hdr_key = random_key();
+        end
+        bus.hdr_valid = 1'b0;
+      end
+    join
+    expect_spacing(1'b1, "hdr_valid high through CLEAR_FLAGS");
+
+    // One pair stepped across the clearing cycle
+    // The clearing cycle is not visible at the ports, so the bench asks for one step from cleared to set,
+    // with each side seen; the pair of the first set step meets the clearing cycle.
+    note($sformatf("pair stepped from %0d to %0d clk cycles after the COMMIT frame", CLEAR_FIRST_OFFSET, CLEAR_LAST_OFFSET));
+    for (int offset = CLEAR_FIRST_OFFSET; offset <= CLEAR_LAST_OFFSET; offset++) begin
+      reg_write(REG_CONTROL, 32'h5, 2'b00);
+      fork
+        commit(2'b00);
+        begin
+          @(frame_started);
+          wait_clk(offset);
+          send_pair();
+        end
+      join
+      header_spacing_settled = 1'b0;
+      read_status(value);
+      outcome.push_back(value[ST_HEADER_SPACING]);
+    end
+    switches = 0;
+    switch_offset = -1;
+    for (int i = 1; i < outcome.size(); i++) begin
+      if (outcome[i] != outcome[i - 1]) begin
+        switches++;
+        switch_offset = CLEAR_FIRST_OFFSET + i;
+      end
+    end
+    if (outcome[0] != 1'b0 || outcome[outcome.size() - 1] != 1'b1 || switches != 1) begin
+      string pattern;
+      pattern = "";
+      foreach (outcome[i]) pattern = {pattern, outcome[i] ? "1" : "0"};
+      fail($sformatf("HEADER_SPACING after CLEAR_FLAGS by pair offset %0d to %0d: %s, expected 0s then 1s",
+                     CLEAR_FIRST_OFFSET, CLEAR_LAST_OFFSET, pattern));
+    end else begin
+      note($sformatf("pair cleared up to offset %0d and kept from offset %0d", switch_offset - 1, switch_offset));
+    end
+    expected_header_spacing = outcome[outcome.size() - 1];
+    header_spacing_settled = 1'b1;
+
+    // Counters and flags exact again after a clean clear
+    clear_flags_commit("CLEAR_FLAGS with no header");
+    spaced_headers(100, KIND_COUNTED);
+    expect_spacing(1'b0, "spaced headers after the clear");
+    check_counters("spaced headers after the clear");
+
+    // Flag set before a core reset, headers on every edge through it to the fourth edge after release
+    note("hdr_valid high across a core reset up to the first edge out of reset");
+    send_pair();
+    expect_spacing(1'b1, "pair before the core reset");
+    @(negedge bus.clk);
+    bus.hdr_valid = 1'b1;
+    wait_clk(3);
+    bus.rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_start = bus.clk_cycle;
+    report_check_on = 1'b0;
+    #120;
+    @(negedge bus.clk);
+    bus.rst_n = 1'b1;
+    repeat (4) @(negedge bus.clk);
+    bus.hdr_valid = 1'b0;
+    core_reset_active = 1'b0;
+    report_check_on = 1'b1;
+    core_state_reset();
+    headers_expected_dropped = 1;
+    wait_status(32'h403, 32'h0, 5000, "after the core reset with hdr_valid high");
+    expect_spacing(1'b0, "hdr_valid high up to the fourth edge after the reset");
+    check_counters("hdr_valid high up to the fourth edge after the reset");
+
+    // Headers at the fourth and fifth edges after release
+    note("pair at the first two edges out of reset");
+    @(negedge bus.clk);
+    bus.rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_start = bus.clk_cycle;
+    report_check_on = 1'b0;
+    #120;
+    @(negedge bus.clk);
+    bus.rst_n = 1'b1;
+    repeat (3) @(negedge bus.clk);
+    bus.hdr_valid = 1'b1;
+    bus.hdr_key = random_key();
+    @(negedge bus.clk);
+    bus.hdr_key = random_key();
+    @(negedge bus.clk);
+    bus.hdr_valid = 1'b0;
+    core_reset_active = 1'b0;
+    report_check_on = 1'b1;
+    core_state_reset();
+    header_spacing_settled = 1'b0;
+    wait_status(32'h403, 32'h0, 5000, "after the core reset with a pair");
+    expect_spacing(1'b1, "pair at the fourth and fifth edges after the reset");
+    clear_flags_commit("CLEAR_FLAGS after the reset");
+    check_counters("end of spacing");
   endtask
