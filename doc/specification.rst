@@ -960,18 +960,27 @@ top of the kit's views, and tightens only.
    * - Item
      - Late
      - Early
-   * - cells, setup (5% OCV plus 6% aging)
-     - 1.11
+   * - cells, setup (5% OCV times 6% aging)
+     - 1.113
      - 0.95
    * - nets
      - 1.05
      - 0.95
    * - clock-network cells (OCV plus 4% for hold), every corner
-     - 1.11
+     - 1.113
      - 0.91
-   * - SRAM macros (typical views only)
-     - 1.16
+   * - SRAM macros (10% OCV times 6% aging, typical views only)
+     - 1.166
      - 0.90
+
+The aging derate stacks on the OCV derate by product, because aging
+slows a cell that variation has already made slow: 1.05 x 1.06 = 1.113 on
+cells and 1.10 x 1.06 = 1.166 on the SRAMs. Release 1.0 was signed off with
+their sums (1.11 and 1.16), which give away 0.3% of every late delay. Its
+layout, rebuilt as the base of release 1.1, keeps the grade it was built
+with, and every sign-off from release 1.1 on uses the products. The late
+clock-cell derate of 1.113 already covers the 1.09 that hold asks for, since
+one set of derates serves every corner.
 
 Transitions are limited to 60 ps on clock paths and 120 ps on data.
 Clock trunks run on M6 and M7 only. SLVT is at most 28% of instances,
@@ -1042,7 +1051,7 @@ entry and the pop of the queue:
      - -15
    * - left, as derated delay
      - 530
-   * - left at the 1.11 late cell derate
+   * - left at the 1.113 late cell derate
      - about 470
 
 That is ample for the transfer gate, a buffer tree of three levels and the
@@ -1051,12 +1060,12 @@ pins.
 
 The R2 loop has the full cycle: 1,000 ps less 30 ps of uncertainty and about
 25 ps of setup leave 945 ps of derated delay, about 850 ps of library delay
-at the 1.11 derate. It holds the clock-to-output of the result register, the
+at the 1.113 derate. It holds the clock-to-output of the result register, the
 256-bit forward select, the 4:1 lane select, the tag distance and rollover
 select, the 20-bit saturating increment and the lane merge.
 
 The read data path from a row SRAM into R1 takes the SRAM's clock-to-output
-at the 1.16 derate and gains the 40 ps of the early SRAM clock tap. The
+at the 1.166 derate and gains the 40 ps of the early SRAM clock tap. The
 write data and address paths into the SRAMs lose those 40 ps and start from
 plain registers.
 
