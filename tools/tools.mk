@@ -19,6 +19,7 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 # Simulation
 SIMULATOR = poppy sim
 
-# Reset and scan simulations
+# Reset, scan and saturation simulations
 XPROP = SIMULATOR="$(SIMULATOR)" sh tools/xprop.sh
 SCAN_SIM = SIMULATOR="$(SIMULATOR)" PLATFORM_DIR="$(PLATFORM_DIR)" sh tools/scan_sim.sh
+SATURATION = SIMULATOR="$(SIMULATOR)" sh tools/saturation.sh
