@@ -14,7 +14,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.tcl constraints/grade.tcl
 FLOW_COMMON = flow/libraries.tcl flow/checks.tcl
 
-.PHONY: synth floorplan place equivalence bench early units ci signoff clean FORCE
+.PHONY: synth floorplan place equivalence bench early units saturation ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # Hash stamps
@@ -97,10 +97,16 @@ early: $(EARLY_INPUT)
 units:
 	sh tests/units/run.sh
 
-# CI runs the bench with mutants, then proves and checks the placed design
+# Counter saturation through the ports
+# Three epochs of 2,200,000 cycles take under 10 s at RTL, so it runs in CI.
+saturation:
+	$(SATURATION) $(BUILD)/saturation
+
+# CI runs the bench with mutants and the own benches, then proves and checks the placed design
 ci:
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) units
+	$(MAKE) saturation
 	$(MAKE) place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early EARLY_INPUT=$(PLACED_DEF)
