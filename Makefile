@@ -243,26 +243,37 @@ VIEW_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(HANDOFF_THREAD
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 FINAL_SPEF = $(FLOW_RESULTS)/5_eco.spef
-VIEW_ENV = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_SPEF) \
-	VIEW_DIR=$(HANDOFF) NUM_CORES=$(HANDOFF_THREADS)
-VIEW_FILES = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
-	$(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) grade.tcl
-SIGNOFF_REPORT = $(BUILD)/signoff/$(TOP)/report.json
+VIEW_STAMP = $(BUILD)/final/done
+VIEW_DB = $(FLOW_RESULTS)/6_final.odb
+VIEW_SPEF = $(FINAL_SPEF)
+VIEW_LIBERTY = $(HANDOFF)/liberty
+VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(HANDOFF) VIEW_LIBERTY=$(VIEW_LIBERTY) \
+	NUM_CORES=$(HANDOFF_THREADS)
+# The functional models keep their names from before the shift models
+view_model = $(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner))))
+VIEW_FILES = $(TOP).lef $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) grade.tcl
+VIEW_SIGNOFF = $(BUILD)/signoff/$(TOP)
+VIEW_COMMITTED = views
+SIGNOFF_REPORT = $(VIEW_SIGNOFF)/report.json
 
 .PHONY: handoff manifest views release
 
-handoff: $(BUILD)/final/done
+handoff: $(VIEW_STAMP)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs $(HANDOFF)/spef $(HANDOFF)/constraints
 	@echo "handoff: abstract and netlists"
 	$(VIEW_ENV) $(VIEW_LAYOUT) flow/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
 	grep '^abstract:' $(HANDOFF)/logs/abstract.log
-	for corner in $(VIEW_CORNERS); do \
-		echo "handoff: timing model at $$corner"; \
-		VIEW_CORNER=$$corner $(VIEW_ENV) $(VIEW_LAYOUT) flow/timing_model.tcl > $(HANDOFF)/logs/timing_model_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/logs/timing_model_$$corner.log; exit 1; }; \
-		grep '^timing_model:' $(HANDOFF)/logs/timing_model_$$corner.log; \
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			echo "handoff: timing model of $$mode at $$corner"; \
+			log=$(HANDOFF)/logs/timing_model_$${mode}_$$corner.log; \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_ENV) $(VIEW_LAYOUT) flow/timing_model.tcl > $$log 2>&1 \
+				|| { tail -20 $$log; exit 1; }; \
+			grep '^timing_model:' $$log; \
+		done; \
 	done
 	for mode in $(VIEW_MODES); do \
 		echo "handoff: constraints of $$mode"; \
@@ -271,7 +282,7 @@ handoff: $(BUILD)/final/done
 	done
 	@echo "handoff: GDS, parasitics, constraints and grade script"
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	for corner in $(VIEW_CORNERS); do cp $(FINAL_SPEF) $(HANDOFF)/spef/$(TOP)_$$corner.spef; done
+	for corner in $(VIEW_CORNERS); do cp $(VIEW_SPEF) $(HANDOFF)/spef/$(TOP)_$$corner.spef; done
 	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
 	cp constraints/grade.tcl $(HANDOFF)/grade.tcl
 	failed=0; \
@@ -281,13 +292,17 @@ handoff: $(BUILD)/final/done
 	echo "handoff: checking the netlists"; \
 	python3 scripts/check_netlist.py --def $(FINAL_DEF) --netlist $(HANDOFF)/$(TOP).v \
 		--physical $(HANDOFF)/$(TOP)_physical.v | tee $(HANDOFF)/logs/check_netlist.log || failed=1; \
-	for corner in $(VIEW_CORNERS); do \
-		echo "handoff: checking the timing model at $$corner"; \
-		CHECK_CORNER=$$corner CHECK_TABLE=$(HANDOFF)/logs/port_timing_$$corner.tsv $(VIEW_ENV) \
-			$(VIEW_LAYOUT) scripts/check_liberty.tcl > $(HANDOFF)/logs/port_timing_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/logs/port_timing_$$corner.log; failed=1; continue; }; \
-		python3 scripts/check_liberty.py --corner $$corner --model $(HANDOFF)/$(TOP)_$$corner.lib \
-			--block $(HANDOFF)/logs/port_timing_$$corner.tsv | tee $(HANDOFF)/logs/check_liberty_$$corner.log || failed=1; \
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			echo "handoff: checking the timing model of $$mode at $$corner"; \
+			view=$${mode}_$$corner; \
+			model=$(HANDOFF)/$(TOP)_$$([ $$mode = func ] || echo $${mode}_)$$corner.lib; \
+			CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_TABLE=$(HANDOFF)/logs/port_timing_$$view.tsv $(VIEW_ENV) \
+				$(VIEW_LAYOUT) scripts/check_liberty.tcl > $(HANDOFF)/logs/port_timing_$$view.log 2>&1 \
+				|| { tail -20 $(HANDOFF)/logs/port_timing_$$view.log; failed=1; continue; }; \
+			python3 scripts/check_liberty.py --mode $$mode --corner $$corner --model $$model \
+				--block $(HANDOFF)/logs/port_timing_$$view.tsv | tee $(HANDOFF)/logs/check_liberty_$$view.log || failed=1; \
+		done; \
 	done; \
 	if [ $$failed = 0 ]; then echo "checks pass"; else echo "checks FAIL"; fi > $(HANDOFF)/checks.txt; \
 	$(MAKE) --no-print-directory manifest; \
@@ -295,28 +310,53 @@ handoff: $(BUILD)/final/done
 
 # Write the hand-off manifest
 # A release writes it again after sign-off, so that it names the verdict on this GDS.
+# The shift models are compared with sign-off's scan port slacks where sign-off
+# has judged this layout, and the target fails if they disagree.
 manifest:
 	@test -f $(HANDOFF)/checks.txt || { echo "manifest: $(HANDOFF) holds no checked hand-off"; exit 1; }
-	echo "handoff: writing the manifest"
+	echo "handoff: comparing the shift models with sign-off"
+	rm -f $(HANDOFF)/logs/signoff_shift_*.log
+	if [ -f $(SIGNOFF_REPORT) ]; then \
+		for corner in $(VIEW_CORNERS); do \
+			log=$(HANDOFF)/logs/signoff_shift_$$corner.log; \
+			python3 scripts/check_liberty.py --mode shift --corner $$corner --model $(HANDOFF)/$(call view_model,shift,$$corner) \
+				--signoff $(VIEW_SIGNOFF) --layout $(FINAL_DEF) > $$log || true; \
+			cat $$log; \
+		done; \
+	fi
+	passed=$$(for log in $(HANDOFF)/logs/signoff_shift_*.log; do tail -1 $$log; done 2>/dev/null | grep -c ': pass$$' || true); \
+	if [ ! -f $(SIGNOFF_REPORT) ]; then echo "shift models against sign-off not compared, no sign-off report"; \
+	elif grep -q 'is not of' $(HANDOFF)/logs/signoff_shift_*.log; then echo "shift models against sign-off not compared, no sign-off of this layout"; \
+	elif [ "$$passed" = $(words $(VIEW_CORNERS)) ]; then echo "shift models against sign-off pass"; \
+	else echo "shift models against sign-off FAIL"; fi > $(HANDOFF)/signoff.txt
+	cat $(HANDOFF)/signoff.txt
 	{ \
 		echo "commit $$(git rev-parse HEAD)"; \
 		if [ -z "$$(git status --porcelain --untracked-files=no)" ]; then echo "tree clean"; else echo "tree modified"; fi; \
-		echo "run $$(realpath $(FLOW_RESULTS)), final stage $$(cut -c1-16 $(BUILD)/final/done)"; \
+		echo "run $$(realpath $(dir $(VIEW_DB))), final stage $$(cut -c1-16 $(VIEW_STAMP))"; \
 		echo "layout tool $(LAYOUT_VERSION)"; \
 		echo "parasitics one RC corner in the kit, so the three SPEF files are the same extraction"; \
 		if [ -f $(SIGNOFF_REPORT) ]; then python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 			import hashlib; gds = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
 			print("sign-off", r["verdict"], "on", "this GDS" if r["inputs"].get(sys.argv[2]) == gds else "another GDS")' \
 			$(SIGNOFF_REPORT) $(FINAL_GDS); else echo "sign-off no report"; fi; \
-		cat $(HANDOFF)/checks.txt; \
-		(cd $(HANDOFF) && find . -type f ! -name manifest.txt ! -name checks.txt | sort | xargs sha256sum); \
+		cat $(HANDOFF)/checks.txt $(HANDOFF)/signoff.txt; \
+		echo "views"; \
+		echo "  $(TOP).lef abstract, flow/abstract.tcl"; \
+		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+			echo "  $(call view_model,$(mode),$(corner)) timing model, $(mode) mode at $(corner), flow/timing_model.tcl";)) \
+		$(foreach mode,$(VIEW_MODES),echo "  $(TOP)_$(mode).sdc constraints, $(mode) mode, flow/constraints_view.tcl";) \
+		(cd $(HANDOFF) && find . -type f ! -name manifest.txt ! -name checks.txt ! -name signoff.txt | sort | xargs sha256sum); \
 	} > $(HANDOFF)/manifest.txt
 	head -8 $(HANDOFF)/manifest.txt
+	! grep -q 'against sign-off FAIL' $(HANDOFF)/signoff.txt
 
-# Copy the reviewable views of a checked hand-off into views/
+# Copy the reviewable views of a checked hand-off into the committed folder
 views:
 	grep -qx 'checks pass' $(HANDOFF)/manifest.txt || { echo "views: $(HANDOFF) has no passing hand-off"; exit 1; }
-	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
+	grep -qx 'shift models against sign-off pass' $(HANDOFF)/manifest.txt \
+		|| { echo "views: the shift models of $(HANDOFF) are not compared with sign-off, run make manifest after sign-off"; exit 1; }
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(VIEW_COMMITTED)/
 
 # Release
 # From a clean checkout and an empty build folder: the whole flow, the

@@ -1,24 +1,26 @@
-# Derated timing model of one corner
+# Derated timing model of one corner and mode
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/views.tcl
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 
 read_routed_design $corner
 
-# Read the functional constraints without port drivers
+# Read the mode's constraints without port drivers
 # The model would otherwise count the chip's driving cell into every arc.
 # Each corner runs in a session of its own, because with several corners
 # loaded the fast model gets the slow clock-to-output.
 set ::clock_tree_built 1
 set ::without_port_drivers 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-puts [format "timing_model: %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+puts [format "timing_model: %s %s setup %.1f ps, hold %.1f ps" $mode $corner [worst_slack -max] [worst_slack -min]]
 
 # Write the model
-set model $view_dir/${design_name}_$corner.lib
-write_timing_model -library_name ${design_name}_$corner $model
+set name [view_model_name $mode $corner]
+set model $view_dir/$name.lib
+write_timing_model -library_name $name $model
 
 # Time the clock arcs again
 # The model writer keeps the derates on the input checks but leaves them off
@@ -92,6 +94,6 @@ foreach slew [lsort -real -unique $tree_slews] {
 close $handle
 puts [exec python3 $flow_dir/derated_arcs.py --model $model --arcs $arcs]
 file delete $arcs
-set_view_header $model [list "Timing model of $design_name at $corner, derated by the grade." \
+set_view_header $model [list "Timing model of $design_name in $mode mode at $corner, derated by the grade." \
                           "Written by flow/timing_model.tcl (make handoff) from the final database. Do not edit."]
 puts "timing_model: $model"

@@ -5,14 +5,18 @@ set design_name [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : 
 set view_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "build/flow/6_final.odb"}]
 set view_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "build/flow/5_route.spef"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/handoff"}]
+set view_liberty [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : "$view_dir/liberty"}]
 set num_cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 2}]
 set_thread_count $num_cores
 file mkdir $view_dir
+source [file join [file dirname [file normalize [info script]]] clock_gate_liberty.tcl]
 
 # Read one corner's cell views
-# The SRAMs have a typical view only, which serves every corner.
+# The SRAMs have a typical view only, which serves every corner. The
+# sequential cells are read from copies whose clock gates pass the clock in
+# scan shift too.
 proc read_corner_libraries {corner} {
-  global platform_dir
+  global platform_dir view_liberty
   if {$corner ni {SS TT FF}} {
     error "views: corner $corner is none of SS, TT and FF"
   }
@@ -20,12 +24,26 @@ proc read_corner_libraries {corner} {
     foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                     SEQ_${vt}_${corner}_nldm_220123.lib] {
-      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$file
+      set path $platform_dir/lib/NLDM/asap7sc7p5t_$file
+      if {[string match SEQ_* $file]} {
+        set path [clock_gate_liberty $path $view_liberty]
+      }
+      read_liberty $path
     }
   }
   foreach memory {fakeram7_256x256 fakeram_256x64} {
     read_liberty $platform_dir/lib/NLDM/$memory.lib
   }
+}
+
+# Returns the name of a timing model
+# The functional models keep the names that they had before the shift models.
+proc view_model_name {mode corner} {
+  global design_name
+  if {$mode eq "func"} {
+    return ${design_name}_$corner
+  }
+  return ${design_name}_${mode}_$corner
 }
 
 # Read the routed design and its parasitics

@@ -2,8 +2,11 @@
 """Timing model check against the block's own port timing."""
 
 import argparse
+import hashlib
+import json
 import re
 import sys
+from pathlib import Path
 
 # Tolerances
 # The model's tables are read at their first index for the inputs, exactly
@@ -11,6 +14,18 @@ import sys
 TIME_TOLERANCE_PS = 2.0
 TIME_TOLERANCE_SHARE = 0.005
 CAPACITANCE_TOLERANCE_FF = 0.002
+
+# Sign-off's drivers and reference
+# Sign-off times the ports with a BUFx8 on each clock pin and a BUFx2 on every
+# other input, which the models leave out, and counts the port budgets from
+# the early or late clock arrival at the reference register, where the
+# comparison takes the mean. Each group of scan ports (clock, direction and
+# check) therefore has an offset of its own, up to 92 ps at SS on the 1.0
+# layout. A port may stray from its group's median offset by the spread of the
+# input drivers' delays, and the median must stay below the largest offset
+# that the drivers and the reference can explain.
+SIGNOFF_SPREAD_PS = 20.0
+SIGNOFF_OFFSET_PS = 100.0
 
 
 def tokens(text):
@@ -190,14 +205,107 @@ def block_figures(path):
     return figures
 
 
+def signoff_facts(path):
+    """Returns the constraints and scan port slacks of one sign-off timing run, in ps."""
+    clocks, uncertainty, references, delays, slacks = {}, {}, {}, {}, {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            if kind == "clock":
+                clocks[fields[1]] = float(fields[2]) * 1000.0
+            elif kind == "reference":
+                references[fields[1]] = float(fields[3]) * 1000.0
+            elif kind == "sdc" and fields[1] == "set_clock_uncertainty":
+                uncertainty[(fields[4], fields[2].lstrip("-"))] = float(fields[3]) * 1000.0
+            elif kind == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
+                port = fields[-1].removeprefix("ports:")
+                if port.startswith("scan_"):
+                    side = "max" if "-max" in fields else "min"
+                    clock = fields[fields.index("-clock") + 1].removeprefix("clocks:")
+                    delays[(port, side)] = (clock, float(fields[2]) * 1000.0)
+            elif kind == "slack":
+                side, check, value, end, start = fields[1], fields[2], fields[4], fields[5], fields[6]
+                port = end if check.startswith("output") else start
+                if port.startswith("scan_"):
+                    slacks[(port, "setup" if side == "max" else "hold")] = float(value) * 1000.0
+    return clocks, uncertainty, references, delays, slacks
+
+
+def signoff_compare(model, facts):
+    """Returns (port, clock, check, model slack, sign-off slack) for every scan port timed by sign-off."""
+    clocks, uncertainty, references, delays, slacks = facts
+    rows = []
+    for (port, check), signoff in sorted(slacks.items()):
+        side = "max" if check == "setup" else "min"
+        if (port, side) not in delays:
+            raise ValueError(f"sign-off gives {port} no {side} delay")
+        clock, delay = delays[(port, side)]
+        period, reference = clocks[clock], references[clock]
+        margin = uncertainty.get((clock, check), 0.0)
+        if port.startswith("scan_in"):
+            values = [model.get((check, port, edge)) for edge in ("rise", "fall")]
+            if None in values:
+                rows.append((port, clock, check, None, signoff))
+                continue
+            if check == "setup":
+                slack = period - margin - max(values) - (reference + delay)
+            else:
+                slack = (reference + delay) - max(values) - margin
+        else:
+            values = [model.get((f"output_{side}", port, edge)) for edge in ("rise", "fall")]
+            if None in values:
+                rows.append((port, clock, check, None, signoff))
+                continue
+            if check == "setup":
+                slack = period + reference - delay - margin - max(values)
+            else:
+                slack = min(values) - (reference + delay) - margin
+        rows.append((port, clock, check, slack, signoff))
+    return rows
+
+
+def layout_signed_off(folder, layout):
+    """Tells whether a sign-off folder's report names the layout, by its content."""
+    report = json.loads((folder / "report.json").read_text())
+    digest = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
+    return digest in report.get("inputs", {}).values()
+
+
+def scan_arcs(model, block):
+    """Returns the scan ports of the block that lack an arc in the model."""
+    needed = {"input": ("setup", "hold"), "output": ("output_max", "output_min")}
+    ports = {}
+    for kind, port, _ in block:
+        if port.startswith("scan_in["):
+            ports[port] = "input"
+        elif port.startswith("scan_out["):
+            ports[port] = "output"
+    missing = []
+    for port, direction in sorted(ports.items()):
+        kinds = needed[direction]
+        if any(model.get((kind, port, edge)) is None for kind in kinds for edge in ("rise", "fall")):
+            missing.append(port)
+    return ports, missing
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--mode", required=True, choices=("func", "shift"))
     parser.add_argument("--corner", required=True)
     parser.add_argument("--model", required=True, help="Liberty timing model of the block")
-    parser.add_argument("--block", required=True, help="port figures timed on the block")
+    parser.add_argument("--block", help="port figures timed on the block")
+    parser.add_argument("--signoff", type=Path, help="sign-off output folder to compare the scan ports with, in place of --block")
+    parser.add_argument("--layout", help="final DEF that the sign-off report must name")
     parser.add_argument("--load", type=float, default=10.0, help="output load of the constraints, fF")
     options = parser.parse_args()
-    tag = f"check_liberty: {options.corner}"
+    tag = f"check_liberty: {options.mode} {options.corner}"
+    if options.signoff:
+        if not options.layout:
+            parser.error("--signoff needs --layout")
+        return compare_with_signoff(options, tag)
+    if not options.block:
+        parser.error("give --block or --signoff")
 
     try:
         model = model_figures(options.model, options.load)
@@ -212,6 +320,17 @@ def main():
     failures = []
     worst = {}
     compared = 0
+
+    # Require the scan arcs in shift
+    if options.mode == "shift":
+        ports, missing = scan_arcs(model, block)
+        inputs = sum(1 for direction in ports.values() if direction == "input")
+        print(f"{tag}: {inputs} scan inputs and {len(ports) - inputs} scan outputs on the block, "
+              f"{len(ports) - len(missing)} with their arcs in the model")
+        if not ports:
+            failures.append("no scan port timed on the block")
+        for port in missing:
+            failures.append(f"{port}: no setup and hold or clock-to-output arcs in the model")
     for key in sorted(set(model) | set(block)):
         kind, port, edge = key
         expected = block.get(key, "missing")
@@ -244,6 +363,54 @@ def main():
         print(f"{tag}: {failure}")
     if failures:
         print(f"{tag}: FAIL, {len(failures)} figures off")
+        return 1
+    print(f"{tag}: pass")
+    return 0
+
+
+def compare_with_signoff(options, tag):
+    """Compares the scan ports' slacks from the model with sign-off's."""
+    tag = f"{tag} against sign-off"
+    try:
+        if not layout_signed_off(options.signoff, options.layout):
+            print(f"{tag}: FAIL, {options.signoff}/report.json is not of {options.layout}")
+            return 1
+        model = model_figures(options.model, options.load)
+        facts = signoff_facts(options.signoff / "timing" / options.mode / options.corner / "sta.tsv")
+        rows = signoff_compare(model, facts)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"{tag}: FAIL, {error}")
+        return 1
+
+    failures = []
+    groups = {}
+    for port, clock, check, slack, signoff in rows:
+        if slack is None:
+            failures.append(f"{check} {port}: sign-off {signoff:.1f} ps, no arc in the model")
+        else:
+            groups.setdefault((port.split("[")[0], clock, check), []).append((slack - signoff, port, slack, signoff))
+    ports = {row[0] for row in rows}
+    if not ports:
+        failures.append("sign-off times no scan port")
+    print(f"{tag}: {len(rows)} slacks of {len(ports)} scan ports compared, spread {SIGNOFF_SPREAD_PS:.0f} ps "
+          f"around each group's offset, offset at most {SIGNOFF_OFFSET_PS:.0f} ps")
+    for (kind, clock, check), members in sorted(groups.items()):
+        offsets = sorted(member[0] for member in members)
+        median = offsets[len(offsets) // 2]
+        worst = min(members, key=lambda member: member[3])
+        print(f"{tag}: {kind:8s} {clock:8s} {check:5s} {len(members):2d} ports, model minus sign-off {median:+6.1f} ps, "
+              f"{offsets[0] - median:+5.1f} to {offsets[-1] - median:+5.1f} around it, "
+              f"worst sign-off {worst[3]:.1f} ps at {worst[1]}")
+        if abs(median) > SIGNOFF_OFFSET_PS:
+            failures.append(f"{kind} {clock} {check}: offset {median:+.1f} ps")
+        for offset, port, slack, signoff in members:
+            if abs(offset - median) > SIGNOFF_SPREAD_PS:
+                failures.append(f"{check} {port}: sign-off {signoff:.1f} ps, model {slack:.1f} ps, "
+                                f"{offset - median:+.1f} ps from the group's offset")
+    for failure in failures[:40]:
+        print(f"{tag}: {failure}")
+    if failures:
+        print(f"{tag}: FAIL, {len(failures)} slacks off")
         return 1
     print(f"{tag}: pass")
     return 0

@@ -3,8 +3,9 @@
 set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
 source $flow_dir/views.tcl
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
 set table_path $::env(CHECK_TABLE)
-set tag "check_liberty: $corner"
+set tag "check_liberty: $mode $corner"
 
 read_routed_design $corner
 
@@ -14,7 +15,7 @@ read_routed_design $corner
 # uncertainty is zeroed because the model leaves it to the chip.
 set ::clock_tree_built 0
 set ::without_port_drivers 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
@@ -72,18 +73,25 @@ foreach port [lsort [lmap object [all_inputs] {get_full_name $object}]] {
 # Measure inputs under a maximum delay as clocked inputs
 # A model arc can not ignore the clock latency, so it times these inputs
 # against the clock pin like any other. The block is timed the same way.
+# In shift the reset pins also reach the other clock's synchronizer, under
+# the crossing bound, so the worst clocked path of every path group counts.
 set delay_ports [lsort -unique $delay_ports]
 if {[llength $delay_ports] > 0} {
   puts "$tag: [join $delay_ports {, }] timed against the clock, not their maximum delay"
   unset_path_exceptions -setup -from [get_ports $delay_ports]
   foreach port $delay_ports {
     foreach edge {rise fall} {
-      set end [worst_end from $port max $edge]
-      if {$end eq "" || [$end is_path_delay]} {
+      set values {}
+      foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+        if {![$end is_path_delay]} {
+          set period [get_property [get_property $end endpoint_clock] period]
+          lappend values [expr {[data_delay $end] - ([get_property $end required] - $period)}]
+        }
+      }
+      if {[llength $values] == 0} {
         error "$tag: $port $edge has no clocked setup path"
       }
-      set period [get_property [get_property $end endpoint_clock] period]
-      lappend table [list setup $port $edge [expr {[data_delay $end] - ([get_property $end required] - $period)}]]
+      lappend table [list setup $port $edge [tcl::mathfunc::max {*}$values]]
     }
   }
 }
@@ -139,7 +147,7 @@ foreach port [lsort [lmap object [all_inputs] {get_full_name $object}]] {
 }
 
 set handle [open $table_path w]
-puts $handle "# corner $corner, ps and fF"
+puts $handle "# mode $mode, corner $corner, ps and fF"
 foreach row $table {
   puts $handle [join $row \t]
 }
