@@ -23,6 +23,10 @@ if {![file exists $spef_file]} {
 }
 
 # Read the layout and one corner's views
+# The sequential cells come from copies whose clock gates pass the clock in
+# scan shift too, so that the registers behind the gates are timed there.
+source [file join [file dirname [file normalize [info script]]] .. flow clock_gate_liberty.tcl]
+set liberty_dir [expr {[info exists ::env(REPORT_LIBERTY)] ? $::env(REPORT_LIBERTY) : "build/checks/liberty"}]
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -34,7 +38,11 @@ foreach vt {LVT RVT SLVT} {
   foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                   OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                   SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$file
+    set path $platform_dir/lib/NLDM/asap7sc7p5t_$file
+    if {[string match SEQ_* $file]} {
+      set path [clock_gate_liberty $path $liberty_dir]
+    }
+    read_liberty $path
   }
 }
 foreach memory {fakeram7_256x256 fakeram_256x64} {
