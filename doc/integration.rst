@@ -24,8 +24,11 @@ Hand-off views
 
 ``make handoff`` writes the views into build/handoff from the final database
 of one run and checks the abstract, the netlists and the timing models
-against that layout. ``make views`` copies the LEF, the timing models, the
-flat constraints and the grade script into views/.
+against that layout. Once sign-off has judged the same layout, ``make
+manifest`` also compares the shift models with sign-off's scan port slacks.
+``make views`` copies the LEF, the timing models, the flat constraints and the
+grade script into views/, and refuses a set whose shift models have not
+passed that comparison.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +45,11 @@ flat constraints and the grade script into views/.
    * - ``sketch_engine.v``
      - chip netlist, simulation and equivalence
    * - ``sketch_engine_SS.lib``
-     - setup at SS (0.63 V, 100 C)
+     - functional mode, setup at SS (0.63 V, 100 C)
    * - ``sketch_engine_TT.lib``, ``sketch_engine_FF.lib``
-     - hold at TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - functional mode, hold at TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``sketch_engine_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
+     - scan shift at SS, TT and FF
    * - ``spef/sketch_engine_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - flat timing with ``sketch_engine.v``. The kit has one RC corner, so
        the three files hold the same extraction.
@@ -56,20 +61,71 @@ flat constraints and the grade script into views/.
    * - ``constraints/``
      - the sources of both modes. ``common.tcl`` reads
        /opt/signoff/sdc.tcl, so use the flat files at the chip.
+   * - ``liberty/``
+     - the kit's sequential cell views at each corner as the block was timed,
+       with the clock gate arc changed as described below
    * - ``manifest.txt``
      - commit, run, sign-off verdict on the GDS, result of the checks and a
        SHA-256 of every file
    * - ``logs/``
      - logs of the writers and the checks
 
-Each timing model is written on its own for one corner and carries the
-grade's derates on every arc. It leaves out the port driving cells and the
-clock uncertainty, so your constraints supply both. The models are of the
-functional mode, with ``scan_en`` held at 0, so the scan ports have no arcs
-in them. Time scan shift flat, from ``sketch_engine.v``, its SPEF and
-``sketch_engine_shift.sdc``. In the flat constraint files the input and
-output delays count from the clock pin of one named register near the mean
-arrival at SS (``u_reverse_hash.list_row[5].index[33]$_DFF_P_`` on ``clk``
+Each timing model is written on its own for one mode and corner and
+carries the grade's derates on every arc. It leaves out the port driving
+cells and the clock uncertainty, so your constraints supply both. Every model
+is written by ``flow/timing_model.tcl`` from the same final database and
+extraction, in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 10 42
+
+   * - Model
+     - Mode
+     - Corner
+     - Constraints
+   * - ``sketch_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``func``
+     - SS, TT, FF
+     - ``func.sdc``: ``scan_en`` and ``test_mode`` at 0, ``clk`` at
+       1.0 GHz, ``ring_clk`` at 100 MHz
+   * - ``sketch_engine_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
+     - ``shift``
+     - SS, TT, FF
+     - ``shift.sdc``: ``scan_en`` and ``test_mode`` at 1, both clocks at
+       100 MHz
+
+Use the functional models for functional timing and the shift models for
+scan shift. Every ``scan_in`` port has setup and hold arcs and every
+``scan_out`` port has clock-to-output arcs in the models of both modes,
+because the kit's scan flop keeps its checks on the scan input with its
+enable held at 0. The scan port arcs of the two sets are the same. The shift
+models differ on ``rst_n`` and ``ring_rst_n``, which reach the registers
+directly with ``test_mode`` at 1, so their setup arcs are up to 0.82 ns
+longer at SS than in the functional models.
+
+The hand-off compares every arc of each model with the block timed without
+drivers in the same mode and corner, to within 2 ps or 0.5%, and fails a
+shift model that lacks the arcs of any scan port. After sign-off, each scan
+port's slack computed from a shift model with sign-off's budgets and
+uncertainty is compared with sign-off's slack of that port. The ports are
+grouped by clock, direction and check, and because sign-off's drivers and
+reference arrival move a group as a whole, each port must lie within 20 ps of
+its group's median difference, and every median within 100 ps.
+
+The kit's Liberty view of the clock gate (``ICGx1_ASAP7_75t_L``) gives its
+falling clock arc a ``when`` condition. With ``scan_en`` held at 1 that
+condition is true, the timer then disables the gate's default arc, and no
+rising edge passes the gate, so the registers behind the 46 gates go untimed
+in shift mode. The views were therefore written from copies of the kit's
+sequential views with that condition removed, which are in ``liberty/``.
+Sign-off times the gates in the same way. For flat timing of scan shift, read
+those files in place of the kit's ``SEQ`` views, or take the same step in
+your own flow. The arcs keep the kit's tables. In the functional mode the two
+views gave the same worst paths and clock figures at SS on the 1.0 layout.
+
+In the flat constraint files the input and output delays count from the
+clock pin of one named register near the mean arrival at SS (``u_reverse_hash.list_row[5].index[33]$_DFF_P_`` on ``clk``
 and ``u_ring_node.holding[23]$_DFFE_PP_`` on ``ring_clk`` in run 12). That
 register changes from run to run.
 
@@ -627,8 +683,11 @@ Sketch engine design review.
        specification's planned size is corrected to that figure.
    * - counter saturation
      - beyond the bench's time budget, checked by a unit bench
-   * - timing models
-     - functional mode only. Time scan shift flat, see Hand-off views.
+   * - timing models of scan shift
+     - the scan port slacks from the shift models differ from sign-off's by
+       up to 92 ps at SS, because the models leave out the drivers and the
+       derated arrival at the reference register. The ``scan_in`` hold slack
+       from the models is up to 22 ps larger than sign-off's.
    * - metal-only changes
      - the ECO stage does not refuse changes to the base layers
    * - used spare flop
