@@ -6,8 +6,28 @@ source $flow_dir/clock_nets.tcl
 source $flow_dir/reports.tcl
 
 set changes_file [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : "flow/eco_changes.txt"}]
-set routed_db $results_dir/5_route.odb
-set routed_spef $results_dir/5_route.spef
+
+# Choose the mode
+# A metal-only change starts from the final database of a released layout,
+# fillers included, and may change wires, vias and the connections of spare
+# cells only. ECO_BASE_DB and ECO_BASE_SPEF name that database and its
+# parasitics.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "functional"}]
+if {$eco_mode eq "functional"} {
+  set start_db $results_dir/5_route.odb
+  set start_spef $results_dir/5_route.spef
+} elseif {$eco_mode eq "metal"} {
+  foreach name {ECO_BASE_DB ECO_BASE_SPEF} {
+    if {![info exists ::env($name)]} {
+      error "eco: a metal-only change needs $name"
+    }
+  }
+  set start_db $::env(ECO_BASE_DB)
+  set start_spef $::env(ECO_BASE_SPEF)
+} else {
+  error "eco: ECO_MODE is $eco_mode, not functional or metal"
+}
+puts "eco: $eco_mode mode, starting from $start_db"
 set eco_db $results_dir/5_eco.odb
 set eco_def $results_dir/5_eco.def
 set eco_spef $results_dir/5_eco.spef
@@ -16,9 +36,50 @@ set eco_spef $results_dir/5_eco.spef
 # A failed run must not leave an older result for the final stage to take.
 file delete -force $eco_db $eco_def $eco_spef $results_dir/5_eco_drc.rpt
 
-read_db $routed_db
+read_db $start_db
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# Record every instance of the start
+proc instance_records {} {
+  set records [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set records [$inst getName] \
+      [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $records
+}
+
+# Refuse any instance that is new, removed or not as it was
+proc compare_instances {title} {
+  set records [instance_records]
+  set faults {}
+  dict for {name record} $::start_instances {
+    if {![dict exists $records $name]} {
+      lappend faults "$name ([lindex $record 0]) removed"
+    } elseif {[dict get $records $name] ne $record} {
+      lappend faults "$name was {$record}, is {[dict get $records $name]}"
+    }
+  }
+  dict for {name record} $records {
+    if {![dict exists $::start_instances $name]} {
+      lappend faults "$name ([lindex $record 0]) added"
+    }
+  }
+  foreach fault [lrange $faults 0 19] {
+    puts "eco: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "eco: [llength $faults] instances differ from the start $title, which a metal-only change must not do"
+  }
+  puts "eco: all [dict size $records] instances as at the start $title"
+}
+
+if {$eco_mode eq "metal"} {
+  set start_instances [instance_records]
+  puts "eco: [dict size $start_instances] instances recorded"
+}
 
 # Time both modes at both corners
 # The functional scenes ss and ff come from the corners. The shift scenes take
@@ -76,12 +137,16 @@ puts "eco: [llength $changes] changes in $changes_file"
 
 # Pass an empty list straight on
 if {[llength $changes] == 0} {
-  file copy $routed_db $eco_db
-  file copy $routed_spef $eco_spef
-  file copy $results_dir/5_route.def $eco_def
-  puts "eco: no changes, the routed database, DEF and SPEF are passed on unchanged"
+  file copy $start_db $eco_db
+  file copy $start_spef $eco_spef
+  if {$eco_mode eq "functional"} {
+    file copy $results_dir/5_route.def $eco_def
+  } else {
+    write_def $eco_def
+  }
+  puts "eco: no changes, the start database and SPEF are passed on unchanged"
   read_spef $eco_spef
-  report_scenes "of the routed database"
+  report_scenes "of the start database"
   exit 0
 }
 
@@ -162,6 +227,9 @@ set planned_nets {}
 foreach change $changes {
   lassign $change line fields
   set arguments [lrange $fields 1 end]
+  if {$eco_mode eq "metal" && [lindex $fields 0] in {resize vt buffer unbuffer}} {
+    line_error $line "[lindex $fields 0] changes the base layers, and a metal-only change takes spare lines alone"
+  }
   switch -- [lindex $fields 0] {
     resize {
       if {[llength $arguments] != 2} {
@@ -245,8 +313,9 @@ foreach change $changes {
       foreach connection $connections {
         lassign [split $connection =] pin_name net_name
         set mterm [[$inst getMaster] findMTerm $pin_name]
-        if {$mterm eq "NULL" || [$mterm getSigType] ne "SIGNAL"} {
-          line_error $line "[get_full_name $cell] has no signal pin $pin_name"
+        # A spare flop's clock pin is of type CLOCK, and takes a clock net.
+        if {$mterm eq "NULL" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+          line_error $line "[get_full_name $cell] has no signal or clock pin $pin_name"
         }
         if {[$mterm getIoType] eq "OUTPUT"} {
           set iterm [$inst findITerm $pin_name]
@@ -280,8 +349,8 @@ foreach change $changes {
 }
 puts "eco: every line checked"
 
-# Time the routed database
-read_spef $routed_spef
+# Time the start database
+read_spef $start_spef
 set slack_before [report_scenes "before the changes"]
 report_watched before
 set limits_before [limit_violations]
@@ -387,10 +456,16 @@ foreach change $changes {
           $old_net setDoNotTouch $net_dont_touch
         }
         # Drop a tie cell or a net that has no load left
+        # A metal-only change keeps the tie and its net, because the tie is
+        # in the base layers. Only the net's wires go.
         if {$old_net ne "NULL" && ![$old_net isSpecial]} {
           set others [$old_net getITerms]
-          if {[llength $others] == 1 && [[lindex $others 0] isOutputSignal]
-                && [string match TIE* [[[[lindex $others 0] getInst] getMaster] getName]]} {
+          set tie_only [expr {[llength $others] == 1 && [[lindex $others 0] isOutputSignal]
+            && [string match TIE* [[[[lindex $others 0] getInst] getMaster] getName]]}]
+          if {$tie_only && $eco_mode eq "metal"} {
+            puts "eco: line $line, tie [[[lindex $others 0] getInst] getName] kept with net [$old_net getName], which has no load left"
+            lappend changed_nets [$old_net getName]
+          } elseif {$tie_only} {
             set tie [[lindex $others 0] getInst]
             puts "eco: line $line, tie [$tie getName] removed with net [$old_net getName]"
             $tie setDoNotTouch 0
@@ -404,14 +479,29 @@ foreach change $changes {
             lappend changed_nets [$old_net getName]
           }
         }
+        # Connect the pin, lifting dont_touch from a tie net for it
+        set net_dont_touch [$net isDoNotTouch]
+        $net setDoNotTouch 0
         $iterm connect $net
+        $net setDoNotTouch $net_dont_touch
         lappend changed_nets [$net getName]
       }
+      # Move the loads, lifting dont_touch for the move as above
+      # A spare load sits on its cluster's tie net, and a spare gate is
+      # dont_touch itself.
       foreach pin_name $loads {
         set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-        lappend changed_nets [[$iterm getNet] getName]
+        set old_net [$iterm getNet]
+        set load [$iterm getInst]
+        set load_dont_touch [$load isDoNotTouch]
+        set net_dont_touch [$old_net isDoNotTouch]
+        $load setDoNotTouch 0
+        $old_net setDoNotTouch 0
         $iterm disconnect
         $iterm connect $output_net
+        $old_net setDoNotTouch $net_dont_touch
+        $load setDoNotTouch $load_dont_touch
+        lappend changed_nets [$old_net getName]
       }
       $inst setDoNotTouch $dont_touch
       puts "eco: line $line, [get_full_name $cell] connected: $connections [join $loads]"
@@ -420,32 +510,37 @@ foreach change $changes {
 }
 
 # Legalize the new and resized cells alone
-set locked {}
-set start_locations {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
+# A metal-only change has no cell to legalize, so the placer does not run.
+if {$eco_mode eq "metal"} {
+  compare_instances "after the changes"
+} else {
+  set locked {}
+  set start_locations {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {$inst in $legalized} {
+      dict set start_locations $inst [$inst getLocation]
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if {$inst in $legalized} {
-    dict set start_locations $inst [$inst getLocation]
-  } else {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  puts "eco: [llength $locked] cells locked, [dict size $start_locations] to legalize"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: [llength $locked] cells locked, [dict size $start_locations] to legalize"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-dict for {inst location} $start_locations {
-  if {[$inst getLocation] ne $location} {
-    note_nets $inst
-    lassign $location x y
-    lassign [$inst getLocation] new_x new_y
-    puts [format "eco: %s moved by %.3f um" [$inst getName] \
-      [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]]
+  check_placement
+  dict for {inst location} $start_locations {
+    if {[$inst getLocation] ne $location} {
+      note_nets $inst
+      lassign $location x y
+      lassign [$inst getLocation] new_x new_y
+      puts [format "eco: %s moved by %.3f um" [$inst getName] \
+        [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]]
+    }
   }
 }
 
@@ -493,6 +588,9 @@ if {[file exists $drc_report]} {
   close $handle
 }
 puts "eco: $markers router violations left, see $drc_report"
+if {$eco_mode eq "metal"} {
+  compare_instances "after routing"
+}
 
 # Write the changed design
 write_db $eco_db

@@ -21,7 +21,26 @@ set filler_masters {}
 foreach vt {L R SL} {
   lappend filler_masters FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
-filler_placement $filler_masters
+
+# Keep the fillers of a metal-only change
+# Its database is a released final layout, filled already, and placing fill
+# again would change the base layers. A database without fillers is no
+# final layout, so the stage stops on it.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "functional"}]
+if {$eco_mode eq "metal"} {
+  set fillers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $filler_masters} {
+      incr fillers
+    }
+  }
+  if {$fillers == 0} {
+    error "final: the metal-only database holds no fillers"
+  }
+  puts "final: metal-only change, $fillers fillers kept from the base"
+} else {
+  filler_placement $filler_masters
+}
 global_connect
 
 # Check placement and supplies
