@@ -368,3 +368,137 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release || failed=1; \
 	$(MAKE) manifest || failed=1; \
 	exit $${failed:-0}
+
+# Release 1.1
+# A metal-only change of the 1.0 layout, built in its own folder with the
+# file layout of the main flow. The base is the 1.0 layout rebuilt from its
+# own commit, which must repeat the released DEF byte for byte.
+BUILD_1_1 = $(BUILD)/release_1_1
+BASE_COMMIT = 08d77ab
+BASE_DEF_SHA256 = dade15243bfadc547278c230386eb3fde2a180dd390d3892c98506038c7a6d9a
+BASE_TREE = $(BUILD_1_1)/base
+RESULTS_1_1 = $(BUILD_1_1)/flow
+SYNTH_1_1 = $(BUILD_1_1)/synth/$(TOP).v
+CHANGES_1_1 = flow/eco_changes_1_1.txt
+
+# Base of the change
+# BASE_STAGE= BASE_RESULTS=build/flow takes the released layout of the main
+# build folder in place of the rebuilt one.
+BASE_STAGE = $(BUILD_1_1)/base_stage/done
+BASE_RESULTS = $(BASE_TREE)/build/flow
+
+.PHONY: base-1.0 synth-1.1 changes-1.1 eco-1.1 final-1.1 checks-1.1 handoff-1.1 layout-1.1
+
+# The 1.1 rules are left out of a call that runs the main stages in the 1.1
+# folder, as checks-1.1 and handoff-1.1 do, so that no file has two rules.
+ifneq ($(abspath $(BUILD)),$(abspath $(BUILD_1_1)))
+
+base-1.0: $(BUILD_1_1)/base_stage/done
+
+$(BUILD_1_1)/base_stage/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@echo "$(BASE_COMMIT) $(BASE_DEF_SHA256) $(SYNTH_VERSION) $(LAYOUT_VERSION)" | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
+
+# Rebuild the 1.0 layout in its own tree
+# The tree's make runs with none of this call's variables, so that its own
+# thread counts and folders hold.
+$(BUILD_1_1)/base_stage/done: $(BUILD_1_1)/base_stage/inputs.sha
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
+		|| { echo "base-1.0: this checkout does not hold commit $(BASE_COMMIT), so the 1.0 layout cannot be rebuilt"; exit 1; }
+	rm -rf $(BASE_TREE) $(BUILD_1_1)/base_build
+	mkdir -p $(BASE_TREE) $(BUILD_1_1)/base_build
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+	ln -s $(abspath $(BUILD_1_1))/base_build $(BASE_TREE)/build
+	@echo "base-1.0: make final in $(BASE_TREE), log in $(@D)/make_final.log"
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u RESULTS_DIR -u SYNTH_NETLIST_FILES \
+		$(MAKE) -C $(BASE_TREE) final > $(@D)/make_final.log 2>&1 || { tail -20 $(@D)/make_final.log; exit 1; }
+	echo "$(BASE_DEF_SHA256)  $(BASE_RESULTS)/6_final.def" | sha256sum -c - \
+		|| { echo "base-1.0: the rebuilt DEF is not the released one"; exit 1; }
+	cp $< $@
+
+# Synthesis of the new RTL
+# The frozen 1.0 RTL stays as it is: the change is a patch that is applied to a
+# copy, which must equal the head's RTL, because sign-off of 1.1 simulates and
+# proves the head's RTL.
+RTL_PATCH_1_1 = eco/release_1_1/rtl.patch
+RTL_TREE_1_1 = $(BUILD_1_1)/rtl_tree
+
+synth-1.1:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
+		|| { echo "synth-1.1: this checkout does not hold commit $(BASE_COMMIT), whose RTL the change patches"; exit 1; }
+	rm -rf $(RTL_TREE_1_1)
+	mkdir -p $(RTL_TREE_1_1)
+	git archive $(BASE_COMMIT) rtl | tar -x -C $(RTL_TREE_1_1)
+	patch -p1 -s -d $(RTL_TREE_1_1) < $(RTL_PATCH_1_1)
+	diff -r $(RTL_TREE_1_1)/rtl rtl \
+		|| { echo "synth-1.1: the 1.0 RTL with $(RTL_PATCH_1_1) is not the head's RTL"; exit 1; }
+	$(MAKE) synth BUILD=$(BUILD_1_1) RTL_FILES="$(addprefix $(RTL_TREE_1_1)/,$(RTL_FILES))"
+
+# Derive the change list and compare it with the committed one
+# The lists are compared as the ECO stage reads them, without comments and
+# blank lines, because the header records the folders of the run that wrote
+# the list.
+changes-1.1: $(BUILD_1_1)/changes/pass
+
+$(BUILD_1_1)/changes/inputs.sha: synth-1.1 $(BASE_STAGE) FORCE
+	$(call stamp,$(SYNTH_1_1) $(BASE_RESULTS)/6_final.v $(BASE_RESULTS)/6_final.def scripts/eco_patch.py \
+		tools/map_cone.sh tools/map_cone.tcl $(CHANGES_1_1),$(SYNTH_VERSION))
+
+$(BUILD_1_1)/changes/pass: $(BUILD_1_1)/changes/inputs.sha
+	@test -f $(CHANGES_1_1) || { echo "changes-1.1: $(CHANGES_1_1) is not committed"; exit 1; }
+	rm -rf $(@D)/work
+	python3 scripts/eco_patch.py --new $(SYNTH_1_1) --old $(BASE_RESULTS)/6_final.v \
+		--def $(BASE_RESULTS)/6_final.def --liberty $(BUILD_1_1)/synth/liberty.txt \
+		--work $(@D)/work --out $(@D)/eco_changes_1_1.txt 2>&1 | tee $(@D)/eco_patch.log
+	diff -u <(sed -e 's/#.*//; s/[[:space:]]\+/ /g; s/^ //; s/ $$//; /^$$/d' $(CHANGES_1_1)) \
+		<(sed -e 's/#.*//; s/[[:space:]]\+/ /g; s/^ //; s/ $$//; /^$$/d' $(@D)/eco_changes_1_1.txt) \
+		|| { echo "changes-1.1: the derived list differs from $(CHANGES_1_1)"; exit 1; }
+	@echo "changes-1.1: the derived list equals $(CHANGES_1_1)"
+	cp $< $@
+
+# Metal-only ECO stage on the base's final database
+eco-1.1: $(BUILD_1_1)/eco/done
+
+$(BUILD_1_1)/eco/inputs.sha: $(BASE_STAGE) FORCE
+	$(call stamp,$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/5_eco.spef $(CONSTRAINTS) $(CHANGES_1_1) \
+		flow/eco.tcl $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION))
+
+$(BUILD_1_1)/eco/done: $(BUILD_1_1)/eco/inputs.sha
+	mkdir -p $(RESULTS_1_1)
+	ECO_MODE=metal ECO_BASE_DB=$(BASE_RESULTS)/6_final.odb ECO_BASE_SPEF=$(BASE_RESULTS)/5_eco.spef \
+		ECO_CHANGES=$(CHANGES_1_1) RESULTS_DIR=$(RESULTS_1_1) CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) \
+		NUM_CORES=$(ROUTE_THREADS) $(ROUTE_LAYOUT) -log $(@D)/eco.log flow/eco.tcl
+	cp $< $@
+
+# Final stage of 1.1
+# The checks read the floorplan and clock tree stages as well, which 1.1
+# shares with its base.
+final-1.1: $(BUILD_1_1)/final/done
+
+$(BUILD_1_1)/final/inputs.sha: $(BUILD_1_1)/eco/done FORCE
+	$(call stamp,$(BUILD_1_1)/eco/done $(CONSTRAINTS) flow/final.tcl flow/image.tcl scripts/merge_gds.py $(LATE_FLOW),$(LAYOUT_VERSION))
+
+$(BUILD_1_1)/final/done: $(BUILD_1_1)/final/inputs.sha
+	ECO_MODE=metal RESULTS_DIR=$(RESULTS_1_1) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT) -log $(@D)/final.log flow/final.tcl
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(RESULTS_1_1)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --out $(RESULTS_1_1)/6_final.gds \
+		> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	grep '^merge_gds:' $(@D)/gds.log
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_1_1)/6_final.def IMAGE_PNG=$(RESULTS_1_1)/final.png \
+		$(OPENROAD) flow/image.tcl > $(@D)/image.log 2>&1
+	cp $(BASE_RESULTS)/1_floorplan.def $(BASE_RESULTS)/4_cts.def $(RESULTS_1_1)/
+	cp $< $@
+
+# Own layout checks and hand-off views of 1.1
+# The final stage is marked old, so that the main rules do not rebuild the
+# 1.1 folder from synthesis.
+checks-1.1: $(BUILD_1_1)/final/done
+	$(MAKE) layout-checks BUILD=$(BUILD_1_1) FLOW_RESULTS=$(RESULTS_1_1) -o $(BUILD_1_1)/final/done
+
+handoff-1.1: $(BUILD_1_1)/final/done
+	$(MAKE) handoff BUILD=$(BUILD_1_1) FLOW_RESULTS=$(RESULTS_1_1) -o $(BUILD_1_1)/final/done
+
+layout-1.1: changes-1.1 final-1.1
+
+endif
