@@ -1,12 +1,14 @@
 # Sketch engine sign-off configuration
-include = "signoff/sketch_engine.limits.toml"
+# Two variants share the limits and this file: head, the head's full flow
+# from synthesis to GDS, and release_1_1, the metal-only change of release
+# 1.0. Each has its own file for its build folder and views.
+include = ["signoff/sketch_engine.limits.toml", "signoff/sketch_engine.$variant.toml"]
+name = "sketch_engine-$variant"
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/synth/sketch_engine.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+[vars]
+variant = "head"
 
 # Modes
 [[mode]]
@@ -95,20 +97,3 @@ scheme = "qualified"
 from = ["u_config_sync.status_data"]
 to = ["u_ring_node.mirror"]
 reason = "the core holds its status snapshot while the status request is up, and the ring loads the mirror only when the synchronized request rises"
-
-# Hand-off views, committed in views/ from make handoff
-[[rebuilt]]
-committed = "views/sketch_engine.lef"
-built = "build/handoff/sketch_engine.lef"
-
-[[rebuilt]]
-committed = "views/sketch_engine_*.lib"
-built = "build/handoff/sketch_engine_*.lib"
-
-[[rebuilt]]
-committed = "views/sketch_engine_*.sdc"
-built = "build/handoff/sketch_engine_*.sdc"
-
-[[rebuilt]]
-committed = "views/grade.tcl"
-built = "build/handoff/grade.tcl"
