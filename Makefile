@@ -254,7 +254,7 @@ view_model = $(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner))))
 VIEW_FILES = $(TOP).lef $(VIEW_MODELS) $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) grade.tcl
 VIEW_SIGNOFF = $(BUILD)/signoff/$(TOP)
-VIEW_COMMITTED = views
+VIEW_COMMITTED = views/head
 SIGNOFF_REPORT = $(VIEW_SIGNOFF)/report.json
 
 .PHONY: handoff manifest views release
@@ -359,14 +359,14 @@ views:
 	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(VIEW_COMMITTED)/
 
 # Release
-# From a clean checkout and an empty build folder: the whole flow, the
-# hand-off views, sign-off with the release bars, the own checks, and the
-# manifest again with the verdict on this GDS. The release compares its
-# figures with runs/signoff.csv, which an earlier run of the same layout
-# writes (make signoff SIGNOFF_FLAGS=--record).
+# From a clean checkout and an empty build folder: the 1.0 base, the change of
+# release 1.1, its hand-off views, sign-off with the release bars, the own
+# checks, and the manifest again with the verdict on this GDS. The release
+# compares its figures with runs/signoff.csv, which an earlier run of the same
+# layout writes (make signoff-1.1 SIGNOFF_FLAGS=--record).
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release || failed=1; \
-	$(MAKE) manifest || failed=1; \
+	$(MAKE) signoff-1.1 SIGNOFF_FLAGS=--release || failed=1; \
+	$(MAKE) manifest-1.1 || failed=1; \
 	exit $${failed:-0}
 
 # Release 1.1
@@ -387,7 +387,8 @@ CHANGES_1_1 = flow/eco_changes_1_1.txt
 BASE_STAGE = $(BUILD_1_1)/base_stage/done
 BASE_RESULTS = $(BASE_TREE)/build/flow
 
-.PHONY: base-1.0 synth-1.1 changes-1.1 eco-1.1 final-1.1 checks-1.1 handoff-1.1 layout-1.1
+.PHONY: base-1.0 synth-1.1 changes-1.1 eco-1.1 final-1.1 checks-1.1 handoff-1.1 layout-1.1 signoff-1.1 \
+	manifest-1.1 views-1.1
 
 # The 1.1 rules are left out of a call that runs the main stages in the 1.1
 # folder, as checks-1.1 and handoff-1.1 do, so that no file has two rules.
@@ -500,5 +501,27 @@ handoff-1.1: $(BUILD_1_1)/final/done
 	$(MAKE) handoff BUILD=$(BUILD_1_1) FLOW_RESULTS=$(RESULTS_1_1) -o $(BUILD_1_1)/final/done
 
 layout-1.1: changes-1.1 final-1.1
+
+# Sign-off of 1.1, then the own checks
+# The same steps as the main signoff target, on the 1.1 folder. The reset
+# simulation runs the head's RTL, which synth-1.1 has found equal to the
+# patched 1.0 RTL.
+signoff-1.1: layout-1.1
+	$(MAKE) handoff-1.1 || failed=1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) -D variant=release_1_1 $(SIGNOFF_FLAGS) \
+		--out $(BUILD_1_1)/signoff/$(TOP) || failed=1; \
+	$(MAKE) checks-1.1 || failed=1; \
+	$(MAKE) xprop BUILD=$(BUILD_1_1) || failed=1; \
+	$(MAKE) scan-sim BUILD=$(BUILD_1_1) SCAN_NETLIST=$(RESULTS_1_1)/6_final.v || failed=1; \
+	python3 scripts/check_floorplan.py --floorplan $(RESULTS_1_1)/1_floorplan.def --placed $(RESULTS_1_1)/6_final.def \
+		--chains || failed=1; \
+	exit $${failed:-0}
+
+# Manifest and committed views of 1.1
+manifest-1.1:
+	$(MAKE) manifest BUILD=$(BUILD_1_1) FLOW_RESULTS=$(RESULTS_1_1)
+
+views-1.1:
+	$(MAKE) views BUILD=$(BUILD_1_1) FLOW_RESULTS=$(RESULTS_1_1) VIEW_COMMITTED=views/release_1_1
 
 endif
