@@ -1110,9 +1110,70 @@ A change must keep the function of the netlist, because the final netlist is
 proved equal to the RTL. Use a buffer or a pair of spare inverters, for
 example, and synthesize again for a change of logic.
 
-In the ``shift`` scenes the timer passes no edge through a clock gate whose
-test enable is held high, so the registers behind the gates are not timed
-there. Sign-off times them.
+In the ``shift`` scenes the stage's timer passes no edge through a clock
+gate whose test enable is held high, so the registers behind the gates are
+not timed there. Sign-off, the hand-off models and the own reports time
+them, with the gate's falling arc mended in a copy of its Liberty.
+
+Metal-only changes
+------------------
+
+A change that must keep the base layers of a released layout runs the stage
+with ``ECO_MODE=metal`` on that layout's final database, fillers included.
+The stage then accepts ``spare`` lines alone and refuses every other kind
+while it checks the list. A tie cell whose loads are all taken stays in
+place with its net, no cell is legalized, and every instance (name, master,
+location, orientation and placement status) is compared with the start
+after the edits and again after routing. Any difference stops the stage.
+The final stage keeps the base's fillers and places none.
+
+A change of logic on spare cells is derived, not written by hand.
+``scripts/eco_patch.py`` reads the new RTL's synthesis and the base's netlist
+and DEF. It finds the registers that the new netlist adds and the existing
+registers whose next state reads them, reuses nets of the base that already
+compute a needed function, maps the rest of each cone to the spare kinds
+with a synthesis run limited to them, and places it on the free spares
+nearest to its inputs. Each new register takes a spare flop clocked from the
+nearest leaf of its own clock that no clock gate drives, with its scan
+inputs left tied, so it is not scanned. For an existing register the patch
+adds only the difference: its new function with the new registers at 0 must
+equal its old one. The script checks each mapped cone against the new
+netlist and the whole patched netlist against the new registers before it
+writes the list.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS`` bit 12, ``HEADER_SPACING``, to the release 1.0
+layout as a metal-only change. The base is the 1.0 layout rebuilt from the
+1.0 commit's own files (``make base-1.0``), which must repeat the released
+final DEF byte for byte. The RTL change is the patch
+``eco/release_1_1/rtl.patch``, which ``make synth-1.1`` applies to a copy of
+the 1.0 RTL. The copy must equal the head's RTL. The change list
+``flow/eco_changes_1_1.txt`` holds 30 spare connections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register
+     - Built from
+   * - ``u_header_input.arrived_before``
+     - a spare flop on a ``clk`` leaf
+   * - ``u_epoch_control.header_spacing_flag``
+     - a spare flop on a ``clk`` leaf, its reset and clear in spare gates
+   * - ``u_config_sync.status_data[325]``
+     - a spare flop on a ``clk`` leaf, its capture and reset in spare gates
+   * - ``u_ring_node.mirror[325]``
+     - a spare flop on a ``ring_clk`` leaf, its load and reset in spare gates
+   * - ``u_ring_node.holding[12]``
+     - the 1.0 register, whose D takes the old function OR the mirror bit
+       when a ring read of ``STATUS`` loads the holding register
+
+The build targets are ``base-1.0``, ``synth-1.1``, ``changes-1.1`` (the list
+derived again and compared with the committed one), ``eco-1.1`` and
+``final-1.1``, with ``layout-1.1`` for all of them, and ``checks-1.1`` and
+``handoff-1.1`` for the own checks and views, all in build/release_1_1.
 
 
 Sign-off
@@ -1120,7 +1181,11 @@ Sign-off
 
 The block has one sign-off level, ``sketch_engine``, configured in
 ``signoff/sketch_engine.toml``, which includes the locked limits in
-``signoff/sketch_engine.limits.toml``. It checks the testbench on the RTL and
+``signoff/sketch_engine.limits.toml``. It has two variants, each with a file
+of its own for its build folder and views: ``head``, the head's full flow
+(the default), and ``release_1_1``, the metal-only change, whose file adds a
+frozen check from the rebuilt 1.0 database that keeps the base layers, the
+pins and the outline. Choose one with ``-D variant=release_1_1``. It checks the testbench on the RTL and
 the netlists, coverage and mutants, equivalence, clock-domain crossings,
 setup and hold in both modes at the slow and fast corners with extracted
 parasitics, port budgets, slew, capacitance and fanout, placement, routing,
