@@ -281,17 +281,20 @@ faults were shown, each by a failing case.
        ``scan_en`` held at 0, so the scan ports have no arcs and the chip
        cannot time scan shift from them.
      - medium
-     - Open. The chip times shift from the block's netlist, its SPEF and
-       the flat shift constraints of the hand-off set.
-     - listed in the integration notes
+     - Fixed in release 1.1. The hand-off set holds shift models at SS, TT
+       and FF, timed with the clock gate's falling arc mended so that the
+       registers behind the gates are timed. The model check requires arcs
+       on every scan port and compares them with sign-off's shift slacks.
+     - hand-off timing model check
    * - P-6
      - A metal-only change through the ECO stage can also resize, swap or
        add cells, which changes the base layers, and nothing refuses it.
      - medium
-     - Open. The stage prints every change it applies, so a metal-only
-       change can be seen to use spare cells alone, but nothing refuses
-       the other kinds.
-     - ECO stage report
+     - Fixed in release 1.1. The stage's metal-only mode refuses every
+       kind but spare connections while it checks the list, keeps tie
+       cells, runs no legalizer and compares every instance with the start
+       after the edits.
+     - ECO stage, sign-off's frozen check
    * - P-7
      - The change list is read by the main flow, so a change after
        sign-off would alter what the frozen flow builds.
@@ -313,11 +316,171 @@ faults were shown, each by a failing case.
        6% rather than their product (1.113).
      - low
      - Counts are taken from the run records. The SRAM figures are marked
-       as estimates. The grade adds its derates, as the specification's
-       Grade section states.
+       as estimates. From release 1.1 the grade multiplies its derates
+       (1.113 on cells, 1.166 on the SRAMs).
      - run records
 
 The review also recomputed the outline on the site grid, the strip and
 column widths, the pin counts on each edge against the keep-out, the spare grid
 and its area, the chain lengths (12,860 flops in 16 chains) and the hold
 derates, and found them sound.
+
+
+Review of the release 1.1 change
+================================
+
+The change of release 1.1 (the ``HEADER_SPACING`` flag, its metal-only
+build on the spare cells of the 1.0 layout, the product grade, the shift
+timing models and the counter saturation run) was reviewed against the
+customer's requirements and a note of the change alone, without the
+repository. Twenty-one findings were raised, each with its failing case.
+Several depend on how 1.0 was built and are answered from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - Q-1
+     - If the enables of the status snapshot and the mirror were clock
+       gates, a spare flop on the nearest ungated leaf would capture every
+       edge, and the mirror bit would cross unsynchronized.
+     - high
+     - Not the case. Both registers take their enables on D (only the
+       configuration loads and the key pipeline are gated), so the patch
+       cone holds the enable, and the patch script checks each patched
+       register against the new synthesis.
+     - equivalence, sign-off's equiv and rtl checks
+   * - Q-2
+     - A flag flop on a leaf behind a clock gate would miss headers while
+       that gate is off.
+     - high
+     - The patch script skips leaves behind a clock gate.
+     - ``test=spacing`` in sign-off's gate-level runs of the 1.1 netlist
+   * - Q-3
+     - The product grade adds about 0.3% to the frozen 1.0 paths, which
+       a metal-only change cannot resize.
+     - high
+     - Measured on the rebuilt base before the change: setup stays
+       positive at SS (see the release notes for the figure).
+     - ECO stage timing, sign-off of release 1.1
+   * - Q-4
+     - Taps on existing nets slow 1.0 paths whose drivers cannot grow.
+     - medium
+     - The patch reuses outputs of repair buffers where it can, and the
+       ECO stage refuses a list that adds slew, capacitance or fanout
+       violations or lowers a negative slack.
+     - ECO stage, sign-off timing
+   * - Q-5
+     - A new sink can push a clock leaf past 60 ps, and a buffer in the
+       clock path would make a trunk on low metal.
+     - medium
+     - No buffer is added in a clock path. Each spare flop joins its leaf
+       net directly.
+     - clock slew check at every tree pin, trunk layer check
+   * - Q-6
+     - The four new flops are off the scan chains, so the flag logic and
+       the bit-12 patch of the holding register are not scan-tested.
+     - medium
+     - Accepted for release 1.1. The integration notes give the four flops
+       and the untested logic. The head's full flow scans them.
+     - integration notes
+   * - Q-7
+     - A core reset might clear the mirror's other flags and leave bit 12.
+     - medium
+     - Not the case. A core reset clears the whole snapshot, bit 12
+       included, and the bench reads 0 after it.
+     - ``test=spacing``
+   * - Q-8
+     - Name-based constraints, crossing rules and register maps miss the
+       spare flops.
+     - medium
+     - The release 1.1 configuration lists the spare pair as a crossing
+       of the snapshot. Sign-off's equivalence matches renamed registers.
+     - crossings, equiv
+   * - Q-9
+     - Sign-off could simulate the new synthesis instead of the patched
+       netlist.
+     - medium
+     - Sign-off's gate-level runs read both, the final netlist from the
+       1.1 layout.
+     - gatesim
+   * - Q-10
+     - A cone scattered over distant spares can break slew or setup.
+     - medium
+     - The script reuses equal nets of the base and picks spares near the
+       cone's inputs. The longest estimated connection is 23.2 um.
+     - ECO stage, sign-off electrical and slack
+   * - Q-11
+     - With idle slots an epoch of 2.1 million cycles might never saturate.
+     - medium
+     - The run sends 1,060,000 headers of one key in an epoch of 2,200,000
+       cycles, past 2^20 - 1, and the reported changes show whether a count
+       wrapped. A wrapping counter fails it.
+     - ``make saturation``
+   * - Q-12
+     - Without tests, simple faults of the flag would survive.
+     - medium
+     - ``test=spacing`` caught six of seven hand-made faults of the flag.
+       A clear that wins over an event in its own cycle is not caught,
+       because the clearing cycle is not visible at the ports.
+     - ``test=spacing``, listed in the release notes
+   * - Q-13
+     - The clearing cycle cannot be placed from the ports.
+     - low
+     - The bench steps a pair across the clearing commit and requires
+       exactly one change from clear to set.
+     - ``test=spacing``
+   * - Q-14
+     - The change edits the head's RTL rather than a patch in eco/.
+     - medium
+     - Both. The head carries the new RTL, and release 1.1 takes the 1.0
+       commit's files with the patch in eco/release_1_1 applied to a
+       copy, which must equal the head's RTL.
+     - make targets of release 1.1
+   * - Q-15
+     - Shift timing could be vacuous behind the clock gates.
+     - medium
+     - Sign-off times them, and the hand-off and own reports now do too,
+       with the same endpoint counts.
+     - sign-off slack, hand-off timing model check
+   * - Q-16
+     - Antenna repair would need new cells.
+     - low
+     - The kit has no antenna rules, and sign-off reads none.
+     - sign-off antenna
+   * - Q-17
+     - ECO routing might enter the keep-out or change frozen layers.
+     - low
+     - The keep-out is an obstruction in the database, which the router
+       keeps. Sign-off's frozen check keeps base layers, pins and outline.
+     - frozen, routing
+   * - Q-18
+     - The base checksum could change with a tool version or thread
+       count.
+     - low
+     - Thread counts are pinned, and the base target names the 1.0 commit,
+       whose tool versions are recorded with it.
+     - base target
+   * - Q-19
+     - The views of release 1.1 might not come from the ECO run.
+     - low
+     - The hand-off of release 1.1 is written from its own final database.
+     - sign-off rebuilt check
+   * - Q-20
+     - A patch term with only the address decode would corrupt other
+       frames.
+     - low
+     - The term is the difference of the new function with the new bit at
+       1 and at 0, so it carries every load qualifier.
+     - equivalence, ``test=spacing`` at gate level
+   * - Q-21
+     - The outcome of a spacing violation is unbounded.
+     - low
+     - Open by the requirements, which leave the outcome unspecified. The
+       flag only reports it.
+     - none
