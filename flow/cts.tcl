@@ -86,10 +86,47 @@ foreach port {clk ring_clk} {
     set root [$iterm getInst]
     $root setLocation [expr {max([$pin_box xMin] - [[$root getMaster] getWidth] / 2, [$core xMin])}] $y
     puts "cts: [$root getName] moved beside port $port"
+    dict set roots $port $root
   }
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+
+# Repeat a long root net
+# With the root at the port, its net runs to the first level of the tree
+# across half the core. At about 130 um that wire alone reaches the 60 ps
+# clock slew limit at SS on M6 and M7, so a net whose farthest load lies more
+# than 100 um from the root gets a repeater halfway, which serves every load.
+set trunk_reach [expr {100 * $dbu}]
+foreach port {clk ring_clk} {
+  set root [dict get $roots $port]
+  set root_net [[$root findITerm Y] getNet]
+  lassign [$root getLocation] root_x root_y
+  set far 0
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $root_x) + abs($y - $root_y))}]
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {$loads == 0 || $far <= $trunk_reach} {
+    puts [format "cts: root net of %s reaches %.1f um, no repeater" $port [expr {$far / double($dbu)}]]
+    continue
+  }
+  set middle_x [expr {($root_x + $sum_x / double($loads)) / 2.0 / $dbu}]
+  set middle_y [expr {($root_y + $sum_y / double($loads)) / 2.0 / $dbu}]
+  insert_buffer -net [$root_net getName] -buffer_cell BUFx16f_ASAP7_75t_L -location [list $middle_x $middle_y] \
+    -buffer_name ${port}_trunk_repeater -net_name ${port}_trunk
+  puts [format "cts: root net of %s reaches %.1f um, repeater at %.1f %.1f um" $port \
+    [expr {$far / double($dbu)}] $middle_x $middle_y]
 }
 detailed_placement
 estimate_parasitics -placement
