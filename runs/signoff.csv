@@ -29,3 +29,18 @@ sketch_engine-head,setup_slack_ns,0.067239
 sketch_engine-head,synth_cells,49508
 sketch_engine-head,timed_endpoints,55059
 sketch_engine-head,wire_length_um,465252
+sketch_engine-release_1_1,bench_headers_per_kcycle,500.4
+sketch_engine-release_1_1,cell_area_um2,9522.42
+sketch_engine-release_1_1,core_area_um2,55237.3
+sketch_engine-release_1_1,die_area_um2,56278.2
+sketch_engine-release_1_1,die_aspect,1.49416
+sketch_engine-release_1_1,excepted_endpoints,8888
+sketch_engine-release_1_1,exceptions,12
+sketch_engine-release_1_1,hold_slack_ns,0.009663
+sketch_engine-release_1_1,max_delays_ns,11
+sketch_engine-release_1_1,period_ns,1
+sketch_engine-release_1_1,power_mw,73.3039
+sketch_engine-release_1_1,setup_slack_ns,0.045639
+sketch_engine-release_1_1,synth_cells,49508
+sketch_engine-release_1_1,timed_endpoints,55051
+sketch_engine-release_1_1,wire_length_um,471860
