@@ -10,13 +10,16 @@ at the north-east is left free for the chip's thermal and aging monitor. This
 guide tells you how to place, power, clock and time the block in a chip. What
 the ports and registers do is described in the Sketch engine interface.
 
-The figures below come from run 12, the full sign-off of commit ``940e9de``
-on the frozen outline of 194.076 x 289.980 um, unless another source is
-named. The views in views/ were written from a later build of the same layout
-(the flow of commit ``89906fa``, with an empty ECO change list), whose final
-DEF is equal to that of run 12 byte for byte. The recorded sign-off (run 13)
-and the release run (run 14) rebuild that same layout, so the figures hold for
-the released block too.
+The block to integrate is release 1.1, the metal-only change of the release
+1.0 layout that adds ``STATUS`` bit 12 (Sketch engine release notes). Its base
+layers, placement, pins, outline and clock trees are those of release 1.0,
+so the figures below, from run 12 (the full sign-off of the 1.0 layout),
+hold for it unless another source is named. The views come from the
+recorded sign-off of release 1.1 (run 17) and its hand-off, under the product
+grade, and are committed in views/release_1_1. Run 17 reads setup +45.6 ps at
+SS against run 12's +47.8 ps, and hold +9.7 ps at FF in both. The head's
+full flow has views of its own in views/head, which are not for
+integration.
 
 
 Hand-off views
@@ -27,7 +30,8 @@ of one run and checks the abstract, the netlists and the timing models
 against that layout. Once sign-off has judged the same layout, ``make
 manifest`` also compares the shift models with sign-off's scan port slacks.
 ``make views`` copies the LEF, the timing models, the flat constraints and the
-grade script into views/, and refuses a set whose shift models have not
+grade script into views/head (``make views-1.1`` into views/release_1_1), and
+refuses a set whose shift models have not
 passed that comparison.
 
 .. list-table::
@@ -533,16 +537,16 @@ constraints/grade.tcl, copied as views/grade.tcl.
      - Late
      - Early
    * - cells
-     - 1.11
+     - 1.113
      - 0.95
    * - nets
      - 1.05
      - 0.95
    * - clock-network cells
-     - 1.11
+     - 1.113
      - 0.91
    * - SRAM macros (``fakeram*``)
-     - 1.16
+     - 1.166
      - 0.90
 
 The same script limits transitions to 120 ps on data and 60 ps on clock
@@ -607,8 +611,17 @@ those of the core.
 The chains of run 12, traced from its final netlist, hold all 12,860 scan
 flops. The order of the flops changes from run to run, so take it from the
 netlist that you integrate. Each flop feeds the next from its QN output, the
-only output of the kit's scan flop, so the data inverts at every flop. No chain ends on the first stage of a synchronizer. Spare flops
-are left off the chains.
+only output of the kit's scan flop, so the data inverts at every flop. No
+chain ends on the first stage of a synchronizer. Spare flops are left off
+the chains.
+
+Release 1.1 adds four registers on spare flops, which stay off the chains
+with their scan enable and scan input tied low: ``arrived_before`` and
+``header_spacing_flag`` of the header spacing flag, bit 325 of the status
+snapshot and bit 325 of the status mirror. Scan neither controls nor
+observes them, so the flag's logic and the bit-12 term of the ring's
+holding register are not covered by scan patterns. Treat the four flops as
+non-scan cells. The head's full flow scans them with the rest.
 
 
 Spare cells and engineering changes
@@ -652,12 +665,15 @@ list flow/eco_changes.txt, checks every line against the routed database and
 only then applies the changes and routes again the nets they touch. It
 accepts a resize, a change of threshold flavor, a buffer, the removal of a
 buffer and the use of a spare cell. The committed list is empty, and the
-stage then passes the routed layout on unchanged, as it did for the views in
-views/. A change must keep the function of the netlist, because the final
-netlist is proved equal to the RTL. The stage does not refuse changes to the
-base layers, so a fix meant for the metal layers alone must be seen in the
-stage's report to use spare cells only. The hand-off views read the stage's
-extraction, so they follow a change. The rules are given in the Sketch engine
+stage then passes the routed layout on unchanged. The hand-off views read the
+stage's extraction, so they follow a change.
+
+In its metal-only mode the stage starts from a released final layout,
+accepts spare connections alone, keeps every tie cell and filler, and stops
+if any instance is added, moved, removed or changed. Release 1.1 is built in
+this mode on the release 1.0 layout with flow/eco_changes_1_1.txt, so its
+base layers are those of release 1.0 and only wires, vias and the
+connections of spare cells differ. The rules are given in the Sketch engine
 specification, section Engineering changes.
 
 
@@ -682,13 +698,12 @@ Sketch engine design review.
      - 59,364 placed cells without taps against about 50,000. The
        specification's planned size is corrected to that figure.
    * - counter saturation
-     - beyond the bench's time budget, checked by a unit bench
+     - checked through the ports at RTL by ``make saturation``. Its
+       gate-level run (about 10 minutes a netlist) is not run.
    * - timing models of scan shift
      - the scan port slacks from the shift models differ from sign-off's by
        up to 92 ps at SS, because the models leave out the drivers and the
        derated arrival at the reference register. The ``scan_in`` hold slack
        from the models is up to 22 ps larger than sign-off's.
-   * - metal-only changes
-     - the ECO stage does not refuse changes to the base layers
-   * - used spare flop
-     - neither scanned nor reset, see Spare cells and engineering changes
+   * - used spare flops
+     - the four registers of release 1.1 are not scanned, see Test
