@@ -514,7 +514,7 @@ signoff-1.1: layout-1.1
 	$(MAKE) xprop BUILD=$(BUILD_1_1) || failed=1; \
 	$(MAKE) scan-sim BUILD=$(BUILD_1_1) SCAN_NETLIST=$(RESULTS_1_1)/6_final.v || failed=1; \
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS_1_1)/1_floorplan.def --placed $(RESULTS_1_1)/6_final.def \
-		--chains || failed=1; \
+		--chains --changes $(CHANGES_1_1) || failed=1; \
 	exit $${failed:-0}
 
 # Manifest and committed views of 1.1

@@ -430,7 +430,7 @@ def check_utilization(path, lef_paths, frozen, routed):
         print(f"info  utilization {figure:.1f}% ({parts} um2), judged on the routed layout only")
 
 
-def check_spares(design, lefs):
+def check_spares(design, lefs, changed):
     components = design["components"]
     spares = {name: (master, place) for name, (master, place) in components.items() if SPARE.match(name)}
     kinds = {}
@@ -461,9 +461,36 @@ def check_spares(design, lefs):
             pin_net[(inst, pin)] = net
             if TIE.match(components.get(inst, ("", None))[0]):
                 tie_driven.add(net)
+    changed = {(name, pin) for name, pin in changed
+               if name in spares and pin in lefs[spares[name][0]]["inputs"]}
     loose = [f"{name}/{pin}" for name, (master, place) in spares.items() if not TIE.match(master)
-             for pin in lefs[master]["inputs"] if pin_net.get((name, pin)) not in tie_driven]
-    report(not loose, f"every spare input on a tie cell, flop clocks included ({len(loose)} not{': ' + loose[0] if loose else ''})")
+             for pin in lefs[master]["inputs"] if pin_net.get((name, pin)) not in tie_driven
+             and (name, pin) not in changed]
+    if changed:
+        report(not loose, f"every spare input on a tie cell but the {len(changed)} that the change list connects "
+               f"({len(loose)} others not{': ' + loose[0] if loose else ''})")
+        still = [f"{name}/{pin}" for name, pin in sorted(changed) if pin_net.get((name, pin)) in tie_driven
+                 or (name, pin) not in pin_net]
+        report(not still, f"every spare input of the change list off its tie ({len(still)} not{': ' + still[0] if still else ''})")
+    else:
+        report(not loose, f"every spare input on a tie cell, flop clocks included ({len(loose)} not{': ' + loose[0] if loose else ''})")
+
+
+def read_changes(path):
+    """Spare input pins that a change list connects"""
+    changed = set()
+    for line in open(path):
+        fields = line.split("#")[0].split()
+        if not fields or fields[0] != "spare":
+            continue
+        for field in fields[2:]:
+            if "=" in field:
+                changed.add((fields[1], field.split("=", 1)[0]))
+            elif "/" in field:
+                changed.add(tuple(field.rsplit("/", 1)))
+    if not changed:
+        sys.exit(f"check: {path} connects no spare pin")
+    return changed
 
 
 def check_flow_settings(flow_dir, top_layer, supply_layer):
@@ -590,6 +617,7 @@ parser.add_argument("--spec", default="doc/specification.rst", help="specificati
 parser.add_argument("--flow-dir", default="flow")
 parser.add_argument("--rows", type=int, help="expected row memories; default: as many as the DEF has")
 parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
+parser.add_argument("--changes", help="change list whose spare connections the placed DEF holds")
 parser.add_argument("--lef", action="append", help="LEF files; default the platform's cells and memories")
 args = parser.parse_args()
 
@@ -631,7 +659,7 @@ for path, stage in ((args.floorplan, "floorplan"), (args.placed, "placed")):
     check_pins(design, top_layer, supply_layer)
     check_macros(design, lefs, args.rows)
     if stage == "placed":
-        check_spares(design, lefs)
+        check_spares(design, lefs, read_changes(args.changes) if args.changes else set())
         check_scan(design, args.chains)
 
 print(f"check: {'FAILED, ' + str(len(failures)) + ' misses' if failures else 'all passed'}")
