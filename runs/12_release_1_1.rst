@@ -31,9 +31,11 @@ spare cells.
      - ``6ad65cc``
      - ``make signoff-1.1`` with ``--record``: base, change, hand-off,
        sign-off of the release_1_1 variant, own checks
-     - SIGNOFF PASS, 30 checks passed, frozen included; own checks passed
+     - SIGNOFF PASS, 30 checks passed, frozen included; every own check
+       passed but the floorplan check's spare rule, which did not know the
+       change list
    * - 18
-     - ``a63c32d``
+     - ``9a28c38``
      - ``make release`` from a clean clone and an empty build folder
      - see below
 
@@ -95,6 +97,20 @@ Sign-off of run 17 (``-D variant=release_1_1 --record``)::
    PASS  rtl          6 of 6 items passed
    PASS  gatesim      22 of 22 items passed
    SIGNOFF PASS sketch_engine-release_1_1: 30 passed; not applicable: antenna, levels, faults, record
+
+The own checks that followed passed (clock slew at every tree pin, 52.1 ps
+worst at SS; trunk layers; SLVT 4.3%; utilization 50.6%; the four-state reset
+simulation; the scan shift simulation of the 1.1 netlist; chains) but one
+rule of the floorplan check::
+
+   FAIL  every spare input on a tie cell, flop clocks included (55 not: spare_c6_r00_nand2_1/A)
+
+The rule held for a layout without a change. The check now takes the change
+list and requires every spare input on a tie but those that the list
+connects, and every one of those off its tie (commit ``9a28c38``). On run
+17's layout it passes; it fails on the base with the 1.1 list (55 inputs
+still tied) and on the 1.1 layout with a list short of one line. A first
+release run at ``a63c32d`` was stopped for this fix before its own checks.
 
 Frozen figures: 0 cells added, removed, resized or moved, 60 nets rerouted.
 Setup +45.6 ps at SS, hold +29.8, +16.1 and +9.7 ps at SS, TT and FF, port
