@@ -1,4 +1,4 @@
-Runs 15 to 18, the head's flow and release 1.1
+Runs 15 to 19, the head's flow and release 1.1
 ==============================================
 
 The RTL gained ``STATUS`` bit 12, ``HEADER_SPACING``, and the grade became
@@ -37,7 +37,14 @@ spare cells.
    * - 18
      - ``9a28c38``
      - ``make release`` from a clean clone and an empty build folder
-     - see below
+     - SIGNOFF PASS with the release bars, 31 checks passed, record 17 of 17
+       within 2%; final DEF equal to run 17's (sha256 ``d85fda32...``)
+   * - 19
+     - ``748b37c``
+     - ``make signoff`` with ``--record`` on the head rebuilt with repeated
+       root nets
+     - SIGNOFF PASS, 29 checks passed; own clock slew check passed
+       (50.4 ps worst at SS); the hand-off model check failed on one arc
 
 Release 1.1
 -----------
@@ -136,8 +143,18 @@ root net ran 155 um (130 um in release 1.0). The clock tree stage now puts a
 BUFx16f halfway on a root net whose farthest load is more than 100 um away
 (commit ``5750515``). On the same placement that gave 50.8 ps at SS on the
 router's extraction, with setup +43.2 ps and hold +8.6 ps at FF in the stage
-report. The head was then rebuilt and signed off again; see the table of
-runs for that run's result.
+report. Run 19 rebuilt the head from the clock tree stage on and signed it
+off with ``--record``: SIGNOFF PASS, 29 checks, setup +58.1 ps at SS, hold
++8.6 ps at FF, 67,003 placed cells without taps. The own clock slew check
+then passed (50.4 ps worst at SS). The hand-off's timing model check failed
+on one arc, which stays in signoff/pending::
+
+   check_liberty: func SS: setup rpt_ready rise: block 57.66, model 60.81, off by +3.15
+   check_liberty: func SS: FAIL, 1 figures off
+
+The model is the more pessimistic, and the same arc read 1.94 ps in the
+head's first layout, within the 2 ps tolerance. Its cause was not looked
+into.
 
 What was not run
 ----------------
@@ -145,4 +162,4 @@ What was not run
 The gate-level run of the saturation bench (about 10 minutes a netlist) was
 not run on either layout. The own reset and scan shift simulations of run 16
 were stopped when the clock slew failure was found; they ran on the rebuilt
-head.
+head in run 19.
