@@ -365,8 +365,9 @@ Several depend on how 1.0 was built and are answered from the design.
      - The product grade adds about 0.3% to the frozen 1.0 paths, which
        a metal-only change cannot resize.
      - high
-     - Measured on the rebuilt base before the change: setup stays
-       positive at SS (see the release notes for the figure).
+     - Measured. Under the product grade the 1.0 layout reads +45.8 ps of
+       setup at SS in sign-off's timing, and release 1.1 +45.6 ps (run 17),
+       so no frozen path needs a resize.
      - ECO stage timing, sign-off of release 1.1
    * - Q-4
      - Taps on existing nets slow 1.0 paths whose drivers cannot grow.
