@@ -527,7 +527,7 @@ Grade and derates
 =================
 
 The grade tightens the kit's views for a long-life part. It is applied by
-constraints/grade.tcl, copied as views/grade.tcl.
+constraints/grade.tcl, copied as grade.tcl into each set of views.
 
 .. list-table::
    :header-rows: 1

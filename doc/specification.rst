@@ -313,8 +313,8 @@ Each added row costs about 2,800 cells and one macro. The row count is
 checked at the first synthesis.
 
 The planned size is corrected from the layout of the frozen RTL on the
-frozen outline (flow of commit ``89906fa``, the build that the hand-off
-views in views/ come from). Synthesis at ``ROWS`` 6 gives 49,803 cells.
+frozen outline (flow of commit ``89906fa``, whose layout is release 1.0
+and the base of release 1.1). Synthesis at ``ROWS`` 6 gives 49,803 cells.
 Scan, the clock trees, repair and the spare cells bring the placed count to
 59,364, against the requirement's 50,000 or so:
 
