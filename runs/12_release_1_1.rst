@@ -38,7 +38,8 @@ spare cells.
      - ``9a28c38``
      - ``make release`` from a clean clone and an empty build folder
      - SIGNOFF PASS with the release bars, 31 checks passed, record 17 of 17
-       within 2%; final DEF equal to run 17's (sha256 ``d85fda32...``)
+       within 2%; every own check passed; final DEF equal to run 17's
+       (sha256 ``d85fda32...``); 77 minutes at 8 sign-off threads
    * - 19
      - ``748b37c``
      - ``make signoff`` with ``--record`` on the head rebuilt with repeated
