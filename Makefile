@@ -10,6 +10,12 @@ BUILD = build
 NETLIST = $(BUILD)/synth/$(TOP).v
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 
+# Core clock period
+# The head is the 1.2 GHz grade. The release 1.1 targets set 1000, and their
+# inner make calls take it from the environment.
+CORE_PERIOD_PS ?= 833
+export CORE_PERIOD_PS
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.tcl constraints/grade.tcl
 FLOW_COMMON = flow/libraries.tcl flow/checks.tcl
@@ -22,7 +28,7 @@ FLOW_COMMON = flow/libraries.tcl flow/checks.tcl
 # The stamp is rewritten only when the hash differs, so that make sees it as new only then.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo "$(2)"; echo "period $(CORE_PERIOD_PS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -389,6 +395,10 @@ BASE_RESULTS = $(BASE_TREE)/build/flow
 
 .PHONY: base-1.0 synth-1.1 changes-1.1 eco-1.1 final-1.1 checks-1.1 handoff-1.1 layout-1.1 signoff-1.1 \
 	manifest-1.1 views-1.1
+
+# Release 1.1 is the 1.0 GHz part
+base-1.0 synth-1.1 changes-1.1 eco-1.1 final-1.1 checks-1.1 handoff-1.1 layout-1.1 signoff-1.1 \
+	manifest-1.1 views-1.1 release-1.1: CORE_PERIOD_PS = 1000
 
 # The 1.1 rules are left out of a call that runs the main stages in the 1.1
 # folder, as checks-1.1 and handoff-1.1 do, so that no file has two rules.

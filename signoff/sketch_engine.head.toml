@@ -1,4 +1,24 @@
-# Head: the whole flow from synthesis to GDS
+# Head: the whole flow from synthesis to GDS, at the 1.2 GHz grade
+design = "design.json"
+
+# Modes
+# The functional constraints take the core period from CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Core period of the grade
+# The limits give the longest period allowed, 1.0 ns. The head is the 1.2 GHz
+# grade, so its period is held to 833 ps here.
+[[goal]]
+figure = "period_ns"
+max = 0.8334
+
 [files]
 synth = "build/synth/sketch_engine.v"
 def = "build/flow/6_final.def"

@@ -1,4 +1,17 @@
-# Release 1.1: the metal-only change of the release 1.0 layout
+# Release 1.1: the metal-only change of the release 1.0 layout, at 1.0 GHz
+design = "design_1_1.json"
+
+# Modes
+# The functional constraints take the core period from CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/release_1_1/synth/sketch_engine.v"
 def = "build/release_1_1/flow/6_final.def"

@@ -1,23 +1,14 @@
 # Sketch engine sign-off configuration
 # Two variants share the limits and this file: head, the head's full flow
-# from synthesis to GDS, and release_1_1, the metal-only change of release
-# 1.0. Each has its own file for its build folder and views.
+# from synthesis to GDS at the 1.2 GHz grade, and release_1_1, the metal-only
+# change of release 1.0 at 1.0 GHz. Each has its own file for its design
+# description, core period, build folder and views.
 include = ["signoff/sketch_engine.limits.toml", "signoff/sketch_engine.$variant.toml"]
 name = "sketch_engine-$variant"
-design = "design.json"
 patience = 3
 
 [vars]
 variant = "head"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Memories
 [[macro]]
