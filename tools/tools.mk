@@ -23,3 +23,4 @@ SIMULATOR = poppy sim
 XPROP = SIMULATOR="$(SIMULATOR)" sh tools/xprop.sh
 SCAN_SIM = SIMULATOR="$(SIMULATOR)" PLATFORM_DIR="$(PLATFORM_DIR)" sh tools/scan_sim.sh
 SATURATION = SIMULATOR="$(SIMULATOR)" sh tools/saturation.sh
+SATURATION_GATES = SIMULATOR="$(SIMULATOR)" PLATFORM_DIR="$(PLATFORM_DIR)" sh tools/saturation_gates.sh
