@@ -76,6 +76,22 @@ $(BUILD)/place/done: $(BUILD)/place/inputs.sha
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(BUILD)/place/done
 
+# Failing setup endpoints of a stage by path class
+# ENDPOINT_STAGE names the database (place, cts or final); final is timed on the
+# router's extraction, the others on estimated wires.
+ENDPOINT_STAGE = place
+ENDPOINT_LIMIT = 0
+endpoint_db = $(FLOW_RESULTS)/$(if $(filter place,$(1)),3_place,$(if $(filter cts,$(1)),4_cts,6_final)).odb
+
+.PHONY: endpoints
+
+endpoints:
+	ENDPOINT_DB=$(call endpoint_db,$(ENDPOINT_STAGE)) ENDPOINT_TABLE=$(BUILD)/$(ENDPOINT_STAGE)/endpoints.tsv \
+		ENDPOINT_LIMIT=$(ENDPOINT_LIMIT) $(if $(filter place,$(ENDPOINT_STAGE)),,ENDPOINT_CLOCK_TREE=1) \
+		$(if $(filter final,$(ENDPOINT_STAGE)),ENDPOINT_SPEF=$(FINAL_SPEF)) \
+		$(LAYOUT) -log $(BUILD)/$(ENDPOINT_STAGE)/endpoints.log scripts/endpoint_slack.tcl
+	python3 scripts/endpoint_classes.py $(BUILD)/$(ENDPOINT_STAGE)/endpoints.tsv | tee $(BUILD)/$(ENDPOINT_STAGE)/endpoint_classes.txt
+
 # Equivalence of the last netlist with the RTL
 EQUIVALENCE_NETLIST ?= $(NETLIST)
 
@@ -263,7 +279,7 @@ VIEW_SIGNOFF = $(BUILD)/signoff/$(TOP)
 VIEW_COMMITTED = views/head
 SIGNOFF_REPORT = $(VIEW_SIGNOFF)/report.json
 
-.PHONY: handoff manifest views release
+.PHONY: handoff manifest views release release-1.1
 
 handoff: $(VIEW_STAMP)
 	rm -rf $(HANDOFF)
@@ -364,13 +380,20 @@ views:
 		|| { echo "views: the shift models of $(HANDOFF) are not compared with sign-off, run make manifest after sign-off"; exit 1; }
 	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(VIEW_COMMITTED)/
 
-# Release
-# From a clean checkout and an empty build folder: the 1.0 base, the change of
-# release 1.1, its hand-off views, sign-off with the release bars, the own
-# checks, and the manifest again with the verdict on this GDS. The release
-# compares its figures with runs/signoff.csv, which an earlier run of the same
-# layout writes (make signoff-1.1 SIGNOFF_FLAGS=--record).
+# Release 2.0
+# From a clean checkout and an empty build folder: the head's flow to GDS, its
+# hand-off views, sign-off with the release bars, the own checks, and the
+# manifest again with the verdict on this GDS. The release compares its
+# figures with runs/signoff.csv, which an earlier run of the same layout
+# writes (make signoff SIGNOFF_FLAGS=--record).
 release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || failed=1; \
+	$(MAKE) manifest || failed=1; \
+	exit $${failed:-0}
+
+# Release 1.1
+# The same steps on the 1.1 folder.
+release-1.1:
 	$(MAKE) signoff-1.1 SIGNOFF_FLAGS=--release || failed=1; \
 	$(MAKE) manifest-1.1 || failed=1; \
 	exit $${failed:-0}
