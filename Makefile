@@ -20,7 +20,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.tcl constraints/grade.tcl
 FLOW_COMMON = flow/libraries.tcl flow/checks.tcl
 
-.PHONY: synth floorplan place equivalence bench early units saturation ci signoff clean FORCE
+.PHONY: synth floorplan place equivalence bench early units saturation saturation-gates ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # Hash stamps
@@ -121,8 +121,14 @@ units:
 
 # Counter saturation through the ports
 # Three epochs of 2,200,000 cycles take under 10 s at RTL, so it runs in CI.
+# The same run on a netlist takes about 10 minutes and is left out of CI.
+SATURATION_NETLIST = $(FLOW_RESULTS)/6_final.v
+
 saturation:
 	$(SATURATION) $(BUILD)/saturation
+
+saturation-gates:
+	$(SATURATION_GATES) $(BUILD)/saturation_gates $(SATURATION_NETLIST)
 
 # CI runs the bench with mutants and the own benches, then proves and checks the placed design
 ci:
