@@ -32,7 +32,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 ns
+     - core clock, 833 ps (1.0 ns in release 1.1)
    * - ``ring_clk``
      - in
      - 1
@@ -224,10 +224,12 @@ At every close that decodes (see Full epochs), the engine decodes the epoch
 e that has just closed. For a bucket of a row, let last be the number of headers
 applied in epoch e whose keys hash to it, and prior the number applied in
 epoch e-1, counting only headers applied since the last init sweep and each
-saturated at 1,048,575 (2^20 - 1). T is the ``THRESHOLD`` taken at the
-close of e, including a value that was pending until that close. The list
-and the queries of the decode both use T, whatever is committed while the
-decode runs. The decode then works as follows:
+saturated at 1,048,575 (2^20 - 1). When counts saturate and what is then
+reported is given in the Sketch engine specification, section Memories and
+the bucket format. T is the ``THRESHOLD`` taken at the close of e, including
+a value that was pending until that close. The list and the queries of the
+decode both use T, whatever is committed while the decode runs. The decode
+then works as follows:
 
 1. A bucket is heavy when ``|last - prior| >= T``. Each row lists its heavy
    buckets in increasing order of the bucket index and keeps the first D,
@@ -725,10 +727,11 @@ Resets
 ======
 
 Each reset pin must be held low for at least 8 ``ring_clk`` cycles (80 ns,
-also 80 ``clk`` cycles), and both clocks must run throughout. That covers
-the synchronizer of each domain (up to three edges), one edge to clear its
-registers, and the synchronizer into the other domain with one more edge
-there to clear that side of the commit and status handshakes.
+which is 96 ``clk`` cycles at 833 ps and 80 at 1.0 ns), and both clocks must
+run throughout. That covers the synchronizer of each domain (up to three
+edges), one edge to clear its registers, and the synchronizer into the other
+domain with one more edge there to clear that side of the commit and status
+handshakes.
 
 Assertion and release are both synchronized. The core keeps working for
 three ``clk`` edges after ``rst_n`` falls and is held in reset from the

@@ -6,9 +6,14 @@ The sketch engine counts packets per IPv4 destination in a reversible
 count-min sketch and reports every key whose count changed by at least a
 threshold between the two last closed epochs. One engine sits in each
 400 Gb/s pipe of an access router. It is one flat hardened block,
-``sketch_engine``, in ASAP7 at 1.0 GHz, with about 59,000 placed cells, six
-row SRAMs of 256 x 256 bits, a heavy-bucket list SRAM of 256 x 64 bits and a
-report queue SRAM of 256 x 64 bits.
+``sketch_engine``, in ASAP7, with about 59,000 placed cells, six row SRAMs of
+256 x 256 bits, a heavy-bucket list SRAM of 256 x 64 bits and a report queue
+SRAM of 256 x 64 bits.
+
+The block is built in two speed grades from the same RTL. The 1.2 GHz grade
+(833 ps) is the head of the repository and becomes release 2.0, and the
+1.0 GHz grade (1.0 ns) is release 1.1. Both take one header every two cycles,
+so one block serves pipes clocked from 1.0 to 1.2 GHz.
 
 Each header brings a 32-bit destination key. A keyed bijective mix scrambles
 the key, and every row hashes the mixed key to a 10-bit bucket index through
@@ -38,9 +43,9 @@ Clocks, resets and modes
      - Notes
    * - ``clk``
      - core clock
-     - 1.0 ns
+     - 833 ps
      - 10 ns
-     - every unit but the ring node
+     - every unit but the ring node, 1.0 ns in func for release 1.1
    * - ``ring_clk``
      - ring clock
      - 10 ns
@@ -246,11 +251,13 @@ pipeline in slot order, so every row sees them in the same order.
 
 Line rate for 84-byte frames is 400 Gb/s over 104-byte wire slots (frame,
 preamble and gap), which is 480.77 million headers a second. At one header
-every two cycles the engine offers 500 million slots a second, so at line
-rate about one slot in 26 is idle. The pipe guarantees at least one idle
-slot in 32, and the epoch budget below uses that figure. The engine still
-accepts a header in every slot for any length of time without losing one,
-and maintenance then waits.
+every two cycles the engine offers 600 million slots a second at 1.2 GHz, so
+at line rate about one slot in five is idle. At 1.0 GHz it offers 500
+million, and about one slot in 26 is idle. The pipe guarantees at least one
+idle slot in 32, and the epoch budget below uses that figure. The engine
+still accepts a header in every slot for any length of time without losing
+one, and maintenance then waits. The throughput goal is set per cycle (see
+Sign-off), so the faster grade only adds idle slots.
 
 
 Units and pipeline
@@ -396,9 +403,8 @@ requirements, section Known risks, allow. When a row reads, only the
 operation of the previous slot can still be in flight, so one forwarding
 source, the R2 result register, is enough. The operation two slots back has
 already written its word. The R2 loop (result register, forward select,
-rollover, increment, result register) is the critical path of the design
-and must close in one cycle at the slow corner. Its budget is derived in
-Timing budgets.
+rollover, increment, result register) must close in one cycle at the slow
+corner. Its budget is derived in Timing budgets.
 
 
 Memories and the bucket format
@@ -453,8 +459,16 @@ distance ``d = (epoch[3:0] - tag) mod 16``:
      - all three counts are cleared
 
 The rolled bucket takes the tag ``epoch[3:0]``. An update then sets open to
-``min(open + 1, 2^20 - 1)``. Counts saturate at 1,048,575, which a single
-key reaches after about 2.1 ms at full rate.
+``min(open + 1, 2^20 - 1)``, so counts saturate at 1,048,575.
+
+At 400 Gb/s an epoch of 2 ms holds at most 961,538 headers, so no bucket
+saturates in service. A source that sends a header in every slot saturates
+the buckets of its key after 1,048,575 headers, which take 1.75 ms at
+1.2 GHz and 2.1 ms at 1.0 GHz. The scan and the point query then work on the
+clipped counts. A change between a saturated and an unsaturated epoch is
+reported with an understated magnitude (``2^20 - 1`` minus the other count),
+and only when that still reaches the threshold. Two saturated epochs give a
+change of 0, so the key is not reported at any threshold above 0.
 
 The rollover is lazy. A bucket that no header touches is rolled by the scan
 that follows every close, and the next close waits for that scan (see Epoch
@@ -563,8 +577,9 @@ Decode budget
 =============
 
 The decode of a closed epoch must end before the next close. It is sized at
-the shortest epoch in service, 0.5 ms or 500,000 cycles, with one idle slot
-in 32, which gives 7,812 idle slots an epoch. The engine is given half of
+the shortest epoch in service, 0.5 ms, which is 500,000 cycles at 1.0 GHz and
+600,000 at 1.2 GHz. The smaller figure is used, with one idle slot in 32,
+which gives 7,812 idle slots an epoch. The engine is given half of
 that epoch, 250,000 cycles, for the scan, the list load, the enumeration and
 the point queries of a full list, at every allowed row count. The lane count
 is set by that figure. Because the scan and a decode within budget take less
@@ -727,6 +742,62 @@ does. Enabling a disabled engine always goes through the init sweep.
    * - ``test_mode``
      - static
      - constant in each mode
+
+Synchronizer resolution
+-----------------------
+
+The resolution time of a synchronizer is the time that a metastable stage
+has to settle before the next stage samples it, summed over the stages after
+the first. Each term is the setup slack at SS of the path from one stage to
+the next. The 1.0 ns figures add the 167 ps of the longer period to each
+stage on the same paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 17 17
+
+   * - Synchronizer
+     - Stage slack at SS, ps
+     - Resolution at 833 ps
+     - Resolution at 1.0 ns
+   * - ``u_core_reset``, 3 flops into ``clk``
+     - 678.8, 675.1 (run 21)
+     - 1.35 ns
+     - 1.69 ns
+   * - ``u_config_sync.u_ring_held_core``, 3 flops into ``clk``
+     - 672.3, 683.2 (run 21)
+     - 1.36 ns
+     - 1.69 ns
+   * - ``u_config_sync.u_commit_request``, 3 flops into ``clk``
+     - about 684 each (computed)
+     - 1.37 ns
+     - 1.70 ns
+   * - ``u_config_sync.u_status_acknowledge`` and ``u_ring_reset_core``,
+       3 flops into ``clk``
+     - 671 to 677 each (computed)
+     - 1.34 to 1.35 ns
+     - 1.68 to 1.69 ns
+   * - ``u_ring_reset`` and ``u_config_sync.u_core_held_ring``, 2 flops
+       into ``ring_clk``
+     - 9,856.7 and 9,851.4 (run 21)
+     - 9.86 and 9.85 ns
+     - the same
+
+The synchronizers that have a reset of their own pass each stage through a
+NOR2 or NAND2 that applies it. The worst path into those stages is the reset
+(at least 410 ps of slack on ``clk`` and 9,266 ps on ``ring_clk`` in run 21),
+so the stage paths are not reported and were computed from the kit's SS
+Liberty instead. For ``u_commit_request``, whose gates are
+``NOR2x1_ASAP7_75t_L``, a stage has 833 ps less 30 ps of uncertainty,
+1.113 x (69 ps clock to output of ``SDFHx1_ASAP7_75t_L`` + 16 ps of gate)
+and 24 ps of setup, at a 32 ps clock slew and about 2 fF on the stage
+output. Wire and skew are left out. The RVT gates of the other two give 21
+to 27 ps of gate delay. The 2-flop synchronizers into ``ring_clk`` with a
+reset (commit acknowledge, status request and ``u_core_reset_ring``) come to
+about 9.85 ns in the same way.
+
+No MTBF is computed, because the kit gives no metastability time constant
+for its flops.
 
 
 Test
@@ -985,8 +1056,8 @@ one set of derates serves every corner.
 Transitions are limited to 60 ps on clock paths and 120 ps on data.
 Clock trunks run on M6 and M7 only. SLVT is at most 28% of instances,
 for the leakage budget of a fanless enclosure. LVT is the first flavour
-(flops and clock buffers), and RVT is allowed. The R2 loop is where SLVT
-is expected to be spent.
+(flops and clock buffers), and RVT is allowed. SLVT goes wherever setup
+repair puts it, and the layout checks hold its share to the 28%.
 
 Setup is checked at SS, 0.63 V and 100 C, hold at SS and FF, with 30 ps of
 setup and 8 ps of hold uncertainty. The SRAM figures rest on typical-only
@@ -996,9 +1067,10 @@ models and are estimates.
 Timing budgets
 ==============
 
-Port budgets count from the mean clock arrival at the registers, and the
-port registers sit within the sign-off skew limit of it, so no budget takes
-credit for insertion delay.
+The budgets below are worked at the head's core period of 833 ps. Release
+1.1 keeps those of 1.0 ns. Port budgets count from the mean clock arrival at
+the registers, and the port registers sit within the sign-off skew limit of
+it, so no budget takes credit for insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -1007,67 +1079,134 @@ credit for insertion delay.
    * - Ports
      - Clock
      - Budget
-     - Left inside the block
+     - Left inside the block at 833 ps
    * - ``hdr_valid``, ``hdr_key``
      - ``clk``
      - input 450 ps
-     - about 500 ps for buffering to the port flops
+     - about 330 ps for buffering to the port flops
    * - ``rpt_valid``, ``rpt_data``
      - ``clk``
      - output 400 ps
-     - 570 ps for clock to output and buffering
+     - 403 ps for clock to output and buffering
    * - ``rpt_ready``
      - ``clk``
      - input 400 ps
-     - about 470 ps of logic, derived below
+     - about 326 ps of logic, derived below
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 5 ns each way
      - about 5 ns
    * - ``scan_in``, ``scan_out``
      - chain clock
-     - 40% of the chain clock's period each way (4 ns in ``shift``)
+     - 40% of the chain clock's period each way (4 ns in ``shift``, 333 ps
+       in ``func``)
      - 60% of the period
 
 The ``rpt_ready`` path runs from the pin through the transfer condition and
 a buffer tree to the load enables of the 65 output registers, the buffer
-entry and the pop of the queue:
+entry and the pop of the queue. The pop also reaches the enable of the
+report SRAM (``ce_in`` of ``u_report_ram``), which takes the SRAM's setup
+in place of the flop's and is clocked by the early SRAM tap:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
-   * - Item
-     - ps
+   * - Item, ps
+     - Report registers
+     - Report SRAM ``ce_in``
    * - clock period
-     - 1,000
+     - 833
+     - 833
    * - input delay
+     - -400
      - -400
    * - setup uncertainty
      - -30
+     - -30
    * - setup of the capturing flop at SS, about
      - -25
+     -
+   * - setup of the SRAM
+     -
+     - -50
    * - port register skew allowance, about
      - -15
+     -
+   * - early SRAM clock tap
+     -
+     - -40
    * - left, as derated delay
-     - 530
+     - 363
+     - 313
    * - left at the 1.113 late cell derate
-     - about 470
+     - about 326
+     - about 281
 
-That is ample for the transfer gate, a buffer tree of three levels and the
-enable muxes, provided the report registers are placed next to the east
-pins.
+That holds the transfer gate, a buffer tree of three levels and the enable
+muxes only if the report registers are placed next to the east pins. These
+two are the tightest budgets of the block. The path to ``ce_in`` must also
+meet the SRAM's 50 ps of hold at FF, which the committed change list mends
+(see Engineering changes).
 
-The R2 loop has the full cycle: 1,000 ps less 30 ps of uncertainty and about
-25 ps of setup leave 945 ps of derated delay, about 850 ps of library delay
+The R2 loop has the full cycle: 833 ps less 30 ps of uncertainty and about
+25 ps of setup leave 778 ps of derated delay, about 700 ps of library delay
 at the 1.113 derate. It holds the clock-to-output of the result register, the
 256-bit forward select, the 4:1 lane select, the tag distance and rollover
 select, the 20-bit saturating increment and the lane merge.
 
 The read data path from a row SRAM into R1 takes the SRAM's clock-to-output
-at the 1.166 derate and gains the 40 ps of the early SRAM clock tap. The
+at the 1.166 derate (218 ps in the kit's view, 254 ps derated). With 30 ps
+of uncertainty and about 25 ps of setup, that leaves about 525 ps of derated
+delay, and the path gains the 40 ps of the early SRAM clock tap on top. The
 write data and address paths into the SRAMs lose those 40 ps and start from
 plain registers.
+
+The paths between ``clk`` and ``ring_clk`` in both directions and the path
+from ``rst_n`` are bounded to one core period, 833 ps. The path from
+``ring_rst_n`` is bounded to one ring period.
+
+Measured at 833 ps
+------------------
+
+The own timing of the run 21 layout on sign-off's SS extraction gives the
+worst setup slack of each path class below. Sign-off's own worst setup slack
+in run 21 was +10.5 ps, at ``rpt_data[24]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Path class
+     - Worst setup slack, ps
+   * - ``rpt_ready`` to the report queue registers
+     - +8.7
+   * - header ports
+     - +12.4
+   * - point query (``pair_last`` to ``change``)
+     - +13.6
+   * - bucket scan
+     - +15.1
+   * - ``rpt_ready`` to the report SRAM's ``ce_in``
+     - +20.9
+   * - reverse hash
+     - +34.4
+   * - epoch control
+     - +35.5
+   * - key mix
+     - +51.5
+   * - R2 loop
+     - +58.4
+   * - SRAM read to R1
+     - +68.9
+   * - scan ports
+     - +75.2
+
+At 833 ps the R2 loop is no longer the critical path of the block. The
+``rpt_ready`` path is. Every class closed by the setup repair of the layout
+flow (resizing and a small share of SLVT), so the restructures considered
+for the ``rpt_ready`` path, the point query and the R2 loop were not made,
+and the RTL is that of release 1.1.
 
 
 Engineering changes
@@ -1077,8 +1216,17 @@ The ECO stage sits between routing and the final stage. It reads the routed
 database and the change list ``flow/eco_changes.txt``, checks every line
 against the database, applies the changes and routes again only the nets
 they touch. The final stage, and so the GDS, the final netlist and sign-off,
-always read its output. The committed list is empty, and the stage then
-passes the routed database, DEF and SPEF on unchanged.
+always read its output. With an empty list the stage passes the routed
+database, DEF and SPEF on unchanged.
+
+The committed list holds two threshold swaps that mend the hold of the
+report SRAM's enable at FF, where run 21 read -3.4 ps from ``rpt_ready`` to
+``u_report_ram.u_macro/ce_in`` in both modes. That path runs on SLVT cells
+that setup repair chose, and it has little setup to give, so no buffer is
+added. The SRAM's clock buffer (``sram_clock_buffer_1``) goes to SLVT, which
+clocks the macro a little earlier, and one AO221 on the enable path
+(``_052630_``) goes to LVT, which slows the enable. The next sign-off run
+must confirm the change.
 
 The header of the change list gives its format. Five kinds of change are
 accepted: a resize to a cell of the same pins and functions, a swap to
@@ -1182,10 +1330,17 @@ Sign-off
 The block has one sign-off level, ``sketch_engine``, configured in
 ``signoff/sketch_engine.toml``, which includes the locked limits in
 ``signoff/sketch_engine.limits.toml``. It has two variants, each with a file
-of its own for its build folder and views: ``head``, the head's full flow
-(the default), and ``release_1_1``, the metal-only change, whose file adds a
-frozen check from the rebuilt 1.0 database that keeps the base layers, the
-pins and the outline. Choose one with ``-D variant=release_1_1``. It checks the testbench on the RTL and
+of its own for its design description, core period, build folder and views:
+``head``, the head's full flow at 0.833 ns (the default), and
+``release_1_1``, the metal-only change at 1.0 ns, whose file adds a frozen
+check from the rebuilt 1.0 database that keeps the base layers, the pins and
+the outline. Choose one with ``-D variant=release_1_1``. The functional
+constraints take the core period from ``CORE_PERIOD_PS``, which each variant
+sets for its ``func`` mode and the Makefile sets for the flow (833 for the
+head, 1000 for the release 1.1 targets). The locked limits give 1.0 ns as
+the longest period allowed, so the ``head`` variant adds a goal that holds
+``period_ns`` to at most 0.8334 ns, and a head built at the 1.0 GHz period
+cannot pass as the 1.2 GHz grade. It checks the testbench on the RTL and
 the netlists, coverage and mutants, equivalence, clock-domain crossings,
 setup and hold in both modes at the slow and fast corners with extracted
 parasitics, port budgets, slew, capacitance and fanout, placement, routing,
@@ -1194,8 +1349,10 @@ the power grid and static drop, DRC and LVS.
 The throughput figure is the testbench's ``headers_per_kcycle``: the headers
 applied per 1,000 cycles, read from the applied-header counter, in a window
 of the workload run in which one header is offered every two cycles on
-repeated keys. Its goal is at least 480.7, line rate at 1.0 GHz. The
-testbench fails on any lost header, so a passing run reads 500.
+repeated keys. Its goal is at least 480.7 at either period, which is line
+rate at 1.0 GHz and more than line rate at 1.2 GHz (400.6 per 1,000 cycles).
+The testbench fails on any lost header, so a passing run reads about 500
+(499.8 in run 21).
 
 The project's own scripts cover what the sign-off command does not measure:
 utilization, skew, insertion delay, clock slew at every pin of the trees at
