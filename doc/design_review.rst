@@ -485,3 +485,83 @@ Several depend on how 1.0 was built and are answered from the design.
      - Open by the requirements, which leave the outcome unspecified. The
        flag only reports it.
      - none
+
+
+Review of the 1.2 GHz grade
+===========================
+
+The plan of release 2.0 (the head closed at 833 ps on new base layers, with
+every port behaviour, memory, budget in ns and the grade kept) was reviewed
+against the customer's requirements, the released repository and the slacks
+of run 11, recomputed at 833 ps. Three faults were shown, each by a failing
+case, and the minor points below were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - G-1
+     - Run 11's worst endpoints, ``rpt_ready`` to ``rpt_data[24]`` and to
+       ``stored[2]``, were about 120 ps short at 833 ps by that run's
+       slack. A registered ready behind a skid entry would repeat a
+       report: with ``rpt_valid`` high, ready low in cycle k and high in
+       k+1 and k+2, report A transfers at the end of k+1 and again at
+       the end of k+2. The draft also missed the path from ``rpt_ready``
+       to the report SRAM's ``ce_in``, whose budget is 313 ps.
+     - high
+     - The zero-cycle ready stays, and no RTL changed. Setup repair at
+       833 ps met both paths (sign-off +10.5 ps at ``rpt_data[24]``,
+       run 21). The ``ce_in`` path then missed the SRAM's hold at FF by
+       3.4 ps, which the ECO stage mends with two threshold swaps.
+     - ``test=reports`` at RTL and in sign-off's gate-level runs,
+       sign-off slack at 833 ps (runs 21 and 22)
+   * - G-2
+     - ``row_update`` already computes the read word's tag class and
+       increment in R1, and a read-to-write-back latency of four writes
+       in phase A of the slot after next, when that slot reads, so a write
+       and a read meet on the single port in every slot at full rate.
+     - high
+     - Latency stays at three cycles. The R2 loop met at 833 ps without
+       the registered class of the forwarded bucket (+58.4 ps at SS, run
+       21, own timing on sign-off's extraction), so that change was not
+       made.
+     - sign-off slack, ``test=workload`` and the repeated-key runs
+   * - G-3
+     - ``u_point_query.pair_prior[5]`` to ``change[15]`` read +52.6 ps in
+       run 11, about -114 ps at 833 ps, and no step of the draft covered
+       it.
+     - medium
+     - Setup repair met it at 833 ps (+13.6 ps at SS from ``pair_last`` to
+       ``change``, run 21, own timing on sign-off's extraction). The
+       four differences beside the compares were not needed and not
+       built.
+     - sign-off slack, ``test=change`` and ``test=decode``
+
+The review also corrected the draft's saturation premise. At 400 Gb/s a
+2 ms epoch holds at most 961,538 headers, so only a source that fills every
+slot saturates a bucket, after 1.75 ms at 1.2 GHz, and two saturated epochs
+report nothing rather than a clipped change. The specification, section
+Memories and the bucket format, states both. It noted that run 2 had found a
+narrower west strip 10 to 30 ps slower, so the floorplan was left as it was
+unless the failing paths' cells called for a move. None did, because every
+class met after the routing stage's repair. The scan port budgets are
+40% of the period in every mode, 333 ps each side in ``func`` at 833 ps, and
+met with +75.2 ps (run 21).
+
+The locked testbench's ``test=spacing`` run fails at 833 ps. It waits 150
+``clk`` cycles after a commit frame before it sends a pair of headers and
+reads ``STATUS``, and expects the init sweep that the commit starts to be
+running. The commit acts after a delay that is fixed in ``ring_clk`` cycles,
+about 96 ns (96 ``clk`` cycles at 1.0 ns, 116 at 833 ps, as the run's own
+step of a pair across a ``CLEAR_FLAGS`` commit shows). 150 cycles of 833 ps
+leave 29 ns after the sweep starts, against 54 ns at 1.0 ns, and the status
+mirror lags by up to seven ``ring_clk`` cycles, so the read sees the status
+from before the sweep. The engine's behaviour is as the Sketch engine
+interface, section Commits, gives it, which names no latency in ``clk``
+cycles. The run needs a wait that follows the ring clock, or a status poll,
+and stays a listed miss while the testbench is locked.
