@@ -43,6 +43,76 @@ proc data_delay {end} {
   return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
 }
 
+# Measure clock to output
+foreach port [lsort [lmap object [all_outputs] {get_full_name $object}]] {
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set end [worst_end to $port $side $edge]
+      if {$end eq ""} {
+        lappend table [list output_$side $port $edge none]
+      } else {
+        lappend table [list output_$side $port $edge [get_property [lindex [get_property $end points] end] arrival]]
+      }
+    }
+  }
+}
+
+# Measure clock insertion delay
+# The earliest and latest arrival over the clock pins of every register and
+# macro of each clock, on rising and falling clock edges.
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  foreach clock [get_property $pin clocks] {
+    dict lappend sinks [get_name $clock] $pin
+  }
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set port [get_full_name [get_property $clock sources]]
+  if {![dict exists $sinks $name]} {
+    error "$tag: no register is clocked by $name"
+  }
+  foreach edge {rise fall} time [lmap value [$clock waveform] {sta::time_sta_ui $value}] {
+    set early [lmap pin [dict get $sinks $name] {get_property $pin arrival_min_$edge}]
+    set late [lmap pin [dict get $sinks $name] {get_property $pin arrival_max_$edge}]
+    lappend table [list latency_min $port $edge [expr {[tcl::mathfunc::min {*}$early] - $time}]]
+    lappend table [list latency_max $port $edge [expr {[tcl::mathfunc::max {*}$late] - $time}]]
+  }
+}
+
+# Measure the load of each input
+# It is the wire and the largest pin load inside the block, without the
+# port's own load from the constraints.
+foreach port [lsort [lmap object [all_inputs] {get_full_name $object}]] {
+  with_output_to_variable report [list report_net -digits 4 $port]
+  if {![regexp {Pin capacitance:\s+[0-9.]+-([0-9.]+)} $report -> pins]
+      || ![regexp {Wire capacitance:\s+([0-9.]+)} $report -> wire]
+      || ![regexp -line "^\\s*[string map {[ \\[ ] \\]} $port] input port pin (\[0-9.\]+)" $report -> own]} {
+    error "$tag: no capacitance read for $port from:\n$report"
+  }
+  lappend table [list capacitance $port - [expr {$pins - $own + $wire}]]
+}
+
+# Load the outputs as the model writer does for the input checks
+# Some output nets also feed logic inside the block (rpt_valid and the
+# registers behind rpt_data hold their own value), so the load outside an
+# output moves the slews there, and with them the setup of rpt_ready. The
+# model writer times the input checks with each output at the largest load
+# that the model allows on it for setup, and with none for hold, so the
+# inputs are timed here at those loads too.
+set handle [open $view_dir/[view_model_name $mode $corner].lib]
+set text [read $handle]
+close $handle
+set loaded 0
+foreach {match port own limit} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);[^\}]*?max_capacitance : ([0-9.]+);} $text] {
+  set_load -max [expr {max(0.0, $limit - $own)}] [get_ports $port]
+  set_load -min 0 [get_ports $port]
+  incr loaded
+}
+if {$loaded != [llength [all_outputs]]} {
+  error "$tag: $loaded of [llength [all_outputs]] outputs have a load limit in the model"
+}
+
 # Measure input setup and hold
 # Setup is how long before the capturing edge at the clock pin the data
 # must arrive, hold how long after the edge it must stay.
@@ -94,56 +164,6 @@ if {[llength $delay_ports] > 0} {
       lappend table [list setup $port $edge [tcl::mathfunc::max {*}$values]]
     }
   }
-}
-
-# Measure clock to output
-foreach port [lsort [lmap object [all_outputs] {get_full_name $object}]] {
-  foreach edge {rise fall} {
-    foreach side {max min} {
-      set end [worst_end to $port $side $edge]
-      if {$end eq ""} {
-        lappend table [list output_$side $port $edge none]
-      } else {
-        lappend table [list output_$side $port $edge [get_property [lindex [get_property $end points] end] arrival]]
-      }
-    }
-  }
-}
-
-# Measure clock insertion delay
-# The earliest and latest arrival over the clock pins of every register and
-# macro of each clock, on rising and falling clock edges.
-set sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  foreach clock [get_property $pin clocks] {
-    dict lappend sinks [get_name $clock] $pin
-  }
-}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set port [get_full_name [get_property $clock sources]]
-  if {![dict exists $sinks $name]} {
-    error "$tag: no register is clocked by $name"
-  }
-  foreach edge {rise fall} time [lmap value [$clock waveform] {sta::time_sta_ui $value}] {
-    set early [lmap pin [dict get $sinks $name] {get_property $pin arrival_min_$edge}]
-    set late [lmap pin [dict get $sinks $name] {get_property $pin arrival_max_$edge}]
-    lappend table [list latency_min $port $edge [expr {[tcl::mathfunc::min {*}$early] - $time}]]
-    lappend table [list latency_max $port $edge [expr {[tcl::mathfunc::max {*}$late] - $time}]]
-  }
-}
-
-# Measure the load of each input
-# It is the wire and the largest pin load inside the block, without the
-# port's own load from the constraints.
-foreach port [lsort [lmap object [all_inputs] {get_full_name $object}]] {
-  with_output_to_variable report [list report_net -digits 4 $port]
-  if {![regexp {Pin capacitance:\s+[0-9.]+-([0-9.]+)} $report -> pins]
-      || ![regexp {Wire capacitance:\s+([0-9.]+)} $report -> wire]
-      || ![regexp -line "^\\s*[string map {[ \\[ ] \\]} $port] input port pin (\[0-9.\]+)" $report -> own]} {
-    error "$tag: no capacitance read for $port from:\n$report"
-  }
-  lappend table [list capacitance $port - [expr {$pins - $own + $wire}]]
 }
 
 set handle [open $table_path w]
