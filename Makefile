@@ -274,6 +274,8 @@ FINAL_SPEF = $(FLOW_RESULTS)/5_eco.spef
 VIEW_STAMP = $(BUILD)/final/done
 VIEW_DB = $(FLOW_RESULTS)/6_final.odb
 VIEW_SPEF = $(FINAL_SPEF)
+VIEW_DEF = $(FINAL_DEF)
+VIEW_OPENROAD = $(OPENROAD) -threads $(HANDOFF_THREADS)
 VIEW_LIBERTY = $(HANDOFF)/liberty
 VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(HANDOFF) VIEW_LIBERTY=$(VIEW_LIBERTY) \
 	NUM_CORES=$(HANDOFF_THREADS)
@@ -339,16 +341,21 @@ handoff: $(VIEW_STAMP)
 # Write the hand-off manifest
 # A release writes it again after sign-off, so that it names the verdict on this GDS.
 # The shift models are compared with sign-off's scan port slacks where sign-off
-# has judged this layout, and the target fails if they disagree.
+# has judged this layout, and the target fails if a model gives more slack.
+# The scan ports are first timed again with sign-off's timer, extraction and
+# constraints, for the arrivals and slews at the pins.
 manifest:
 	@test -f $(HANDOFF)/checks.txt || { echo "manifest: $(HANDOFF) holds no checked hand-off"; exit 1; }
 	echo "handoff: comparing the shift models with sign-off"
-	rm -f $(HANDOFF)/logs/signoff_shift_*.log
+	rm -f $(HANDOFF)/logs/signoff_shift_*.log $(HANDOFF)/logs/signoff_ports_shift_*
 	if [ -f $(SIGNOFF_REPORT) ]; then \
 		for corner in $(VIEW_CORNERS); do \
 			log=$(HANDOFF)/logs/signoff_shift_$$corner.log; \
+			ports=$(HANDOFF)/logs/signoff_ports_shift_$$corner; \
+			CHECK_MODE=shift CHECK_CORNER=$$corner CHECK_SIGNOFF=$(VIEW_SIGNOFF) CHECK_TABLE=$$ports.tsv $(VIEW_ENV) \
+				VIEW_DEF=$(VIEW_DEF) $(VIEW_OPENROAD) scripts/signoff_ports.tcl > $$ports.log 2>&1 || tail -20 $$ports.log; \
 			python3 scripts/check_liberty.py --mode shift --corner $$corner --model $(HANDOFF)/$(call view_model,shift,$$corner) \
-				--signoff $(VIEW_SIGNOFF) --layout $(FINAL_DEF) > $$log || true; \
+				--signoff $(VIEW_SIGNOFF) --layout $(FINAL_DEF) --ports $$ports.tsv > $$log || true; \
 			cat $$log; \
 		done; \
 	fi

@@ -36,6 +36,20 @@ proc read_corner_libraries {corner} {
   }
 }
 
+# Read the final layout from its DEF
+# The open tools can not read the router's database.
+proc read_final_layout {def} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach memory {fakeram7_256x256 fakeram_256x64} {
+    read_lef $platform_dir/lef/$memory.lef
+  }
+  read_def $def
+}
+
 # Returns the name of a timing model
 # The functional models keep the names that they had before the shift models.
 proc view_model_name {mode corner} {

@@ -15,17 +15,16 @@ TIME_TOLERANCE_PS = 2.0
 TIME_TOLERANCE_SHARE = 0.005
 CAPACITANCE_TOLERANCE_FF = 0.002
 
-# Sign-off's drivers and reference
-# Sign-off times the ports with a BUFx8 on each clock pin and a BUFx2 on every
-# other input, which the models leave out, and counts the port budgets from
-# the early or late clock arrival at the reference register, where the
-# comparison takes the mean. Each group of scan ports (clock, direction and
-# check) therefore has an offset of its own, up to 92 ps at SS on the 1.0
-# layout. A port may stray from its group's median offset by the spread of the
-# input drivers' delays, and the median must stay below the largest offset
-# that the drivers and the reference can explain.
-SIGNOFF_SPREAD_PS = 20.0
-SIGNOFF_OFFSET_PS = 100.0
+# Sign-off
+# The scan ports are timed again with sign-off's timer, extraction and
+# constraints (scripts/signoff_ports.tcl), and each port's slack is computed
+# from the model with the arrivals, slews and budgets of that run. A chip
+# that times hold into the block with the model must never see more slack
+# than sign-off gives. The other checks may show up to 1 ps more, because
+# the clock-to-output tables hold clock slews of 0 and 40 ps only and are
+# read between them (0.7 ps at most on the head's layout).
+SIGNOFF_HOLD_TOLERANCE_PS = 0.0
+SIGNOFF_TOLERANCE_PS = 1.0
 
 
 def tokens(text):
@@ -131,8 +130,8 @@ class Table:
         return low + fi * (high - low)
 
 
-def model_figures(path, load):
-    """Returns {(kind, port, edge): value} read from the model at the block's operating point."""
+def model_tables(path):
+    """Returns the model's tables by (kind, port, edge), and the direction and load of each pin."""
     with open(path) as handle:
         library = parse(handle.read())
     templates = {}
@@ -155,39 +154,42 @@ def model_figures(path, load):
                 collect(child)
 
     collect(cells[0])
-    figures = {}
+    tables = {}
+    loads = {}
     for name, args, attributes, children in pins:
         port = args[0]
-        direction = attributes.get("direction")
-        if direction == "input":
-            figures[("capacitance", port, "-")] = float(attributes["capacitance"])
-        own = float(attributes.get("capacitance", 0.0))
-        outputs = {}
+        loads[port] = (attributes.get("direction"), float(attributes.get("capacitance", 0.0)))
         for timing in children:
             if timing[0] != "timing":
                 continue
             kind = timing[2].get("timing_type", "combinational")
-            tables = {child[0]: Table(child, templates) for child in timing[3]}
-            point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                     "input_net_transition": 0.0, "total_output_net_capacitance": load + own}
-            if kind in ("setup_rising", "hold_rising"):
-                check = kind.split("_")[0]
-                for edge in ("rise", "fall"):
-                    key = (check, port, edge)
-                    value = tables[f"{edge}_constraint"].at(point)
-                    if key in figures:
-                        value = max(value, figures[key])
-                    figures[key] = value
-            elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                side = "latency_" + kind.split("_")[0]
-                for edge in ("rise", "fall"):
-                    figures[(side, port, edge)] = tables[f"cell_{edge}"].at(point)
-            elif kind == "rising_edge":
-                for edge in ("rise", "fall"):
-                    outputs.setdefault(edge, []).append(tables[f"cell_{edge}"].at(point))
-        for edge, values in outputs.items():
+            found = {child[0]: Table(child, templates) for child in timing[3]}
+            for edge in ("rise", "fall"):
+                if kind in ("setup_rising", "hold_rising"):
+                    tables.setdefault((kind.split("_")[0], port, edge), []).append(found[f"{edge}_constraint"])
+                elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                    tables[("latency_" + kind.split("_")[0], port, edge)] = [found[f"cell_{edge}"]]
+                elif kind == "rising_edge":
+                    tables.setdefault(("output", port, edge), []).append(found[f"cell_{edge}"])
+    return tables, loads
+
+
+def model_figures(path, load):
+    """Returns {(kind, port, edge): value} read from the model at the block's operating point."""
+    tables, loads = model_tables(path)
+    figures = {}
+    for port, (direction, capacitance) in loads.items():
+        if direction == "input":
+            figures[("capacitance", port, "-")] = capacitance
+    for (kind, port, edge), group in tables.items():
+        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+                 "input_net_transition": 0.0, "total_output_net_capacitance": load + loads[port][1]}
+        values = [table.at(point) for table in group]
+        if kind == "output":
             figures[("output_max", port, edge)] = max(values)
             figures[("output_min", port, edge)] = min(values)
+        else:
+            figures[(kind, port, edge)] = max(values)
     return figures
 
 
@@ -232,36 +234,78 @@ def signoff_facts(path):
     return clocks, uncertainty, references, delays, slacks
 
 
-def signoff_compare(model, facts):
-    """Returns (port, clock, check, model slack, sign-off slack) for every scan port timed by sign-off."""
-    clocks, uncertainty, references, delays, slacks = facts
+def signoff_ports(path):
+    """Returns the clock pins, reference registers and scan inputs as sign-off timed them.
+
+    The file is written by scripts/signoff_ports.tcl, in ps.
+    """
+    clocks, references, inputs = {}, {}, {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "clock" and len(fields) == 7:
+                early, late, early_slew, late_slew = map(float, fields[3:])
+                clocks[fields[1]] = {"min": early, "max": late, "min_slew": early_slew, "max_slew": late_slew}
+            elif fields[0] == "reference" and len(fields) == 5:
+                references[fields[1]] = {"min": float(fields[3]), "max": float(fields[4])}
+            elif fields[0] == "input" and len(fields) == 7:
+                port, edge, side, clock = fields[1:5]
+                inputs[(port, edge, side)] = {"clock": clock, "arrival": float(fields[5]), "slew": float(fields[6])}
+            else:
+                raise ValueError(f"{path}:{number}: unparsed line {line!r}")
+    return clocks, references, inputs
+
+
+def signoff_compare(tables, loads, facts, ports, load):
+    """Returns (port, clock, check, model slack, sign-off slack) for every scan port timed by sign-off.
+
+    The model's slack is that of a chip timing the block with the model in
+    sign-off's run: the clock and the scan inputs arrive at the pins as they
+    did there, the budgets count from the early (hold) or late (setup)
+    arrival at sign-off's reference register as its timer counts them, and
+    the model's tables are read at the slews at the pins.
+    """
+    periods, uncertainty, _, delays, slacks = facts
+    clocks, references, inputs = ports
     rows = []
     for (port, check), signoff in sorted(slacks.items()):
         side = "max" if check == "setup" else "min"
         if (port, side) not in delays:
             raise ValueError(f"sign-off gives {port} no {side} delay")
         clock, delay = delays[(port, side)]
-        period, reference = clocks[clock], references[clock]
+        pin = clocks[clock]
         margin = uncertainty.get((clock, check), 0.0)
-        if port.startswith("scan_in"):
-            values = [model.get((check, port, edge)) for edge in ("rise", "fall")]
-            if None in values:
-                rows.append((port, clock, check, None, signoff))
-                continue
-            if check == "setup":
-                slack = period - margin - max(values) - (reference + delay)
+        found = []
+        for edge in ("rise", "fall"):
+            if port.startswith("scan_in"):
+                timed = inputs.get((port, edge, side))
+                if timed is None:
+                    raise ValueError(f"{port} has no {side} {edge} arrival from sign-off's constraints")
+                group = tables.get((check, port, edge))
+                if not group:
+                    break
+                # Setup is captured on the early clock a period later, hold on the late clock
+                capture = "min" if check == "setup" else "max"
+                point = {"related_pin_transition": pin[f"{capture}_slew"], "constrained_pin_transition": timed["slew"]}
+                needed = max(table.at(point) for table in group)
+                if check == "setup":
+                    found.append(pin["min"] + periods[clock] - needed - margin - timed["arrival"])
+                else:
+                    found.append(timed["arrival"] - (pin["max"] + needed + margin))
             else:
-                slack = (reference + delay) - max(values) - margin
-        else:
-            values = [model.get((f"output_{side}", port, edge)) for edge in ("rise", "fall")]
-            if None in values:
-                rows.append((port, clock, check, None, signoff))
-                continue
-            if check == "setup":
-                slack = period + reference - delay - margin - max(values)
-            else:
-                slack = min(values) - (reference + delay) - margin
-        rows.append((port, clock, check, slack, signoff))
+                group = tables.get(("output", port, edge))
+                if not group:
+                    break
+                point = {"input_net_transition": pin[f"{side}_slew"], "total_output_net_capacitance": load + loads[port][1]}
+                arrivals = [pin[side] + table.at(point) for table in group]
+                reference = references[clock][side]
+                if check == "setup":
+                    found.append(reference + periods[clock] - delay - margin - max(arrivals))
+                else:
+                    found.append(min(arrivals) - (reference + delay + margin))
+        rows.append((port, clock, check, min(found) if len(found) == 2 else None, signoff))
     return rows
 
 
@@ -297,12 +341,13 @@ def main():
     parser.add_argument("--block", help="port figures timed on the block")
     parser.add_argument("--signoff", type=Path, help="sign-off output folder to compare the scan ports with, in place of --block")
     parser.add_argument("--layout", help="final DEF that the sign-off report must name")
+    parser.add_argument("--ports", help="scan ports timed with sign-off's constraints, for --signoff")
     parser.add_argument("--load", type=float, default=10.0, help="output load of the constraints, fF")
     options = parser.parse_args()
     tag = f"check_liberty: {options.mode} {options.corner}"
     if options.signoff:
-        if not options.layout:
-            parser.error("--signoff needs --layout")
+        if not options.layout or not options.ports:
+            parser.error("--signoff needs --layout and --ports")
         return compare_with_signoff(options, tag)
     if not options.block:
         parser.error("give --block or --signoff")
@@ -375,38 +420,38 @@ def compare_with_signoff(options, tag):
         if not layout_signed_off(options.signoff, options.layout):
             print(f"{tag}: FAIL, {options.signoff}/report.json is not of {options.layout}")
             return 1
-        model = model_figures(options.model, options.load)
+        tables, loads = model_tables(options.model)
         facts = signoff_facts(options.signoff / "timing" / options.mode / options.corner / "sta.tsv")
-        rows = signoff_compare(model, facts)
+        rows = signoff_compare(tables, loads, facts, signoff_ports(options.ports), options.load)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"{tag}: FAIL, {error}")
         return 1
 
+    # Compare each port's slack
+    # A positive difference is slack that the model gives and sign-off does not.
     failures = []
     groups = {}
     for port, clock, check, slack, signoff in rows:
         if slack is None:
             failures.append(f"{check} {port}: sign-off {signoff:.1f} ps, no arc in the model")
-        else:
-            groups.setdefault((port.split("[")[0], clock, check), []).append((slack - signoff, port, slack, signoff))
+            continue
+        groups.setdefault((port.split("[")[0], clock, check), []).append((slack - signoff, port, slack, signoff))
+        limit = SIGNOFF_HOLD_TOLERANCE_PS if port.startswith("scan_in") and check == "hold" else SIGNOFF_TOLERANCE_PS
+        if slack - signoff > limit:
+            failures.append(f"{check} {port}: model {slack:.2f} ps, sign-off {signoff:.2f} ps, "
+                            f"{slack - signoff:+.2f} ps more in the model")
     ports = {row[0] for row in rows}
     if not ports:
         failures.append("sign-off times no scan port")
-    print(f"{tag}: {len(rows)} slacks of {len(ports)} scan ports compared, spread {SIGNOFF_SPREAD_PS:.0f} ps "
-          f"around each group's offset, offset at most {SIGNOFF_OFFSET_PS:.0f} ps")
+    print(f"{tag}: {len(rows)} slacks of {len(ports)} scan ports compared, the model may give at most "
+          f"{SIGNOFF_HOLD_TOLERANCE_PS:.1f} ps more than sign-off for hold at the scan inputs, "
+          f"{SIGNOFF_TOLERANCE_PS:.1f} ps for the rest")
     for (kind, clock, check), members in sorted(groups.items()):
-        offsets = sorted(member[0] for member in members)
-        median = offsets[len(offsets) // 2]
+        most = max(members)
+        least = min(members)
         worst = min(members, key=lambda member: member[3])
-        print(f"{tag}: {kind:8s} {clock:8s} {check:5s} {len(members):2d} ports, model minus sign-off {median:+6.1f} ps, "
-              f"{offsets[0] - median:+5.1f} to {offsets[-1] - median:+5.1f} around it, "
-              f"worst sign-off {worst[3]:.1f} ps at {worst[1]}")
-        if abs(median) > SIGNOFF_OFFSET_PS:
-            failures.append(f"{kind} {clock} {check}: offset {median:+.1f} ps")
-        for offset, port, slack, signoff in members:
-            if abs(offset - median) > SIGNOFF_SPREAD_PS:
-                failures.append(f"{check} {port}: sign-off {signoff:.1f} ps, model {slack:.1f} ps, "
-                                f"{offset - median:+.1f} ps from the group's offset")
+        print(f"{tag}: {kind:8s} {clock:8s} {check:5s} {len(members):2d} ports, model minus sign-off "
+              f"{least[0]:+6.2f} to {most[0]:+6.2f} ps (most at {most[1]}), worst sign-off {worst[3]:.1f} ps at {worst[1]}")
     for failure in failures[:40]:
         print(f"{tag}: {failure}")
     if failures:
