@@ -270,11 +270,13 @@ HANDOFF_THREADS = 2
 VIEW_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-FINAL_SPEF = $(FLOW_RESULTS)/5_eco.spef
 VIEW_STAMP = $(BUILD)/final/done
 VIEW_DB = $(FLOW_RESULTS)/6_final.odb
-VIEW_SPEF = $(FINAL_SPEF)
 VIEW_DEF = $(FINAL_DEF)
+# The views are timed on an extraction made as sign-off makes its own. The kit
+# has one RC corner, so it is written once, as the SS file, and copied.
+VIEW_EXTRACTION = $(HANDOFF)/spef/$(TOP)_SS.spef
+VIEW_SPEF = $(VIEW_EXTRACTION)
 VIEW_OPENROAD = $(OPENROAD) -threads $(HANDOFF_THREADS)
 VIEW_LIBERTY = $(HANDOFF)/liberty
 VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(HANDOFF) VIEW_LIBERTY=$(VIEW_LIBERTY) \
@@ -292,6 +294,10 @@ SIGNOFF_REPORT = $(VIEW_SIGNOFF)/report.json
 handoff: $(VIEW_STAMP)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs $(HANDOFF)/spef $(HANDOFF)/constraints
+	@echo "handoff: parasitics"
+	$(VIEW_ENV) VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_EXTRACTION) $(VIEW_OPENROAD) flow/parasitics.tcl > $(HANDOFF)/logs/parasitics.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/parasitics.log; exit 1; }
+	grep '^parasitics:' $(HANDOFF)/logs/parasitics.log
 	@echo "handoff: abstract and netlists"
 	$(VIEW_ENV) $(VIEW_LAYOUT) flow/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
@@ -312,7 +318,9 @@ handoff: $(VIEW_STAMP)
 	done
 	@echo "handoff: GDS, parasitics, constraints and grade script"
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	for corner in $(VIEW_CORNERS); do cp $(VIEW_SPEF) $(HANDOFF)/spef/$(TOP)_$$corner.spef; done
+	for corner in $(VIEW_CORNERS); do \
+		[ $(VIEW_EXTRACTION) -ef $(HANDOFF)/spef/$(TOP)_$$corner.spef ] || cp $(VIEW_EXTRACTION) $(HANDOFF)/spef/$(TOP)_$$corner.spef; \
+	done
 	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
 	cp constraints/grade.tcl $(HANDOFF)/grade.tcl
 	failed=0; \
@@ -370,7 +378,7 @@ manifest:
 		if [ -z "$$(git status --porcelain --untracked-files=no)" ]; then echo "tree clean"; else echo "tree modified"; fi; \
 		echo "run $$(realpath $(dir $(VIEW_DB))), final stage $$(cut -c1-16 $(VIEW_STAMP))"; \
 		echo "layout tool $(LAYOUT_VERSION)"; \
-		echo "parasitics one RC corner in the kit, so the three SPEF files are the same extraction"; \
+		echo "parasitics extracted from the final DEF as sign-off extracts, one RC corner in the kit, so the three SPEF files are the same extraction"; \
 		if [ -f $(SIGNOFF_REPORT) ]; then python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 			import hashlib; gds = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
 			print("sign-off", r["verdict"], "on", "this GDS" if r["inputs"].get(sys.argv[2]) == gds else "another GDS")' \

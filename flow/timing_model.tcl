@@ -6,6 +6,7 @@ set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 
 read_routed_design $corner
+read_hold_parasitics
 
 # Read the mode's constraints without port drivers
 # The model would otherwise count the chip's driving cell into every arc.

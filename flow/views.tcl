@@ -3,13 +3,14 @@
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set design_name [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "sketch_engine"}]
 set view_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "build/flow/6_final.odb"}]
-set view_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "build/flow/5_route.spef"}]
+set view_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "build/handoff/spef/${design_name}_SS.spef"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/handoff"}]
 set view_liberty [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : "$view_dir/liberty"}]
 set num_cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 2}]
 set_thread_count $num_cores
 file mkdir $view_dir
-source [file join [file dirname [file normalize [info script]]] clock_gate_liberty.tcl]
+set views_dir [file dirname [file normalize [info script]]]
+source $views_dir/clock_gate_liberty.tcl
 
 # Read one corner's cell views
 # The SRAMs have a typical view only, which serves every corner. The
@@ -66,6 +67,22 @@ proc read_routed_design {corner} {
   read_db $view_db
   read_corner_libraries $corner
   read_spef $view_spef
+}
+
+# Read the hold side without the wires of the inputs
+# Sign-off's timer books the wire from an input pin to its first cells to the
+# port's driver, and a chip's timer drives the model's pin as one load. Timed
+# from an ideal edge at the pin, that wire added up to 2.5 ps of delay and
+# 5.7 ps of slew at the scan inputs, and so took up to 2.7 ps off their hold
+# checks. Early timing therefore reads a copy of the extraction in which the
+# wires of the inputs, clocks included, have no resistance. Late timing keeps
+# them.
+proc read_hold_parasitics {} {
+  global view_spef view_dir views_dir
+  set copy $view_dir/hold_parasitics.[pid].spef
+  puts [exec python3 $views_dir/hold_parasitics.py $view_spef $copy]
+  read_spef -min $copy
+  file delete $copy
 }
 
 # Replace a written file's leading comment lines with our own

@@ -8,6 +8,7 @@ set table_path $::env(CHECK_TABLE)
 set tag "check_liberty: $mode $corner"
 
 read_routed_design $corner
+read_hold_parasitics
 
 # Read the model's constraints
 # The port budgets are read before the tree counts, so that they start at
