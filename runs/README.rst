@@ -6,7 +6,7 @@ this table give the reports, the cause and what followed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
 estimates. Runs 8 to 10 give the router's extraction after detailed routing,
-and runs 11 to 19 sign-off's. Cell area is the standard-cell area without
+and runs 11 to 20 sign-off's. Cell area is the standard-cell area without
 macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
 to 14 built the same layout byte for byte.
 
@@ -194,6 +194,15 @@ to 14 built the same layout byte for byte.
      - 0
      - 0
      - 9,836
+   * - 20
+     - 1.1 RTL, product grade
+     - hand-off views of run 19
+     - +58.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 9,836
 
 The records are:
 
@@ -209,3 +218,4 @@ The records are:
 * `Run 11, the ECO stage <10_eco_stage.rst>`_
 * `Runs 12 to 14, closing sign-off and release <11_closing_signoff.rst>`_
 * `Runs 15 to 19, the head's flow and release 1.1 <12_release_1_1.rst>`_
+* `Run 20, timing models against the block and sign-off <13_timing_models.rst>`_
