@@ -1,7 +1,7 @@
-Run 20, timing models against the block and sign-off
+Run 22, timing models against the block and sign-off
 ====================================================
 
-Run 20 wrote the hand-off views of run 19's layout again (the head with
+Run 22 wrote the hand-off views of run 19's layout again (the head with
 repeated root nets, final stage ``fce2f44c...``, sign-off PASS on its GDS)
 to find two faults of the timing models. The functional and shift models
 gave rpt_ready 3.15 ps more setup at SS than the block's own timing, which

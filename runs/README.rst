@@ -5,8 +5,8 @@ Each row is one run of the flow that decided something. The records beside
 this table give the reports, the cause and what followed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
-estimates. Runs 8 to 10 give the router's extraction after detailed routing,
-and runs 11 to 20 sign-off's. Cell area is the standard-cell area without
+estimates. Runs 8 to 10 and 20 give the router's extraction after detailed
+routing, and runs 11 to 19 and 21 to 24 sign-off's. Cell area is the standard-cell area without
 macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
 to 14 built the same layout byte for byte.
 
@@ -195,6 +195,24 @@ to 14 built the same layout byte for byte.
      - 0
      - 9,836
    * - 20
+     - 1.1 RTL at 833 ps
+     - placement, clock tree and routing stages
+     - +11.0
+     - 0
+     - -2.6
+     - 0
+     - 0
+     - 9,785
+   * - 21
+     - 1.1 RTL at 833 ps
+     - head, full sign-off
+     - +10.5
+     - 0
+     - -3.4
+     - 0
+     - 0
+     - 9,785
+   * - 22
      - 1.1 RTL, product grade
      - hand-off views of run 19
      - +58.1
@@ -218,4 +236,5 @@ The records are:
 * `Run 11, the ECO stage <10_eco_stage.rst>`_
 * `Runs 12 to 14, closing sign-off and release <11_closing_signoff.rst>`_
 * `Runs 15 to 19, the head's flow and release 1.1 <12_release_1_1.rst>`_
-* `Run 20, timing models against the block and sign-off <13_timing_models.rst>`_
+* `Run 22, timing models against the block and sign-off <13_timing_models.rst>`_
+* `Runs 20, 21, 23 and 24, the 1.2 GHz grade <14_grade_1_2ghz.rst>`_
