@@ -91,8 +91,9 @@ extraction, in a session of its own.
    * - ``sketch_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``func``
      - SS, TT, FF
-     - ``func.sdc``: ``scan_en`` and ``test_mode`` at 0, ``clk`` at
-       1.0 GHz, ``ring_clk`` at 100 MHz
+     - ``func.sdc``: ``scan_en`` and ``test_mode`` at 0, ``clk`` at the
+       grade's period (833 ps in views/head, 1.0 ns in views/release_1_1),
+       ``ring_clk`` at 100 MHz
    * - ``sketch_engine_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
      - ``shift``
      - SS, TT, FF
@@ -110,12 +111,15 @@ longer at SS than in the functional models.
 
 The hand-off compares every arc of each model with the block timed without
 drivers in the same mode and corner, to within 2 ps or 0.5%, and fails a
-shift model that lacks the arcs of any scan port. After sign-off, each scan
-port's slack computed from a shift model with sign-off's budgets and
-uncertainty is compared with sign-off's slack of that port. The ports are
-grouped by clock, direction and check, and because sign-off's drivers and
-reference arrival move a group as a whole, each port must lie within 20 ps of
-its group's median difference, and every median within 100 ps.
+shift model that lacks the arcs of any scan port. The input checks are timed
+with every output at the largest load that the model allows on it for setup
+and with none for hold, as the model writer assumes, because ``rpt_ready``
+reaches logic that also reads ``rpt_valid`` and ``rpt_data``. After sign-off,
+``make manifest`` times the scan ports again in sign-off's timer with
+sign-off's extraction and effective constraints, and computes each port's
+slack from a shift model at the arrivals and slews that sign-off saw. A
+model must never give a scan input more hold slack than sign-off, and at most
+1 ps more on any other scan port check.
 
 The kit's Liberty view of the clock gate (``ICGx1_ASAP7_75t_L``) gives its
 falling clock arc a ``when`` condition. With ``scan_en`` held at 1 that
@@ -133,11 +137,12 @@ clock pin of one named register near the mean arrival at SS (``u_reverse_hash.li
 and ``u_ring_node.holding[23]$_DFFE_PP_`` on ``ring_clk`` in run 12). That
 register changes from run to run.
 
-The models and the SPEF files are taken from the extraction that the ECO
-stage writes with the router's rules, not from the one that sign-off makes.
-With an empty change list it is the extraction of the routing stage. On the
-layout of run 12 the model writer read +46.7 ps of setup at SS with that
-extraction and no drivers, where sign-off read +47.8 ps.
+The models and the SPEF files are taken from an extraction of the final DEF
+made as sign-off makes it, so the SPEF equals sign-off's. For hold, the
+models are timed on a copy of that extraction with no resistance on the
+input nets, because sign-off counts the wire from an input pin to its first
+cells with the port's driver, and the model must not take that delay as
+margin of its own.
 
 The GDS is written again by every build, and its bytes differ between builds
 of the same layout. Take the GDS from a hand-off set whose manifest gives the

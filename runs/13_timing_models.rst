@@ -23,7 +23,7 @@ The check timed the block with the constraints' 10 fF. Timed at the
 writer's loads, the block gives exactly the model's figures (60.81 and
 79.46 ps of setup at SS, 197.33 ps of hold falling). The model is right to
 assume the largest load, since a chip may put it there, so the check now
-times the inputs at those loads (commit ``bcecfec``)::
+times the inputs at those loads (commit ``8c37538``)::
 
    check_liberty: func SS: setup rpt_ready rise: block 57.66, model 60.81, off by +3.15
    check_liberty: func SS: FAIL, 1 figures off
@@ -42,7 +42,7 @@ slew of 0, so it could only bound each group's offset (20 ps spread, 100 ps
 median). The manifest step now times the scan ports again in sign-off's
 timer with sign-off's extraction and effective constraints, and computes
 each port's slack from the model at the arrivals and slews that sign-off
-saw (commit ``b49180d``). A model may not give more hold slack at a scan
+saw (commit ``519d933``). A model may not give more hold slack at a scan
 input than sign-off, and at most 1 ps more elsewhere. On the views of run
 19 it failed at every corner::
 
@@ -66,7 +66,7 @@ and the fast corner's clock latency were ruled out:
   views now reads a copy of the extraction whose input nets have no
   resistance.
 
-Both are in commit ``ea8cc69``. The models then ask 0.02 to 0.26 ps more
+Both are in commit ``600bacc``. The models then ask 0.02 to 0.26 ps more
 hold than sign-off at every scan input, edge and corner, and every arc
 still agrees with the block within 0.006 ps but the clock-to-output arcs
 (0.72 ps).
