@@ -517,9 +517,10 @@ case, and the minor points below were raised.
      - The zero-cycle ready stays, and no RTL changed. Setup repair at
        833 ps met both paths (sign-off +10.5 ps at ``rpt_data[24]``,
        run 21). The ``ce_in`` path then missed the SRAM's hold at FF by
-       3.4 ps, which the ECO stage mends with two threshold swaps.
+       3.4 ps, which the ECO stage mends with two threshold swaps
+       (+0.2 ps of setup and +3.3 ps of hold, run 23).
      - ``test=reports`` at RTL and in sign-off's gate-level runs,
-       sign-off slack at 833 ps (runs 21 and 22)
+       sign-off slack at 833 ps (runs 21 and 23)
    * - G-2
      - ``row_update`` already computes the read word's tag class and
        increment in R1, and a read-to-write-back latency of four writes

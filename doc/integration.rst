@@ -3,23 +3,83 @@ Sketch engine integration
 ===========================
 
 ``sketch_engine`` is a hard block in ASAP7. Its core clock ``clk`` runs at
-1.0 GHz and its ring clock ``ring_clk`` at 100 MHz. Headers enter on the west
-edge, reports leave on the east edge, and the clocks, resets, configuration
-ring, test controls and scan ports are on the south edge. A 24 x 24 um corner
-at the north-east is left free for the chip's thermal and aging monitor. This
-guide tells you how to place, power, clock and time the block in a chip. What
-the ports and registers do is described in the Sketch engine interface.
+1.2 GHz or 1.0 GHz by speed grade and its ring clock ``ring_clk`` at
+100 MHz. Headers enter on the west edge, reports leave on the east edge, and
+the clocks, resets, configuration ring, test controls and scan ports are on
+the south edge. A 24 x 24 um corner at the north-east is left free for the
+chip's thermal and aging monitor. This guide tells you how to place, power,
+clock and time the block in a chip. What the ports and registers do is
+described in the Sketch engine interface.
 
-The block to integrate is release 1.1, the metal-only change of the release
-1.0 layout that adds ``STATUS`` bit 12 (Sketch engine release notes). Its base
-layers, placement, pins, outline and clock trees are those of release 1.0,
-so the figures below, from run 12 (the full sign-off of the 1.0 layout),
-hold for it unless another source is named. The views come from the
-recorded sign-off of release 1.1 (run 17) and its hand-off, under the product
-grade, and are committed in views/release_1_1. Run 17 reads setup +45.6 ps at
-SS against run 12's +47.8 ps, and hold +9.7 ps at FF in both. The head's
-full flow has views of its own in views/head, which are not for
-integration.
+
+Speed grades
+============
+
+The block comes in two speed grades with the same function, ports,
+registers, outline, keep-out and per-cycle throughput. Each grade has its own
+layout and its own views, so take the views of the grade that your pipe's
+clock needs. Neither set of views may be timed at the other grade's period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Grade
+     - Release
+     - Views
+     - Layout
+   * - 1.2 GHz (833 ps)
+     - 2.0
+     - views/head
+     - the head's full flow at 833 ps with its own base layers, signed off
+       in run 23 (commit ``006dcaf``)
+   * - 1.0 GHz (1.0 ns)
+     - 1.1
+     - views/release_1_1
+     - the release 1.0 layout with the metal-only change of release 1.1,
+       signed off in run 17 and released in run 18 (commit ``9a28c38``)
+
+A 2.0 block also runs at any period from 833 ps to 1.0 ns, since its timing
+only gains. The two layouts differ in their cells, wires and the positions
+of the header and report pins along their edges, so the LEF of one grade
+does not fit the other's GDS.
+
+Figures in this guide are release 1.1's, from run 12 (the full sign-off of the
+1.0 layout) and run 17, unless they name run 23. The main figures of the
+1.2 GHz grade from run 23:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1.2 GHz (run 23)
+     - 1.0 GHz (run 17)
+   * - setup slack at SS, func
+     - +0.2 ps
+     - +45.6 ps
+   * - hold slack, worst corner
+     - +3.3 ps at FF
+     - +9.7 ps at FF
+   * - ``clk`` insertion delay at SS, mean over the registers
+     - 364.8 ps
+     - see Clocks
+   * - port-register skew on ``clk`` at SS
+     - 19.8 ps
+     - 13.6 ps
+   * - clock slew, worst tree pin (own check)
+     - 59.4 ps
+     - 52.1 ps
+   * - static IR drop on VDD
+     - 0.70%
+     - 0.63%
+   * - power in the workload run
+     - 79.5 mW
+     - 73.3 mW
+
+The views of release 1.1 were written from the router's extraction and
+compared with sign-off by port groups. The views of release 2.0 are written
+and compared as described below.
 
 
 Hand-off views

@@ -6,7 +6,7 @@ The sketch engine counts packets per IPv4 destination in a reversible
 count-min sketch and reports every key whose count changed by at least a
 threshold between the two last closed epochs. One engine sits in each
 400 Gb/s pipe of an access router. It is one flat hardened block,
-``sketch_engine``, in ASAP7, with about 59,000 placed cells, six row SRAMs of
+``sketch_engine``, in ASAP7, with about 66,000 placed cells, six row SRAMs of
 256 x 256 bits, a heavy-bucket list SRAM of 256 x 64 bits and a report queue
 SRAM of 256 x 64 bits.
 
@@ -319,40 +319,69 @@ Units and pipeline
 Each added row costs about 2,800 cells and one macro. The row count is
 checked at the first synthesis.
 
-The planned size is corrected from the layout of the frozen RTL on the
-frozen outline (flow of commit ``89906fa``, whose layout is release 1.0
-and the base of release 1.1). Synthesis at ``ROWS`` 6 gives 49,803 cells.
-Scan, the clock trees, repair and the spare cells bring the placed count to
-59,364, against the requirement's 50,000 or so:
+The planned size follows the release. Synthesis at ``ROWS`` 6 gives about
+49,700 cells, and scan, the clock trees, repair and the spare cells bring the
+placed count well past the requirement's 50,000 or so. The 1.2 GHz layout of
+release 2.0 (run 23) is counted below against release 1.0, whose layout
+release 1.1 keeps, and the head's layout at 1.0 GHz (run 19), by the names
+that the layout stages give the cells they add:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 18 18 18
 
    * - Placed cells, without taps, end caps and fill
-     - Count
+     - Release 2.0
+     - Release 1.0
+     - Head at 1.0 GHz
    * - synthesized cells, after the scan swap and the repairs' resizing
+     - 49,479
      - 49,146
-   * - logic rebuilt by setup repair
-     - 1,037
+     - 49,058
+   * - buffers of setup repair
+     - 7,836
+     - (in the next row)
+     - 7,854
    * - repair buffers for slew and load
+     - 4,687
      - 5,447
-   * - hold cells (565 on scan links, 562 at SRAM inputs, 1,068 on
-       functional paths)
+     - 4,682
+   * - hold cells
+     - 2,630
      - 2,195
+     - 3,348
    * - clock tree buffers
+     - 594
      - 882
+     - 898
+   * - logic rebuilt by setup repair
+     - 196
+     - 1,037
+     - 506
    * - spare cells
+     - 612
+     - 612
      - 612
    * - input port buffers
      - 45
+     - 45
+     - 45
    * - total
+     - 66,079
      - 59,364
+     - 67,003
 
-Taps and end caps add 8,218 cells, and the eight macros are not counted. Most repair buffers sit on long data
-nets, whose wire synthesis prices at about two thirds of the placed figure,
-and 963 of them on ``scan_en``. The trials against them are recorded in
-runs/.
+Taps and end caps add 8,218 cells, and the eight macros are not counted. The
+growth since release 1.0 is setup repair's buffering. The 1.0 flow's routed
+layout held 124 buffers of setup repair (run 10), and the head holds about
+7,800 at either period. The clock tree stage's repair found 1,826 failing
+endpoints at 1.0 GHz and 2,994 at 833 ps. Its session also times ``rst_n``
+through the ``test_mode`` bypass to every register within one core period,
+which sign-off does in neither mode, and 724 of the buffers lie in that pin's
+fan-out. The rest of the difference from release 1.0 was not traced. Most
+repair buffers for slew and load sit on long data nets, whose wire synthesis
+prices at about two thirds of the placed figure. The trials against them are
+recorded in runs/.
 
 The front end is ``header_input`` (two stages), ``key_mix`` (four), a
 broadcast register to the rows, then ``row_hash`` with its address register.
@@ -929,7 +958,10 @@ signals and clock trunks, and an M8 and M9 mesh whose M9 straps are the
 block's supply pins. Rails and M5 straps stop at the keep-out. The static
 drop limit is 2% of the supply on each rail (14 mV at the typical 0.7 V),
 all of it the block's own, with 6 mW for each 256x256 macro and 2 mW for
-each 256x64 macro (40 mW, about 57 mA, for the macros).
+each 256x64 macro (40 mW, about 57 mA, for the macros). At 1.2 GHz the SRAMs
+draw about 1.2 times that (7.2 and 2.4 mW, 48 mW in all). Sign-off judges the
+drop at the figures above. Static drop is linear in the currents, so at the
+higher SRAM power it is at most 1.2 times sign-off's figure, 0.84% on VDD against sign-off's 0.70% (run 23).
 
 The ``clk`` tree has its root at the south edge. Its trunk, every net from
 the root to the leaf drivers, is routed on M6 and M7 only, and only the leaf
