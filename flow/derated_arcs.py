@@ -10,6 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="Liberty model, rewritten in place")
     parser.add_argument("--arcs", required=True, help="arrivals by clock slew, load, port, edge and side")
+    parser.add_argument("--hold-guard", type=float, default=0.0, help="ps added to every input hold table")
     options = parser.parse_args()
 
     # Read the timed arrivals
@@ -90,6 +91,28 @@ def main():
         return "".join(pieces)
 
     text = pin_pattern.sub(rewrite_pin, text)
+
+    # Add the guard to the input hold tables
+    # The tables are the block's hold at their index slews, and between them
+    # a chip's timer interpolates. On run 23's layout that gave scan_in[12]
+    # 0.03 ps more hold slack at TT than sign-off, so every hold value is
+    # raised by the guard to keep the model on the safe side.
+    hold_pattern = re.compile(r"(timing_type : hold_(?:rising|falling);.*?)(?=\n      \}\n)", re.S)
+    value_pattern = re.compile(r"values\(([^;]*)\);", re.S)
+    guarded = 0
+
+    def raise_values(table_match):
+        nonlocal guarded
+        guarded += 1
+        body = re.sub(r"-?[0-9]+(?:\.[0-9]+)?(?:[eE]-?[0-9]+)?",
+                      lambda number: f"{float(number.group(0)) + options.hold_guard:.2f}", table_match.group(1))
+        return f"values({body});"
+
+    if options.hold_guard:
+        text = hold_pattern.sub(lambda match: value_pattern.sub(raise_values, match.group(1)), text)
+        if not guarded:
+            sys.exit(f"derated_arcs: no input hold tables found in {options.model} for the guard")
+        print(f"derated_arcs: {guarded} input hold tables raised by {options.hold_guard:.2f} ps")
     if not rewritten["output"] or not rewritten["tree"]:
         sys.exit(f"derated_arcs: {rewritten['output']} clock-to-output and {rewritten['tree']} clock tree tables"
                  f" rewritten in {options.model}, expected both")

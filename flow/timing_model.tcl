@@ -93,7 +93,11 @@ foreach slew [lsort -real -unique $tree_slews] {
   }
 }
 close $handle
-puts [exec python3 $flow_dir/derated_arcs.py --model $model --arcs $arcs]
+# Raise the input hold tables by a guard
+# Interpolation between the tables' index slews can give a chip a few
+# hundredths of a ps more hold slack than the block has.
+set hold_guard 0.5
+puts [exec python3 $flow_dir/derated_arcs.py --model $model --arcs $arcs --hold-guard $hold_guard]
 file delete $arcs
 set_view_header $model [list "Timing model of $design_name in $mode mode at $corner, derated by the grade." \
                           "Written by flow/timing_model.tcl (make handoff) from the final database. Do not edit."]
