@@ -179,7 +179,10 @@ reaches logic that also reads ``rpt_valid`` and ``rpt_data``. After sign-off,
 sign-off's extraction and effective constraints, and computes each port's
 slack from a shift model at the arrivals and slews that sign-off saw. A
 model must never give a scan input more hold slack than sign-off, and at most
-1 ps more on any other scan port check.
+1 ps more on any other scan port check. Every input hold table of the models is
+raised by 0.5 ps, because a timer that interpolates between the tables'
+index slews can otherwise read a few hundredths of a ps more hold slack than
+the block has (0.03 ps at ``scan_in[12]`` at TT on the layout of run 23).
 
 The kit's Liberty view of the clock gate (``ICGx1_ASAP7_75t_L``) gives its
 falling clock arc a ``when`` condition. With ``scan_en`` held at 1 that

@@ -2,6 +2,160 @@
 Release notes
 =============
 
+Release 2.0
+===========
+
+Release 2.0 of ``sketch_engine`` is the 1.2 GHz speed grade: the head's full
+flow from synthesis to GDS, closed at a core period of 833 ps on new base
+layers. Function, ports, registers, memories, ``ROWS`` 6, the frozen outline
+and keep-out, the modes, the 16 scan chains, the grade, the uncertainties and
+every port budget in ns are those of release 1.1, and the per-cycle
+throughput is the same, so one block serves pipes clocked from 1.0 to
+1.2 GHz. The ring and shift clocks stay at 100 MHz. Release 1.1 stays the
+1.0 GHz part (below).
+
+What changed
+------------
+
+No RTL changed. The RTL of release 2.0 is release 1.1's with ``STATUS`` bit
+12 in the RTL itself rather than on spare cells, and the four registers of
+that bit are scanned. The changes are in the flow and the views:
+
+* The core period is a variable of the constraints (``CORE_PERIOD_PS``),
+  833 ps in the head and 1000 ps in the release 1.1 targets, and each
+  sign-off variant names its own design description and period. The head's
+  variant holds ``period_ns`` to 0.8334 ns by a goal, because the
+  specification's limit gives 1.0 ns as the longest period allowed.
+* At 833 ps every path class met after the routing stage's setup repair,
+  which resized cells and moved some to SLVT (10.3% of the
+  instances). The restructures that the plan held ready for the
+  ``rpt_ready`` path, the point query and the R2 loop were not needed and
+  were not made (runs 20 and 21).
+* The faster cells left the path from ``rpt_ready`` to the report SRAM's
+  ``ce_in`` 3.4 ps short of the SRAM's hold at FF (run 21). The ECO stage
+  mends it with two threshold swaps on the routed database (the SRAM's
+  clock buffer ``sram_clock_buffer_1`` to SLVT, the AO221 ``_052630_`` on
+  the enable path to LVT), committed in ``flow/eco_changes.txt``.
+* The hand-off writes its views from an extraction made as sign-off makes
+  it, times hold on a copy without resistance on the input nets, times the
+  model check's inputs at the output loads that the model assumes, and
+  compares the shift models with sign-off port by port (run 22). The
+  ``rpt_ready`` arc that the head's earlier model check failed by 3.15 ps,
+  and the shift models' ``scan_in`` hold, which was up to 9.6 ps optimistic
+  against sign-off, are both fixed there.
+* ``make saturation-gates`` runs the counter saturation bench on a netlist.
+
+Release 2.0 is built by ``make release`` from a clean checkout and an empty
+build folder, which runs the flow from synthesis to GDS at 833 ps with the
+ECO stage, the hand-off views and their checks, the sign-off command with
+the release bars, the project's own checks and the manifest with the
+verdict.
+
+The release run (run 24 in runs/, commit ``7963f19``) ended in SIGNOFF FAIL
+with the release bars: 25 checks passed, the record check found the figures
+within 2% of runs/signoff.csv, and only the bench, coverage, mutants and the
+gate-level runs failed, all on the locked testbench's ``test=spacing`` run.
+Every own check passed, and the manifest failed the comparison of the shift
+models with sign-off at TT by 0.03 ps of hold at ``scan_in[12]``. Commit
+``69768d0`` adds a 0.5 ps guard to every input hold table of the models, and
+the views of release 2.0 in views/head (``cac6eba``) were written with it
+from the layout of run 23, which is the layout of run 24 byte for byte. They
+pass the model checks, the comparison with sign-off and sign-off's rebuilt
+check. No release run was made after that fix. Release 2.0 is not signed
+off.
+
+Masks: every layer is new. The base layers, the placement and the wires all
+come from the 2.0 flow, and the header and report pins sit at other
+positions along their edges than in release 1.1. The outline, the keep-out
+and the supply pins are those of release 1.1.
+
+Figures of release 2.0
+----------------------
+
+The figures come from the recorded sign-off of the 2.0 layout (run 23),
+which runs/signoff.csv holds as ``sketch_engine-head``, and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Limit
+   * - core period
+     - 833 ps
+     - 833.4 ps
+   * - setup slack, func, SS
+     - +0.2 ps
+     - 0
+   * - hold slack, worst of SS, TT and FF
+     - +3.3 ps at FF (+28.4 ps at SS, +17.0 ps at TT)
+     - 0
+   * - port-register skew on ``clk`` at SS
+     - 19.8 ps
+     - 50 ps
+   * - clock slew, worst tree pin (own check)
+     - 59.4 ps
+     - 60 ps
+   * - SLVT share of instances (own check)
+     - 10.3%
+     - 28%
+   * - static IR drop, VDD, at the specification's SRAM power
+     - 0.70% (4.9 mV)
+     - 2%
+   * - the same at 1.2 times the SRAM power (estimate)
+     - at most 0.84%
+     - 2%
+   * - power in the workload run
+     - 79.5 mW, 67.3 mW of it the macros
+     -
+   * - placed cells without taps, utilization
+     - 66,079, 51.0%
+     - about 50,000
+   * - router violations, DRC violations
+     - 0, 0
+     - 0
+   * - throughput in the bench at 833 ps
+     - 499.8 headers per 1,000 cycles
+     - 480.7
+   * - bench runs at 833 ps
+     - 10 of 11 (``test=spacing`` fails)
+     - all
+   * - coverage, mutants
+     - not measurable at 833 ps; at 1.0 ns 100% lines, 99.3% branches,
+       29 of 30 and 19 of 20
+     - 90%; 85% and 70%
+   * - gate-level runs
+     - 20 of 22 from every start (``test=spacing`` fails)
+     - all
+   * - counter saturation on the final netlist (own run)
+     - passes, 6,605,034 cycles in 560 s
+     -
+
+The views are in views/head. The integration notes say which views serve
+which grade.
+
+Known limitations of release 2.0
+--------------------------------
+
+* The locked testbench's ``test=spacing`` run fails at 833 ps, because it
+  expects a commit's init sweep in ``STATUS`` 150 ``clk`` cycles after the
+  commit frame, which the ring clock's latency allows at 1.0 ns only. The
+  engine behaves as the interface specifies. The bench, the gate-level runs
+  of that test, coverage and mutants stay open in signoff/pending, so the
+  release is not signed off.
+* The worst setup path, ``rpt_ready`` to the report SRAM's enable, keeps
+  +0.2 ps of setup after the ECO that mends its hold at FF.
+* The placed count is 66,079 against about 50,000, mostly setup repair's
+  buffering.
+* The counter saturation bench has run on the final netlist from X only,
+  not on the synthesized netlist or from random starts.
+* A clear that wins over a spacing event in its own cycle would not be
+  caught by the testbench, and two mutants that cannot show at the ports
+  survive, as in release 1.1.
+* The abstract obstructs M8 over the keep-out.
+
+
 Release 1.1
 ===========
 
@@ -17,12 +171,18 @@ Every base layer and every placed instance of release 1.0 stays. The 1.0
 layout is rebuilt from its own commit (``08d77ab``) and repeats its final DEF
 byte for byte, and the change connects spare cells and routes their wires on
 it. The RTL change is ``eco/release_1_1/rtl.patch`` on the 1.0 RTL, equal to
-the head's RTL. Release 1.1 is built by ``make release`` from a clean
-checkout and an empty build folder, which runs the base, the synthesis of the
-patched RTL, the change list derived again and compared with the committed
-one, the metal-only ECO and final stages, the hand-off views and their
-checks, the sign-off command with the release bars and the project's own
-checks.
+the head's RTL. Release 1.1 is built by ``make release`` in a clean checkout
+of its commit (``9a28c38``) and an empty build folder, which runs the base,
+the synthesis of the patched RTL, the change list derived again and compared
+with the committed one, the metal-only ECO and final stages, the hand-off
+views and their checks, the sign-off command with the release bars and the
+project's own checks. At the head, ``make signoff-1.1`` runs the same steps
+with the head's hand-off scripts. A trial at commit ``7963f19`` rebuilt the
+1.0 base byte for byte, derived the same change list and passed the bench at
+1.0 ns, but its views differ from views/release_1_1, because the head's
+hand-off writes them from sign-off's extraction, so sign-off's rebuilt check
+failed there and the trial was stopped. Build release 1.1 from its own
+commit.
 
 The release run (run 18 in runs/, commit ``9a28c38``) ended in SIGNOFF PASS
 with the release bars: 31 checks passed, the frozen check among them, and the

@@ -21,7 +21,22 @@ grade and budgets in ns unchanged. The constraints take the period from
    * - 21
      - ``74707d7``
      - ``make signoff``: flow to GDS, hand-off, whole sign-off, own checks
-     - SIGNOFF FAIL, 23 checks passed; failed: slack (one hold item), the bench's ``test=spacing`` and what needs it (coverage, mutants, gatesim), rebuilt (views of 1.0 GHz still committed) and record; every own check passed
+     - SIGNOFF FAIL, 23 checks passed; failed: slack (one hold item),
+       the bench's ``test=spacing`` and what needs it (coverage, mutants,
+       gatesim), rebuilt (views of 1.0 GHz still committed) and record;
+       every own check passed
+   * - 23
+     - ``006dcaf``
+     - ``make signoff`` with ``--record`` in a clean clone and an empty build
+       folder, with the ECO of the report SRAM's enable
+     - SIGNOFF OPEN, 24 checks passed; open only the rows of
+       ``test=spacing``; every own check passed
+   * - 24
+     - ``7963f19``
+     - ``make release`` in a clean clone and an empty build folder
+     - SIGNOFF FAIL with the release bars, 25 checks passed, record 17 of 17;
+       failed only on ``test=spacing``; every own check
+       passed; the manifest failed the shift models at TT by 0.03 ps
 
 Failing endpoints by class
 --------------------------
@@ -288,3 +303,49 @@ share was 10.3% (6,805 of 66,079 instances), utilization 51.0%, and 186
 trunk nets held 7,822 um of wire, all on M6 and M7. The four-state reset
 simulation, the scan shift simulation through the 16 chains and the
 floorplan and chain check passed.
+
+Shift models against sign-off
+-----------------------------
+
+``make signoff`` writes the hand-off before sign-off runs, so run 23's
+manifest could not compare the shift models with it. ``make manifest``
+afterwards, on run 23's build, failed at TT by 0.03 ps::
+
+   check_liberty: shift TT against sign-off: hold scan_in[12]: model 21.28 ps, sign-off 21.25 ps, +0.03 ps more in the model
+   check_liberty: shift TT against sign-off: FAIL, 1 slacks off
+
+The models hold the block's hold requirement at their index slews, and a
+timer interpolates between them, which here gave 0.03 ps too much slack.
+Every input hold table of every model is now raised by 0.5 ps (commit
+``69768d0``). The hand-off written again from run 23's layout with that
+commit passed its checks against the block, and the manifest passed at SS,
+TT and FF, with the scan inputs' hold 0.47 to 0.78 ps below sign-off's
+slack. Its views are committed (``cac6eba``), and sign-off's rebuilt check
+passed 10 of 10 items on them.
+
+Release run
+-----------
+
+Run 24 ran ``make release`` in a clean clone of ``7963f19`` and an empty
+build folder, at six sign-off threads, in 85 minutes. It built the final DEF
+of run 23 byte for byte. With the release bars no pending row may stand, so
+the rows of ``test=spacing`` failed it::
+
+   FAIL  bench        14 of 15 items passed, 93 s
+   ERROR coverage     1 of 2 items passed, 86 s
+   ERROR mutants      0 of 1 items passed, 141 s
+   FAIL  gatesim      20 of 22 items passed, 2737 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL sketch_engine-head (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, levels, faults
+
+Every own check passed. The manifest found the interpolation fault of the
+shift models described above (``+0.03 ps more in the model`` at
+``scan_in[12]``, TT), because the clone's commit came before the guard. The
+guard's views were checked on run 23's build, not in a release run.
+
+A trial of ``make signoff-1.1`` at the same commit rebuilt the 1.0 base with
+its released final DEF, derived the committed change list again and passed
+the 1.1 bench at 1.0 ns. Its views differ from views/release_1_1, because
+the head's hand-off now writes from sign-off's extraction, so sign-off's
+rebuilt check failed and the trial was stopped. Release 1.1 is built from its
+own commit.

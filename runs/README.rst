@@ -230,6 +230,15 @@ to 14 built the same layout byte for byte.
      - 0
      - 0
      - 9,785
+   * - 24
+     - 1.1 RTL at 833 ps
+     - head, release run from a clean clone
+     - +0.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 9,785
 
 The records are:
 
