@@ -1698,8 +1698,29 @@
 
   // Back-to-back headers in every engine state, at the clearing cycle and at the core reset edges
   localparam logic [31:0] SPACING_EPOCH_LENGTH = 32'd4000000;
-  localparam int CLEAR_FIRST_OFFSET = 70;
-  localparam int CLEAR_LAST_OFFSET = 120;
+
+  // Commit timing of the interface
+  // The core copies a commit 10 to 20 clk cycles after the ring_clk edge at which the node samples the
+  // COMMIT frame's status byte, and a mirrored register is at most 10 ring_clk cycles old. The waits
+  // below count from that edge, so that they hold at any clk period.
+  localparam int STATUS_BYTE_INDEX = 6;
+  localparam int COMMIT_COPY_LAST = 20;
+  localparam int MIRROR_AGE_LIMIT = 10;
+  localparam int SWEEP_ENTRY_MARGIN = 10;
+
+  // The stepped pair starts at the edge before the status byte is sampled
+  localparam int CLEAR_FIRST_OFFSET = 0;
+  localparam int CLEAR_LAST_OFFSET = 50;
+
+  // Stop at the ring_clk edge at which the node samples byte index of the next COMMIT frame
+  task wait_commit_byte(input int index);
+    do @(posedge bus.ring_clk); while (bus.ring_in_valid !== 1'b1);
+    @(posedge bus.ring_clk);
+    if (bus.ring_in_valid !== 1'b1 || bus.ring_in_data !== REG_COMMIT) begin
+      fail($sformatf("frame after the COMMIT write started has address %02x, expected the COMMIT frame", bus.ring_in_data));
+    end
+    repeat (index - 1) @(posedge bus.ring_clk);
+  endtask
 
   task test_spacing();
     logic [31:0] value;
@@ -1732,8 +1753,9 @@
       fork
         commit(2'b00);
         begin
-          @(frame_started);
-          wait_clk(150);
+          // Send the headers once the sweep has surely started, and read STATUS once the mirror is newer than them
+          wait_commit_byte(STATUS_BYTE_INDEX);
+          wait_clk(COMMIT_COPY_LAST + SWEEP_ENTRY_MARGIN);
           header_spacing_settled = 1'b0;
           if (round < 2) begin
             align_clk(round);
@@ -1741,6 +1763,7 @@
           end else begin
             for (int i = 0; i < 50; i++) send_header(random_key(), KIND_DROPPED);
           end
+          repeat (MIRROR_AGE_LIMIT + 1) @(negedge bus.ring_clk);
           read_status(value);
           if (!value[ST_SWEEPING]) fail($sformatf("STATUS %08x after the headers, expected an init sweep", value));
         end
@@ -1794,13 +1817,14 @@
     // One pair stepped across the clearing cycle
     // The clearing cycle is not visible at the ports, so the bench asks for one step from cleared to set,
     // with each side seen; the pair of the first set step meets the clearing cycle.
-    note($sformatf("pair stepped from %0d to %0d clk cycles after the COMMIT frame", CLEAR_FIRST_OFFSET, CLEAR_LAST_OFFSET));
+    note($sformatf("pair stepped from %0d to %0d clk cycles after the edge before the COMMIT frame's status byte",
+                   CLEAR_FIRST_OFFSET, CLEAR_LAST_OFFSET));
     for (int offset = CLEAR_FIRST_OFFSET; offset <= CLEAR_LAST_OFFSET; offset++) begin
       reg_write(REG_CONTROL, 32'h5, 2'b00);
       fork
         commit(2'b00);
         begin
-          @(frame_started);
+          wait_commit_byte(STATUS_BYTE_INDEX - 1);
           wait_clk(offset);
           send_pair();
         end
@@ -1824,7 +1848,9 @@
       fail($sformatf("HEADER_SPACING after CLEAR_FLAGS by pair offset %0d to %0d: %s, expected 0s then 1s",
                      CLEAR_FIRST_OFFSET, CLEAR_LAST_OFFSET, pattern));
     end else begin
-      note($sformatf("pair cleared up to offset %0d and kept from offset %0d", switch_offset - 1, switch_offset));
+      note($sformatf("pair cleared up to offset %0d and kept from offset %0d, %0d steps cleared and %0d set",
+                     switch_offset - 1, switch_offset, switch_offset - CLEAR_FIRST_OFFSET,
+                     CLEAR_LAST_OFFSET - switch_offset + 1));
     end
     expected_header_spacing = outcome[outcome.size() - 1];
     header_spacing_settled = 1'b1;
