@@ -1,5 +1,32 @@
 // Sketch engine testbench runs
 
+  // Ring timing of the interface
+  // The core copies a commit 10 to 20 clk cycles after the ring_clk edge at which the node samples the
+  // COMMIT frame's status byte, and a mirrored register is at most 10 ring_clk cycles old. Waits for
+  // these count ring_clk edges, so that they hold at any clk period.
+  localparam int STATUS_BYTE_INDEX = 6;
+  localparam int COMMIT_COPY_LAST = 20;
+  localparam int MIRROR_AGE_LIMIT = 10;
+
+  // Stop at the ring_clk edge at which the node samples byte index of the next COMMIT frame
+  task wait_commit_byte(input int index);
+    do @(posedge bus.ring_clk); while (bus.ring_in_valid !== 1'b1);
+    @(posedge bus.ring_clk);
+    if (bus.ring_in_valid !== 1'b1 || bus.ring_in_data !== REG_COMMIT) begin
+      fail($sformatf("frame after the COMMIT write started has address %02x, expected the COMMIT frame", bus.ring_in_data));
+    end
+    repeat (index - 1) @(posedge bus.ring_clk);
+  endtask
+
+  // Poll STATUS until the sweep after a core reset has ended
+  // The mirror reads the reset values until CORE_IN_RESET falls and can do so for 10 ring_clk cycles
+  // after it, so the poll for the end of the sweep starts once the mirror is newer than the reset.
+  task wait_reset_sweep(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    wait_status(32'h400, 32'h0, 5000, {what, ": CORE_IN_RESET"});
+    repeat (MIRROR_AGE_LIMIT + 1) @(negedge bus.ring_clk);
+    wait_status(mask, expected, 5000, what);
+  endtask
+
   // Key pools
   function logic [31:0] random_key();
     return $urandom;
@@ -458,7 +485,7 @@
     bus.rst_n = 1'b1;
     wait_clk(20);
     core_reset_active = 1'b0;
-    wait_status(32'h403, 32'h0, 5000, "after core reset");
+    wait_reset_sweep(32'h403, 32'h0, "after core reset");
 
     // Aborted when the core enters reset with the commit pending. With a 400 ns
     // clk the reset, asserted two clk periods ahead of the status byte, reaches
@@ -482,7 +509,7 @@
     reg_read(REG_COMMIT, value);
     if (value != 0) fail("COMMIT still pending after the core reset");
     reg_read(REG_CONTROL, value);
-    wait_status(32'hC03, 32'h800, 5000, "commit aborted by core reset");
+    wait_reset_sweep(32'hC03, 32'h800, "commit aborted by core reset");
 
     // The next commit completes and clears COMMIT_ABORTED
     reg_write(REG_CONTROL, 32'h0, 2'b00);
@@ -1224,7 +1251,7 @@
       end
     join
     core_release_with_headers();
-    wait_status(32'h403, 32'h0, 5000, "after core reset in traffic");
+    wait_reset_sweep(32'h403, 32'h0, "after core reset in traffic");
     expect_reg(REG_EPOCH, 0, "EPOCH after core reset");
     check_counters("after core reset in traffic");
     for (int a = 0; a < 64; a++) reg_read(a[7:0], value);
@@ -1325,7 +1352,7 @@
       core_release_with_headers();
       if (ring) ring_first_byte_after_reset();
     end
-    wait_status(32'h403, 32'h0, 5000, "after minimum reset");
+    wait_reset_sweep(32'h403, 32'h0, "after minimum reset");
     repeat (12) @(negedge bus.ring_clk);
     for (int a = 0; a < 64; a++) reg_read(a[7:0], value);
     check_counters("after minimum reset");
@@ -1699,28 +1726,12 @@
   // Back-to-back headers in every engine state, at the clearing cycle and at the core reset edges
   localparam logic [31:0] SPACING_EPOCH_LENGTH = 32'd4000000;
 
-  // Commit timing of the interface
-  // The core copies a commit 10 to 20 clk cycles after the ring_clk edge at which the node samples the
-  // COMMIT frame's status byte, and a mirrored register is at most 10 ring_clk cycles old. The waits
-  // below count from that edge, so that they hold at any clk period.
-  localparam int STATUS_BYTE_INDEX = 6;
-  localparam int COMMIT_COPY_LAST = 20;
-  localparam int MIRROR_AGE_LIMIT = 10;
+  // Spacing run's margins
+  // The headers of an init sweep wait 10 clk cycles beyond the latest copy, and the stepped pair starts at
+  // the edge before the status byte is sampled.
   localparam int SWEEP_ENTRY_MARGIN = 10;
-
-  // The stepped pair starts at the edge before the status byte is sampled
   localparam int CLEAR_FIRST_OFFSET = 0;
   localparam int CLEAR_LAST_OFFSET = 50;
-
-  // Stop at the ring_clk edge at which the node samples byte index of the next COMMIT frame
-  task wait_commit_byte(input int index);
-    do @(posedge bus.ring_clk); while (bus.ring_in_valid !== 1'b1);
-    @(posedge bus.ring_clk);
-    if (bus.ring_in_valid !== 1'b1 || bus.ring_in_data !== REG_COMMIT) begin
-      fail($sformatf("frame after the COMMIT write started has address %02x, expected the COMMIT frame", bus.ring_in_data));
-    end
-    repeat (index - 1) @(posedge bus.ring_clk);
-  endtask
 
   task test_spacing();
     logic [31:0] value;
@@ -1881,7 +1892,7 @@
     report_check_on = 1'b1;
     core_state_reset();
     headers_expected_dropped = 1;
-    wait_status(32'h403, 32'h0, 5000, "after the core reset with hdr_valid high");
+    wait_reset_sweep(32'h403, 32'h0, "after the core reset with hdr_valid high");
     expect_spacing(1'b0, "hdr_valid high up to the fourth edge after the reset");
     check_counters("hdr_valid high up to the fourth edge after the reset");
 
@@ -1906,7 +1917,7 @@
     report_check_on = 1'b1;
     core_state_reset();
     header_spacing_settled = 1'b0;
-    wait_status(32'h403, 32'h0, 5000, "after the core reset with a pair");
+    wait_reset_sweep(32'h403, 32'h0, "after the core reset with a pair");
     expect_spacing(1'b1, "pair at the fourth and fifth edges after the reset");
     clear_flags_commit("CLEAR_FLAGS after the reset");
     check_counters("end of spacing");
