@@ -124,11 +124,16 @@ units:
 # The same run on a netlist takes about 10 minutes and is left out of CI.
 SATURATION_NETLIST = $(FLOW_RESULTS)/6_final.v
 
+# Start state of the netlist run (x, ones or random:SEED)
+# Each netlist and start has its own folder, so that runs can go side by side.
+SATURATION_START = x
+SATURATION_GATES_OUT = $(BUILD)/saturation_gates/$(basename $(notdir $(SATURATION_NETLIST)))-$(subst :,,$(SATURATION_START))
+
 saturation:
 	$(SATURATION) $(BUILD)/saturation
 
 saturation-gates:
-	$(SATURATION_GATES) $(BUILD)/saturation_gates $(SATURATION_NETLIST)
+	SATURATION_START='$(SATURATION_START)' $(SATURATION_GATES) $(SATURATION_GATES_OUT) $(SATURATION_NETLIST)
 
 # CI runs the bench with mutants and the own benches, then proves and checks the placed design
 ci:
