@@ -110,11 +110,13 @@ module saturation_tb;
       return error_count == start_errors;
     endfunction
 
-    // Record every transfer on the report port
+    // Record every transfer on the report port once reset has acted
+    // A netlist started from ones or a random state can hold rpt_valid high
+    // for the first clk cycles of the reset, while the bench already drives rpt_ready.
     task report_monitor();
       forever begin
         @(posedge bus.clk);
-        if (bus.rpt_valid === 1'b1 && bus.rpt_ready === 1'b1) received.push_back(bus.rpt_data);
+        if (report_check_on && bus.rpt_valid === 1'b1 && bus.rpt_ready === 1'b1) received.push_back(bus.rpt_data);
       end
     endtask
 
