@@ -554,15 +554,16 @@ class met after the routing stage's repair. The scan port budgets are
 40% of the period in every mode, 333 ps each side in ``func`` at 833 ps, and
 met with +75.2 ps (run 21).
 
-The locked testbench's ``test=spacing`` run fails at 833 ps. It waits 150
-``clk`` cycles after a commit frame before it sends a pair of headers and
-reads ``STATUS``, and expects the init sweep that the commit starts to be
-running. The commit acts after a delay that is fixed in ``ring_clk`` cycles,
-about 96 ns (96 ``clk`` cycles at 1.0 ns, 116 at 833 ps, as the run's own
-step of a pair across a ``CLEAR_FLAGS`` commit shows). 150 cycles of 833 ps
-leave 29 ns after the sweep starts, against 54 ns at 1.0 ns, and the status
-mirror lags by up to seven ``ring_clk`` cycles, so the read sees the status
-from before the sweep. The engine's behaviour is as the Sketch engine
-interface, section Commits, gives it, which names no latency in ``clk``
-cycles. The run needs a wait that follows the ring clock, or a status poll,
-and stays a listed miss while the testbench is locked.
+The testbench's ``test=spacing`` run failed at 833 ps. It waited 150
+``clk`` cycles after a commit frame before it sent a pair of headers and
+read ``STATUS``, and expected the init sweep that the commit starts to be
+running. The commit acts 10 to 20 ``clk`` cycles after the ring edge at
+which the node samples the frame's status byte, six ``ring_clk`` cycles
+into the frame, and the status mirror can be 10 ``ring_clk`` cycles old, so
+at 833 ps the read saw the status from before the sweep. The engine
+behaved as the Sketch engine interface, section Commits, gives it. The
+run's waits now count from that ring edge and take the commit's latency and
+the mirror's age from the interface, and the polls after a core reset wait
+for the mirror to be newer than the reset. The run passes at 833 ps and at
+1000 ps, at RTL and on both netlists from every start (runs 25 and 26),
+and in the release run (run 28).

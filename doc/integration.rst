@@ -31,8 +31,8 @@ clock needs. Neither set of views may be timed at the other grade's period.
    * - 1.2 GHz (833 ps)
      - 2.0
      - views/head
-     - the head's full flow at 833 ps with its own base layers, signed off
-       in run 23 (commit ``006dcaf``)
+     - the head's full flow at 833 ps with its own base layers, recorded
+       in run 23 and signed off in release run 28 (commit ``c0004b4``)
    * - 1.0 GHz (1.0 ns)
      - 1.1
      - views/release_1_1

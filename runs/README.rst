@@ -6,7 +6,7 @@ this table give the reports, the cause and what followed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
 estimates. Runs 8 to 10 and 20 give the router's extraction after detailed
-routing, and runs 11 to 19 and 21 to 24 sign-off's. Cell area is the standard-cell area without
+routing, and runs 11 to 19, 21 to 24 and 28 sign-off's. Cell area is the standard-cell area without
 macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
 to 14 built the same layout byte for byte.
 
@@ -239,6 +239,15 @@ to 14 built the same layout byte for byte.
      - 0
      - 0
      - 9,785
+   * - 28
+     - 1.1 RTL at 833 ps
+     - head, release run from a clean clone, spacing run timed by the ring
+     - +0.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 9,785
 
 The records are:
 
@@ -256,3 +265,4 @@ The records are:
 * `Runs 15 to 19, the head's flow and release 1.1 <12_release_1_1.rst>`_
 * `Run 22, timing models against the block and sign-off <13_timing_models.rst>`_
 * `Runs 20, 21, 23 and 24, the 1.2 GHz grade <14_grade_1_2ghz.rst>`_
+* `Runs 25 to 28, the spacing run timed by the ring clock, and release 2.0 <15_ring_timed_bench.rst>`_
