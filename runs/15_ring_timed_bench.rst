@@ -1,5 +1,5 @@
 Runs 25 to 28, the spacing run timed by the ring clock
-=====================================================
+======================================================
 
 Release 2.0's layout met every timing, layout and own check at 833 ps (run
 23), but the testbench's spacing run failed there, and with it the gate-level
