@@ -1606,6 +1606,13 @@
 
   localparam int unsigned STALE_EPOCH_LENGTH = 49152;
 
+  // Decode margin
+  // The last decode of the stale-count run takes one cycle an enumeration step and at most 2,328
+  // more, counted from the EPOCH read that saw its close: 1,712 for the scan (256 idle slots behind
+  // at most 600 headers), 192 list writes, 64 of unmix and query pipeline, and 360 for the mirror's
+  // age and one STATUS read (30 ring_clk cycles at 0.833 ns).
+  localparam longint DECODE_MARGIN = 2400;
+
   // Counts written before a CLEAR must not survive its sweep in any row or lane. One target for
   // each row and lane has its bucket to itself in that row and shares its bucket with a partner
   // in every other row, so that row alone holds the target's minimum and a stale count in it
@@ -1674,7 +1681,25 @@
     foreach (partners[p]) plan_add(partners[p], 5);
     plan_shuffle();
     plan_send(epoch_start_clk + 4000, KIND_COUNTED);
-    wait_until_clk(epoch_start_clk + 40000);
+
+    // Poll DECODING within the model's step count
+    begin
+      logic [31:0] value;
+      longint limit;
+      if (last_record == null) fail("bench: no decode expected after the stale-count clear");
+      limit = epoch_start_clk + (last_record == null ? 0 : last_record.steps) + DECODE_MARGIN;
+      forever begin
+        read_status(value);
+        if (!value[ST_DECODING] || last_address_clk > limit) break;
+      end
+      if (value[ST_DECODING] || last_address_clk > limit) begin
+        fail($sformatf("decode after the stale-count clear: DECODING %0d at clk %0d, %0d cycles after the epoch start, bound %0d",
+                       value[ST_DECODING], last_address_clk, last_address_clk - epoch_start_clk, limit - epoch_start_clk));
+      end else begin
+        note($sformatf("decode after the stale-count clear ended within %0d cycles, bound %0d",
+                       last_address_clk - epoch_start_clk, limit - epoch_start_clk));
+      end
+    end
     check_decode_done("decode after the stale-count clear");
     expect_status(32'h7EF, 32'h001, "end of decode");
     check_counters("end of decode");
