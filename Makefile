@@ -63,7 +63,7 @@ $(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha
 place: $(BUILD)/place/done
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/done FORCE
-	$(call stamp,$(BUILD)/floorplan/done $(CONSTRAINTS) flow/scan_swap.tcl flow/place.tcl flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/floorplan/done $(CONSTRAINTS) flow/scan_swap.tcl flow/place.tcl flow/planned_trees.tcl flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 $(BUILD)/place/done: $(BUILD)/place/inputs.sha
 	$(LAYOUT) -log $(BUILD)/place/scan_swap.log flow/scan_swap.tcl
@@ -91,6 +91,16 @@ endpoints:
 		$(if $(filter final,$(ENDPOINT_STAGE)),ENDPOINT_SPEF=$(FINAL_SPEF)) \
 		$(LAYOUT) -log $(BUILD)/$(ENDPOINT_STAGE)/endpoints.log scripts/endpoint_slack.tcl
 	python3 scripts/endpoint_classes.py $(BUILD)/$(ENDPOINT_STAGE)/endpoints.tsv | tee $(BUILD)/$(ENDPOINT_STAGE)/endpoint_classes.txt
+
+# Repair cells by cause on the routed layout
+# Each repair cell is traced to the driver that its buffering starts from, and
+# timed there on the router's extraction in the functional mode.
+.PHONY: causes
+
+causes:
+	CAUSE_DB=$(FLOW_RESULTS)/5_route.odb CAUSE_SPEF=$(FLOW_RESULTS)/5_route.spef CAUSE_TABLE=$(BUILD)/route/repair_causes.tsv \
+		$(LAYOUT) -log $(BUILD)/route/repair_causes.log scripts/repair_causes.tcl
+	python3 scripts/repair_classes.py $(BUILD)/route/repair_causes.tsv | tee $(BUILD)/route/repair_classes.txt
 
 # Equivalence of the last netlist with the RTL
 EQUIVALENCE_NETLIST ?= $(NETLIST)
@@ -153,7 +163,7 @@ FORCE:
 include tools/layout.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LATE_FLOW = flow/corners.tcl flow/clock_nets.tcl flow/reports.tcl
+LATE_FLOW = flow/corners.tcl flow/clock_nets.tcl flow/reports.tcl flow/modes.tcl
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 FINAL_PNG = $(FLOW_RESULTS)/final.png
@@ -179,10 +189,11 @@ $(BUILD)/cts/done: $(BUILD)/cts/inputs.sha
 route: $(BUILD)/route/done
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/done FORCE
-	$(call stamp,$(BUILD)/cts/done $(CONSTRAINTS) flow/route.tcl $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/cts/done $(CONSTRAINTS) flow/route.tcl $(LATE_FLOW) $(CLOCK_TRUNK_HOOK) $(ROUTED_REPAIR_HOOK),$(LAYOUT_VERSION) $(ROUTE_SETUP_OPTIONS))
 
 $(BUILD)/route/done: $(BUILD)/route/inputs.sha
-	CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) NUM_CORES=$(ROUTE_THREADS) $(ROUTE_LAYOUT) -log $(BUILD)/route/route.log flow/route.tcl
+	CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) ROUTE_SETUP_OPTIONS='$(ROUTE_SETUP_OPTIONS)' \
+		NUM_CORES=$(ROUTE_THREADS) $(ROUTE_LAYOUT) -log $(BUILD)/route/route.log flow/route.tcl
 	cp $< $@
 
 # Engineering changes on the routed design

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/corners.tcl
 source $flow_dir/clock_nets.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/modes.tcl
 
 read_db $results_dir/3_place.odb
 set block [ord::get_db_block]
@@ -273,17 +274,23 @@ if {![info exists ::env(CLOCK_TRUNK_HOOK)]} {
 }
 source $::env(CLOCK_TRUNK_HOOK)
 
-# Time ports against the tree
-# The SDC is read again now that the tree is built, so that port budgets count
-# from the register nearest the mean arrival.
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# Time ports against the tree, in both modes
+# The constraints are read again now that the tree is built, so that port
+# budgets count from the register nearest the mean arrival. Setup is repaired
+# under the functional case analysis, where scan_en and test_mode are low, and
+# hold in both modes. Freeing the two pins in the functional mode instead
+# timed rst_n through the reset bypass to every register within one core
+# period, which no mode asks for. REPAIR_SCAN_FREE=1 restores that for trials.
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/shift.sdc"}]
+set scan_free [expr {[info exists ::env(REPAIR_SCAN_FREE)] && $::env(REPAIR_SCAN_FREE)}]
+if {$scan_free} {
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+} else {
+  define_modes $sdc_file $shift_sdc
+}
 estimate_parasitics -placement
-
-# Time scan shift too
-# The functional SDC holds scan_en and test_mode low. Freeing them here brings
-# the shift paths into hold repair, which sign-off times in its own mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 report_clock_tree_figures "after the tree"
 
@@ -292,15 +299,18 @@ count_limits "limit repair"
 repair_design
 set cell_count [count_cells $cell_count "limit repair"]
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair sizes and rebuilds logic but buffers no nets. With buffering,
+# it put about 7,000 buffers on paths that met, for some 150 ends that sizing
+# had left within 50 ps (run 29).
+set setup_options [expr {[info exists ::env(SETUP_REPAIR_OPTIONS)] ? $::env(SETUP_REPAIR_OPTIONS) : "-skip_buffering"}]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 set cell_count [count_cells $cell_count "setup repair"]
 
-# Repair hold at both corners
-# Hold is aimed 10 ps past the 8 ps uncertainty. With the chains stitched by
-# leaf, runs at 0, 2 and 5 ps left hold positive after extraction (FF +8.2 to
-# +8.6 ps, SS +28.7 to +29.7 ps) but saved no cells: this stage added fewer,
-# and routing added them back (2,100 to 2,145 in all, against 2,090 at 10 ps).
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+# Repair hold at both corners in both modes
+# Hold is aimed 5 ps past the 8 ps uncertainty, and the routing stage ends
+# with a repair on extracted wires. Margins of 5 and 10 ps placed the same
+# count within 54 cells on one placement (run 29).
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 5}]
 repair_timing -hold -hold_margin $hold_margin
 set cell_count [count_cells $cell_count "hold repair"]
 

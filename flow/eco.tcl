@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/corners.tcl
 source $flow_dir/clock_nets.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/modes.tcl
 
 set changes_file [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : "flow/eco_changes.txt"}]
 
@@ -82,25 +83,8 @@ if {$eco_mode eq "metal"} {
 }
 
 # Time both modes at both corners
-# The functional scenes ss and ff come from the corners. The shift scenes take
-# the same libraries under their own mode.
 set ::clock_tree_built 1
-read_sdc -mode func constraints/func.sdc
-set_propagated_clock [all_clocks]
-set libraries {}
-set iterator [sta::liberty_library_iterator]
-while {[$iterator has_next]} {
-  lappend libraries [[$iterator next] name]
-}
-$iterator finish
-set_mode shift
-dict for {corner tag} $corner_names {
-  define_scene ${corner}_shift -mode shift \
-    -liberty [lsort -unique [lsearch -all -inline -regexp $libraries "_${tag}_|^fakeram"]]
-}
-read_sdc -mode shift constraints/shift.sdc
-set_propagated_clock [all_clocks]
-set_mode func
+define_modes constraints/func.sdc constraints/shift.sdc
 set scenes {func ss func ff shift ss_shift shift ff_shift}
 
 proc report_scenes {title} {

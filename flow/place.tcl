@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/planned_trees.tcl
 
 read_db $results_dir/2_scan.odb
 set block [ord::get_db_block]
@@ -93,7 +94,8 @@ if {$mouth_depth > 0} {
 # which runs that differ only in the hold margin spread.
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.45}]
 set cell_count [llength [$block getInsts]]
-global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
+set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0 -random_seed $seed
 set cell_count [count_cells $cell_count "global placement"]
 
 # Place the spare cells
@@ -105,6 +107,45 @@ set cell_count [count_cells $cell_count "spare cells"]
 # reset pins otherwise drive their synchronizer and bypass gates directly.
 buffer_ports -inputs
 set cell_count [count_cells $cell_count "input port buffers"]
+
+# Plan the trees of scan_en and the core reset net
+# Left to repair, scan_en took about 1,500 buffers for 12,900 pins, and the
+# core reset net a tree of its own per run. Their trees are planned here and
+# kept from later repairs. The clock gates are left to repair behind a buffer
+# of their own, since the clock tree stage moves them. Repair leaves a net
+# alone that feeds a dont_touch cell, and so it left their pins on the port
+# net at up to 245 ps of slew.
+set planned [expr {[info exists ::env(PLANNED_TREES)] ? $::env(PLANNED_TREES) : "scan_en core_reset"}]
+if {"scan_en" in $planned} {
+  set scan_net [[$block findBTerm scan_en] getNet]
+  set scan_pins {}
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend scan_pins $iterm
+    }
+  }
+  build_planned_tree $scan_net $scan_pins scan_en_tree 32 40 8 120
+  set gate_pins {}
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set port_box [[$block findBTerm scan_en] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net scan_en -load_pins [get_pins $gate_pins] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 1.0}]] \
+    -buffer_name scan_en_gate_buffer -net_name scan_en_gates
+  puts "place: [llength $gate_pins] clock gate SE pins behind their own buffer"
+}
+if {"core_reset" in $planned} {
+  foreach {net pins} [core_reset_loads] {
+    if {[llength $pins] > 16} {
+      build_planned_tree $net $pins core_reset_tree 32 80 8 160
+    }
+  }
+}
+set cell_count [count_cells $cell_count "planned trees"]
 
 # Repair slew, load and fanout
 estimate_parasitics -placement

@@ -4,26 +4,29 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/corners.tcl
 source $flow_dir/clock_nets.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/modes.tcl
 
 read_db $results_dir/4_cts.odb
 set block [ord::get_db_block]
 
-# Read constraints against the built tree
+# Read constraints against the built tree, in both modes
 set ::clock_tree_built 1
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-# Time scan shift too
-# As in the clock tree stage, scan_en and test_mode are freed so that repairs
-# keep the shift paths.
-unset_case_analysis [get_ports {scan_en test_mode}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/shift.sdc"}]
+if {[info exists ::env(REPAIR_SCAN_FREE)] && $::env(REPAIR_SCAN_FREE)} {
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+} else {
+  define_modes $sdc_file $shift_sdc
+}
 
 # Set wire values
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
-set extraction_rules $platform_dir/rcx_patterns.rules
+set ::extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_rules $::extraction_rules
 
 # Bar cells that synthesis does not use
 set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"}]
@@ -65,14 +68,18 @@ proc route_globally {report} {
 route_globally $congestion_report
 
 # Repair timing on global routes
+# ROUTE_SETUP_OPTIONS keeps this repair to the few cells on the failing paths.
+# Left to its default, it buffered about a thousand nets for a few ends that
+# missed by a few ps.
 estimate_parasitics -global_routing
 report_timing_figures
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-repair_timing -setup -setup_margin $setup_margin
+set ::setup_options [expr {[info exists ::env(ROUTE_SETUP_OPTIONS)] ? $::env(ROUTE_SETUP_OPTIONS) : ""}]
+repair_timing -setup -setup_margin $setup_margin {*}$::setup_options
 
 # Repair hold at both corners
 # The margin is that of the clock tree stage, and chosen there.
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 5}]
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
@@ -114,6 +121,16 @@ if {[file exists $drc_report]} {
   close $handle
 }
 puts "route: $markers router violations left, see $drc_report"
+
+# Repair on extracted wires
+# Hold at FF and the last setup ends move once the wires are real, so a
+# last repair runs on the router's extraction, in both modes.
+if {![info exists ::env(ROUTED_REPAIR_HOOK)]} {
+  error "route: ROUTED_REPAIR_HOOK names no script for the repair on extracted wires"
+}
+set cells_before [llength [$block getInsts]]
+source $::env(ROUTED_REPAIR_HOOK)
+puts "route: repair on extracted wires changed the cell count by [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # Write the routed design
 write_db $results_dir/5_route.odb
