@@ -108,14 +108,16 @@ set cell_count [count_cells $cell_count "spare cells"]
 buffer_ports -inputs
 set cell_count [count_cells $cell_count "input port buffers"]
 
-# Plan the trees of scan_en and the core reset net
+# Plan the trees of scan_en, test_mode and the core reset net
 # Left to repair, scan_en took about 1,500 buffers for 12,900 pins, and the
-# core reset net a tree of its own per run. Their trees are planned here and
-# kept from later repairs. The clock gates are left to repair behind a buffer
+# core reset net a tree of its own per run. Held constant in both modes,
+# test_mode was left with one buffer at the port before a long wire, at
+# 135 ps of slew at sign-off. Their trees are planned here and kept from
+# later repairs. The clock gates are left to repair behind a buffer
 # of their own, since the clock tree stage moves them. Repair leaves a net
 # alone that feeds a dont_touch cell, and so it left their pins on the port
 # net at up to 245 ps of slew.
-set planned [expr {[info exists ::env(PLANNED_TREES)] ? $::env(PLANNED_TREES) : "scan_en core_reset"}]
+set planned [expr {[info exists ::env(PLANNED_TREES)] ? $::env(PLANNED_TREES) : "scan_en test_mode core_reset"}]
 if {"scan_en" in $planned} {
   set scan_net [[$block findBTerm scan_en] getNet]
   set scan_pins {}
@@ -137,6 +139,13 @@ if {"scan_en" in $planned} {
     -location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 1.0}]] \
     -buffer_name scan_en_gate_buffer -net_name scan_en_gates
   puts "place: [llength $gate_pins] clock gate SE pins behind their own buffer"
+}
+if {"test_mode" in $planned} {
+  set test_net [[$block findBTerm test_mode] getNet]
+  set test_pins [lsearch -all -inline -not -exact [lmap iterm [$test_net getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}
+  }] ""]
+  build_planned_tree $test_net $test_pins test_mode_tree 16 40 8 160
 }
 if {"core_reset" in $planned} {
   foreach {net pins} [core_reset_loads] {
