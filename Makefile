@@ -202,6 +202,22 @@ ECO_CHANGES = flow/eco_changes.txt
 
 eco: $(BUILD)/eco/done
 
+# Search swaps for the hold windows left after routing
+# Run on a routed build. The routed design is extracted as sign-off extracts
+# it, and the swaps that the search keeps are written as ECO lines to
+# $(BUILD)/eco_search/changes.txt, for the change list.
+.PHONY: hold-eco
+
+hold-eco: $(BUILD)/route/done
+	mkdir -p $(BUILD)/eco_search
+	VIEW_DEF=$(FLOW_RESULTS)/5_route.def VIEW_SPEF=$(BUILD)/eco_search/route.spef VIEW_DIR=$(BUILD)/eco_search \
+		$(OPENROAD) -threads $(LAYOUT_THREADS) flow/parasitics.tcl > $(BUILD)/eco_search/parasitics.log 2>&1 \
+		|| { tail -5 $(BUILD)/eco_search/parasitics.log; exit 1; }
+	ECO_SEARCH_DB=$(FLOW_RESULTS)/5_route.odb ECO_SEARCH_SPEF=$(BUILD)/eco_search/route.spef \
+		ECO_SEARCH_OUT=$(BUILD)/eco_search/changes.txt \
+		$(LAYOUT) -log $(BUILD)/eco_search/search.log scripts/hold_window_eco.tcl
+	cat $(BUILD)/eco_search/changes.txt
+
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/done FORCE
 	$(call stamp,$(BUILD)/route/done $(CONSTRAINTS) $(ECO_CHANGES) flow/eco.tcl $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION))
 
