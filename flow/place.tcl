@@ -84,15 +84,16 @@ if {$mouth_depth > 0} {
 }
 
 # Place globally
-# The cells fill only about a third of the free rows. A target density of
-# 0.45 met timing best in trial placements at 0.40 to 0.70.
 # The placer's own repair passes are not kept. They buffer the cells while
 # the placement is still rough, and the buffers stay when the cells move
 # closer. In a trial, kept passes left 15,500 buffers where the repair below
-# needed 5,500, and 8,000 more cells after routing. Setup after routing was
-# 10 ps better with them in that pair of runs, less than the 25 ps over
-# which runs that differ only in the hold margin spread.
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.45}]
+# needed 5,500, and 8,000 more cells after routing.
+# Most slew repair at placement is on data nets that come out long, because
+# the cells fill only a sixth of the core. A target density of 0.65 took the
+# routed count from 60,923 to 59,788 cells on average over three seeds
+# against 0.45, with 900 fewer slew repair buffers, no overflow and setup met
+# on the router's extraction (run 29).
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.65}]
 set cell_count [llength [$block getInsts]]
 set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0 -random_seed $seed
