@@ -5,6 +5,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/clock_nets.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/modes.tcl
+source $flow_dir/planned_trees.tcl
 
 read_db $results_dir/3_place.odb
 set block [ord::get_db_block]
@@ -259,6 +260,59 @@ foreach inst $memory_clocks {
 }
 
 set cell_count [count_cells $cell_count "clock port buffers and SRAM clock taps"]
+
+# Plan the clock gates' scan enable tree
+# The tree stage has placed the clock gates now. Their SE pins leave the net
+# that placement repaired, whose emptied buffers are removed, and get a
+# planned tree from the clock gates' own scan_en buffer. Left to repair, the
+# net became a string of the smallest cells, which sign-off read at 141 ps of
+# slew at SS.
+set gate_buffer ""
+foreach inst [$block getInsts] {
+  if {[string match scan_en_gate_buffer* [$inst getName]]} {
+    set gate_buffer $inst
+  }
+}
+if {$gate_buffer eq ""} {
+  error "cts: no scan_en_gate_buffer"
+}
+set gate_net [[$gate_buffer findITerm Y] getNet]
+set repeaters {}
+set gate_pins {}
+set queue [list $gate_net]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gate_pins $iterm
+    } elseif {[regexp {^(BUF|INV)} $master] && ![$inst isDoNotTouch]} {
+      lappend repeaters $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    } else {
+      error "cts: [$inst getName] ($master) is on the clock gates' scan enable net"
+    }
+  }
+}
+foreach pin $gate_pins {
+  $pin disconnect
+}
+foreach inst [lreverse $repeaters] {
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "cts: [llength $gate_pins] clock gate SE pins taken off [llength $repeaters] repair cells"
+build_planned_tree $gate_net $gate_pins scan_en_gate_tree 8 40 8 120
+detailed_placement
+set cell_count [count_cells $cell_count "clock gate scan enable tree"]
 
 # Stitch the scan chains along the clock leaves
 source $flow_dir/scan_stitch.tcl

@@ -114,10 +114,10 @@ set cell_count [count_cells $cell_count "input port buffers"]
 # core reset net a tree of its own per run. Held constant in both modes,
 # test_mode was left with one buffer at the port before a long wire, at
 # 135 ps of slew at sign-off. Their trees are planned here and kept from
-# later repairs. The clock gates are left to repair behind a buffer
-# of their own, since the clock tree stage moves them. Repair leaves a net
-# alone that feeds a dont_touch cell, and so it left their pins on the port
-# net at up to 245 ps of slew.
+# later repairs. The clock gates get a buffer of their own here, since repair
+# leaves a net alone that feeds a dont_touch cell and so left their pins on
+# the port net at up to 245 ps of slew, and their tree in the clock tree
+# stage, which moves them.
 set planned [expr {[info exists ::env(PLANNED_TREES)] ? $::env(PLANNED_TREES) : "scan_en test_mode core_reset"}]
 if {"scan_en" in $planned} {
   set scan_net [[$block findBTerm scan_en] getNet]
