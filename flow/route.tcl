@@ -83,6 +83,14 @@ set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLAC
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# Repair slew with a margin
+# Sign-off read up to 11% more slew than the router's extraction on long nets
+# of the constant scan_en and its clock gate branch (run 31), which repair
+# had left with the smallest cells. A 15% margin mended them for a few cells.
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin 15
+puts "route: slew repair with a margin added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 check_placement
 global_connect
