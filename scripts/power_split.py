@@ -2,6 +2,7 @@
 """Power by class"""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -29,6 +30,7 @@ def fail(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table", help="sign-off's power table of instances")
+    parser.add_argument("--report", help="sign-off's report.json, whose total adds the macros' stated power")
     args = parser.parse_args()
     if not os.path.exists(args.table):
         fail(f"{args.table} does not exist")
@@ -69,6 +71,20 @@ def main():
               + f" {sum(values) * 1e3:10.2f}")
     print(f"power_split: {'total':12s} {sum(counts.values()):7d} " + " ".join(f"{v * 1e3:10.2f}" for v in grand)
           + f" {sum(grand) * 1e3:10.2f}")
+
+    # Add the power that the configuration states for the macros
+    if args.report:
+        if not os.path.exists(args.report):
+            fail(f"{args.report} does not exist")
+        figures = json.load(open(args.report)).get("figures", {})
+        if "power_mw" not in figures:
+            fail(f"{args.report} gives no power_mw")
+        stated = figures["power_mw"] - sum(grand) * 1e3
+        if stated < -0.01:
+            fail(f"sign-off's total {figures['power_mw']:.2f} mW is under the instances' sum")
+        print(f"power_split: SRAMs, power stated beside their views {stated:10.2f} mW")
+        print(f"power_split: sign-off total {figures['power_mw']:10.2f} mW, SRAMs in all "
+              f"{(totals['SRAMs'][0] + totals['SRAMs'][1] + totals['SRAMs'][2]) * 1e3 + stated:.2f} mW")
 
 
 if __name__ == "__main__":
