@@ -15,20 +15,20 @@ sketch_engine,synth_cells,49803
 sketch_engine,timed_endpoints,55043
 sketch_engine,wire_length_um,471292
 sketch_engine-head,bench_headers_per_kcycle,499.8
-sketch_engine-head,cell_area_um2,9784.78
+sketch_engine-head,cell_area_um2,9427.36
 sketch_engine-head,core_area_um2,55237.3
 sketch_engine-head,die_area_um2,56278.2
 sketch_engine-head,die_aspect,1.49416
 sketch_engine-head,excepted_endpoints,8888
 sketch_engine-head,exceptions,12
-sketch_engine-head,hold_slack_ns,0.003348
+sketch_engine-head,hold_slack_ns,0.003401
 sketch_engine-head,max_delays_ns,10.833
 sketch_engine-head,period_ns,0.833
-sketch_engine-head,power_mw,79.4658
-sketch_engine-head,setup_slack_ns,0.000219
+sketch_engine-head,power_mw,79.0234
+sketch_engine-head,setup_slack_ns,0.010717
 sketch_engine-head,synth_cells,49718
 sketch_engine-head,timed_endpoints,55059
-sketch_engine-head,wire_length_um,466488
+sketch_engine-head,wire_length_um,381959
 sketch_engine-release_1_1,bench_headers_per_kcycle,500.4
 sketch_engine-release_1_1,cell_area_um2,9522.42
 sketch_engine-release_1_1,core_area_um2,55237.3
