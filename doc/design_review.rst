@@ -567,3 +567,75 @@ the mirror's age from the interface, and the polls after a core reset wait
 for the mirror to be newer than the reset. The run passes at 833 ps and at
 1000 ps, at RTL and on both netlists from every start (runs 25 and 26),
 and in the release run (run 28).
+
+Review of the release 2.1 plan
+==============================
+
+The plan to take the cells that nothing needs out of the 1.2 GHz layout
+(release 2.1) was reviewed against the requirements and the released
+repository. Each finding was shown by a failing case, and each names the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - Freeing ``scan_en`` and ``test_mode`` before repair is no difference
+       from release 1.0's flow, and the 724 buffers in ``rst_n``'s fan-out
+       stay if only the case analysis is restored.
+     - high
+     - The core reset net's buffering is planned at placement (trees of up
+       to 32 loads within 80 um, kept from repair), and each cause is
+       counted on routed layouts. Run 29 found the free ``test_mode`` was
+       the cause of the net's own buffering (229 setup cells in release
+       2.0, 4 to 31 under the two modes), not of the count.
+     - run 29 (counts by cause), sign-off slack in both modes
+   * - H-2
+     - One run per step cannot tell a cause from the repair's spread.
+     - high
+     - Every configuration was routed on three placements (placer seeds 1
+       to 3) and counted on the routed layout, and the repair's own log
+       shows what it works on once the ends are met.
+     - run 29 (table of counts over three placements)
+   * - H-3
+     - A shift-mode hold repair alone buffers functional paths, such as
+       ``rpt_ready`` to the report SRAM's ``ce_in``, which has only a few
+       ps of functional setup.
+     - high
+     - The clock tree and routing stages time both modes as two scenes,
+       with the case analysis of each, and repair setup and hold once over
+       all four scenes. The window left at ``ce_in`` is shared out by
+       swaps that ``make hold-eco`` searches on sign-off's extraction.
+     - sign-off slack in both modes at SS, TT and FF (runs 31 to 33)
+   * - H-4
+     - A removal judged on setup alone breaks hold and slew.
+     - medium
+     - Recovery runs in the routing stage's repair on extracted wires,
+       which keeps a round only when setup, hold and limits hold in every
+       scene, and takes it back otherwise. In run 31 its round cost 0.4 ps
+       of setup and was taken back, so nothing was recovered beyond the
+       removal of the causes. Removals judged one by one on sign-off's
+       groups were not tried, and stay open in signoff/pending.
+     - sign-off slack and electrical (runs 31 to 33), hold cells by class
+       in run 29
+   * - H-5
+     - A count near 50,000 would take routed utilization under the floor of
+       the frozen outline.
+     - medium
+     - Routed utilization of at least 50% is a target, and recovery stops
+       there.
+     - the utilization own check of the release run
+
+The review also found that the 124 setup buffers quoted for release 1.0 came
+from a trial in run 9, not from the released layout, whose setup buffers are
+counted among its 5,447 repair buffers. The fair comparison is every repair
+and rebuilt cell, 6,484 in release 1.0 against 12,719 in release 2.0, and the
+specification now gives it. It also noted that the SRAMs drew 67.3 mW in the
+workload run at 833 ps, 1.68 times the specification's 40 mW, so the IR drop
+at that power is estimated from the measured figure.

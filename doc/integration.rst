@@ -29,57 +29,62 @@ clock needs. Neither set of views may be timed at the other grade's period.
      - Views
      - Layout
    * - 1.2 GHz (833 ps)
-     - 2.0
+     - 2.1
      - views/head
      - the head's full flow at 833 ps with its own base layers, recorded
-       in run 23 and signed off in release run 28 (commit ``c0004b4``)
+       in run 32 and signed off in release run 33 (commit
+       ``e22da29``)
    * - 1.0 GHz (1.0 ns)
      - 1.1
      - views/release_1_1
      - the release 1.0 layout with the metal-only change of release 1.1,
        signed off in run 17 and released in run 18 (commit ``9a28c38``)
 
-A 2.0 block also runs at any period from 833 ps to 1.0 ns, since its timing
-only gains. The two layouts differ in their cells, wires and the positions
+Release 2.0 (commit ``c0004b4``, release run 28) was the 1.2 GHz grade
+before 2.1. The two have the same RTL, outline, pins, budgets and grade, and
+the same LEF, but their base layers and timing views differ, so take the
+timing views of the release whose GDS you place. A 2.1 block also runs at any period
+from 833 ps to 1.0 ns, since its timing only gains. The two layouts differ in their cells, wires and the positions
 of the header and report pins along their edges, so the LEF of one grade
 does not fit the other's GDS.
 
 Figures in this guide are release 1.1's, from run 12 (the full sign-off of the
-1.0 layout) and run 17, unless they name run 23. The main figures of the
-1.2 GHz grade from run 23:
+1.0 layout) and run 17, unless they name run 23 (release 2.0) or run 32
+(release 2.1). The main figures of the 1.2 GHz grade from run 32:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - 1.2 GHz (run 23)
+     - 1.2 GHz (run 32)
      - 1.0 GHz (run 17)
    * - setup slack at SS, func
-     - +0.2 ps
+     - +10.7 ps
      - +45.6 ps
    * - hold slack, worst corner
-     - +3.3 ps at FF
+     - +3.4 ps at FF
      - +9.7 ps at FF
    * - ``clk`` insertion delay at SS, mean over the registers
-     - 364.8 ps
+     - 346.2 ps (own check)
      - see Clocks
    * - port-register skew on ``clk`` at SS
-     - 19.8 ps
+     - 17.3 ps
      - 13.6 ps
    * - clock slew, worst tree pin (own check)
-     - 59.4 ps
+     - 52.3 ps
      - 52.1 ps
-   * - static IR drop on VDD
-     - 0.70%
+   * - static IR drop on VDD, at the specification's SRAM power
+     - 0.70%; about 1.2% at the 1.68 times higher SRAM power of the
+       workload run (estimate)
      - 0.63%
    * - power in the workload run
-     - 79.5 mW
+     - 79.0 mW
      - 73.3 mW
 
 The views of release 1.1 were written from the router's extraction and
-compared with sign-off by port groups. The views of release 2.0 are written
-and compared as described below.
+compared with sign-off by port groups. The views of releases 2.0 and 2.1 are
+written and compared as described below.
 
 
 Hand-off views

@@ -2,6 +2,260 @@
 Release notes
 =============
 
+Release 2.1
+===========
+
+Release 2.1 of ``sketch_engine`` is the 1.2 GHz grade of release 2.0 with the
+cells that repair added without need taken out. Function, ports, registers,
+memories, ``ROWS`` 6, the frozen outline and keep-out, the modes, the 16
+scan chains, the grade, the uncertainties and every port budget are those of
+release 2.0. No RTL changed.
+
+What changed
+------------
+
+Run 29 traced release 2.0's 12,719 repair and rebuilt cells to their causes
+over three placements of each configuration. Two causes made most of them,
+and the flow now removes both:
+
+* The clock tree and routing stages freed ``scan_en`` and ``test_mode`` in
+  the functional constraints so that hold repair would see the shift paths.
+  With ``test_mode`` free, ``rst_n`` was timed through the reset bypass to
+  every register within one core period, which no mode asks for, and it was
+  the worst path of the setup repair. The stages now time the functional and
+  shift modes as two scenes with the case analysis of each, and repair setup
+  and hold once over all four scenes.
+* The clock tree stage's setup repair buffered nets for slack and area on
+  paths that met: about 7,000 buffers where sizing had left some 150 ends
+  within 50 ps. It now sizes and rebuilds logic but buffers no nets, the
+  routing stage's repair changes only the cells of failing paths, and a
+  repair on the router's extraction ends the routing stage.
+
+Beside them:
+
+* Placement aims at a target density of 0.65 in place of 0.45, which
+  shortens the long data nets on which most slew repair sat.
+* ``scan_en``, ``test_mode``, the clock gates' SE pins and the core reset
+  net get planned buffer trees, kept from later repairs, in place of what
+  repair built on them. The core reset net's buffering is now designed.
+* Slew is repaired with a 15% margin on global routes, because sign-off read
+  up to 11% more slew than the router's extraction on long constant nets.
+* ``make hold-eco`` searches cell swaps for the hold window of ``rpt_ready``
+  to the report SRAM's enable, timed on an extraction made as sign-off makes
+  it, and the ECO stage applies the one swap that it keeps in this layout.
+  Release 2.0's two threshold swaps, which named its own layout's cells, are
+  gone from the change list.
+* The testbench's decode run waits for its last decode by polling
+  ``STATUS.DECODING`` within the model's step count and 2,400 cycles, and
+  fails if the decode outlasts it. With the fixed wait of release 2.0 it
+  failed at bench seeds 3 and 5 on an engine that works. The run list
+  describes the decode run and the spacing run's stepped pair as they run.
+
+Cells by class
+--------------
+
+Placed cells without taps, end caps and fill, by the names that the layout
+stages give the cells they add. The repair and rebuilt cells (setup, slew and
+load, rebuilt) are 5,385 in release 2.1, against 12,719 in release 2.0 and
+6,484 in release 1.0, whose layout counts setup buffers among its repair
+buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells
+     - Release 2.1 (run 32)
+     - Release 2.0 (run 23)
+     - Release 1.0
+   * - synthesized
+     - 49,343
+     - 49,479
+     - 49,146
+   * - setup repair buffers
+     - 1,955
+     - 7,836
+     - (in the next row)
+   * - slew and load repair buffers
+     - 2,927
+     - 4,687
+     - 5,447
+   * - hold cells
+     - 2,218
+     - 2,630
+     - 2,195
+   * - planned trees
+     - 695
+     - 0
+     - 0
+   * - clock tree cells
+     - 805
+     - 594
+     - 882
+   * - logic rebuilt by setup repair
+     - 503
+     - 196
+     - 1,037
+   * - spare cells and input port buffers
+     - 657
+     - 657
+     - 657
+   * - total
+     - 59,103
+     - 66,079
+     - 59,364
+
+Power in the workload run at 833 ps, at TT, from sign-off's power check and
+``scripts/power_split.py``. The SRAMs' figure is their views' own power and
+the 40 mW that the configuration states beside them (6 mW for each 256x256
+macro, 2 mW for each 256x64 one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - mW
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Release 2.0 total
+   * - SRAMs, views
+     - 25.86
+     - 0.30
+     - 1.03
+     - 27.19
+     - 27.26
+   * - SRAMs, stated
+     -
+     -
+     -
+     - 40.00
+     - 40.00
+   * - clock tree
+     - 1.30
+     - 2.34
+     - 0.00
+     - 3.64
+     - 3.86
+   * - the rest
+     - 7.37
+     - 0.73
+     - 0.09
+     - 8.19
+     - 8.34
+   * - total
+     - 34.53
+     - 3.37
+     - 1.13
+     - 79.02
+     - 79.47
+
+Leakage is at TT, where sign-off judges power. Release 1.0's 73.3 mW was
+measured at 1.0 GHz.
+
+Release 2.1 is built by ``make release`` from a clean checkout and an empty
+build folder, as release 2.0 is. The release run (run 33, commit
+``e22da29``, ``SIGNOFF_CORES=8``) ended in SIGNOFF PASS with the release
+bars: 30 checks passed, frozen, antenna, levels and faults had nothing to
+judge, and the record check passed its 17 items against run 32's figures.
+Every own check passed, and so did the manifest with the comparison of the
+shift models with sign-off. Release 2.1 is signed off at that commit.
+
+Masks: every layer is new against release 2.0, whose layout is rebuilt from
+commit ``c0004b4``. The outline, the keep-out, the pins and the LEF are
+release 2.0's.
+
+Figures of release 2.1
+----------------------
+
+The figures come from the recorded sign-off (run 32, ``sketch_engine-head``
+in runs/signoff.csv) and its own checks, and the release run (run 33) repeated them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Limit
+   * - core period
+     - 833 ps
+     - 833.4 ps
+   * - setup slack, func, SS
+     - +10.7 ps, ``rpt_ready`` to the report SRAM's enable
+     - 0
+   * - hold slack, worst of SS, TT and FF
+     - +3.4 ps at FF (+27.7 ps at SS, +15.0 ps at TT)
+     - 0
+   * - port-register skew on ``clk`` at SS
+     - 17.3 ps
+     - 50 ps
+   * - clock slew, worst tree pin (own check)
+     - 52.3 ps
+     - 60 ps
+   * - SLVT share of instances (own check)
+     - 5.7%
+     - 28%
+   * - static IR drop, VDD, at the specification's SRAM power
+     - 0.70% (4.9 mV)
+     - 2%
+   * - the same at the SRAM power of the workload run, 1.68 times that
+       (estimate)
+     - about 1.2%
+     - 2%
+   * - power in the workload run
+     - 79.0 mW, 67.2 mW of it the SRAMs
+     - below 79.5 mW
+   * - placed cells without taps, cell area, utilization
+     - 59,103, 9,427 um2, 50.4%
+     - at most 59,364; at least 50%
+   * - wire length
+     - 381,959 um (466,488 um in release 2.0)
+     -
+   * - router violations, DRC violations
+     - 0, 0
+     - 0
+   * - throughput in the bench at 833 ps
+     - 499.8 headers per 1,000 cycles
+     - 480.7
+   * - bench runs at 833 ps
+     - 11 of 11, and at bench seeds 1 to 8 at 833 ps and 1000 ps
+     - all
+   * - coverage, mutants
+     - 100% lines, 99.3% branches; 29 of 30 and 19 of 20
+     - 90%; 85% and 70%
+   * - gate-level runs
+     - 22 of 22 from every start
+     - all
+   * - counter saturation on the final netlist (own runs)
+     - passes from X, all ones and random starts 1 and 2, 6,605,034 cycles
+       each
+     -
+
+Known limitations of release 2.1
+--------------------------------
+
+* The placed count (59,103) meets release 2.1's target but not the
+  requirement's figure of about 50,000. The frozen outline needs at least
+  9,217 um2 of cells besides the macros and taps for 50% routed utilization,
+  and the layout has 9,427 um2.
+* The recovery round of the repair on extracted wires, which downsizes cells
+  and swaps them to lower-leakage flavors where slack allows, cost 0.4 ps of
+  setup and was taken back. No cell was recovered beyond the removal of the
+  causes.
+* The path from ``rpt_ready`` to the report SRAM's enable has a window of a
+  few ps between setup at SS and hold at FF, shared out after routing by
+  ``make hold-eco`` for each layout.
+* The planned trees are kept from repair, so no stage after the clock tree
+  stage mends their slew.
+* The gate-level saturation runs leave the SRAM words unknown and run in
+  four states.
+* A clear that wins over a spacing event in its own cycle would not be
+  caught by the testbench, and the two mutants of release 1.1 that cannot
+  show at the ports survive at 833 ps too.
+* The abstract obstructs M8 over the keep-out.
+
 Release 2.0
 ===========
 
@@ -116,8 +370,9 @@ runs/signoff.csv), and its own checks.
    * - static IR drop, VDD, at the specification's SRAM power
      - 0.70% (4.9 mV)
      - 2%
-   * - the same at 1.2 times the SRAM power (estimate)
-     - at most 0.84%
+   * - the same at the SRAM power of the workload run, 1.68 times that
+       (estimate)
+     - about 1.2%
      - 2%
    * - power in the workload run
      - 79.5 mW, 67.3 mW of it the macros

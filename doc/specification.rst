@@ -321,40 +321,52 @@ checked at the first synthesis.
 
 The planned size follows the release. Synthesis at ``ROWS`` 6 gives about
 49,700 cells, and scan, the clock trees, repair and the spare cells bring the
-placed count well past the requirement's 50,000 or so. The 1.2 GHz layout of
-release 2.0 (run 23) is counted below against release 1.0, whose layout
-release 1.1 keeps, and the head's layout at 1.0 GHz (run 19), by the names
-that the layout stages give the cells they add:
+placed count past the requirement's 50,000 or so. The 1.2 GHz layout of
+release 2.1 (run 32) is counted below against release 2.0 (run 23), release
+1.0, whose layout release 1.1 keeps, and the head's layout at 1.0 GHz (run
+19), by the names that the layout stages give the cells they add:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Placed cells, without taps, end caps and fill
+     - Release 2.1
      - Release 2.0
      - Release 1.0
      - Head at 1.0 GHz
    * - synthesized cells, after the scan swap and the repairs' resizing
+     - 49,343
      - 49,479
      - 49,146
      - 49,058
    * - buffers of setup repair
+     - 1,955
      - 7,836
      - (in the next row)
      - 7,854
    * - repair buffers for slew and load
+     - 2,927
      - 4,687
      - 5,447
      - 4,682
    * - hold cells
+     - 2,218
      - 2,630
      - 2,195
      - 3,348
+   * - planned trees of ``scan_en``, ``test_mode`` and the core reset net
+     - 695
+     - 0
+     - 0
+     - 0
    * - clock tree buffers
+     - 805
      - 594
      - 882
      - 898
    * - logic rebuilt by setup repair
+     - 503
      - 196
      - 1,037
      - 506
@@ -362,26 +374,32 @@ that the layout stages give the cells they add:
      - 612
      - 612
      - 612
+     - 612
    * - input port buffers
      - 45
      - 45
      - 45
+     - 45
    * - total
+     - 59,103
      - 66,079
      - 59,364
      - 67,003
 
-Taps and end caps add 8,218 cells, and the eight macros are not counted. The
-growth since release 1.0 is setup repair's buffering. The 1.0 flow's routed
-layout held 124 buffers of setup repair (run 10), and the head holds about
-7,800 at either period. The clock tree stage's repair found 1,826 failing
-endpoints at 1.0 GHz and 2,994 at 833 ps. Its session also times ``rst_n``
-through the ``test_mode`` bypass to every register within one core period,
-which sign-off does in neither mode, and 724 of the buffers lie in that pin's
-fan-out. The rest of the difference from release 1.0 was not traced. Most
-repair buffers for slew and load sit on long data nets, whose wire synthesis
-prices at about two thirds of the placed figure. The trials against them are
-recorded in runs/.
+Taps and end caps add 8,218 cells, and the eight macros are not counted.
+Release 1.0's layout counts its setup buffers among its repair buffers, so
+the fair comparison takes every repair and rebuilt cell: 6,484 in release
+1.0 at 1.0 GHz, 12,719 in release 2.0 at 833 ps and 5,385 in release 2.1
+at 833 ps, with 695 cells of planned trees beside them. Release 2.0's growth
+came from the clock tree stage's setup repair, which buffered nets for slack
+and area on paths that met, and from freeing ``test_mode`` in the
+functional constraints, which timed ``rst_n`` through the bypass to every
+register within one core period. Release 2.1 repairs setup under the
+functional case analysis without buffering, and its layout is placed at a
+target density of 0.65, which shortens the long data nets on which most slew
+repair sat (runs 29 and 31). A count near 50,000 would take routed
+utilization of the frozen core under 50% (at least 9,217 um2 of cells must
+remain besides the macros and taps), so the count stays above it.
 
 The front end is ``header_input`` (two stages), ``key_mix`` (four), a
 broadcast register to the rows, then ``row_hash`` with its address register.
@@ -958,10 +976,12 @@ signals and clock trunks, and an M8 and M9 mesh whose M9 straps are the
 block's supply pins. Rails and M5 straps stop at the keep-out. The static
 drop limit is 2% of the supply on each rail (14 mV at the typical 0.7 V),
 all of it the block's own, with 6 mW for each 256x256 macro and 2 mW for
-each 256x64 macro (40 mW, about 57 mA, for the macros). At 1.2 GHz the SRAMs
-draw about 1.2 times that (7.2 and 2.4 mW, 48 mW in all). Sign-off judges the
-drop at the figures above. Static drop is linear in the currents, so at the
-higher SRAM power it is at most 1.2 times sign-off's figure, 0.84% on VDD against sign-off's 0.70% (run 23).
+each 256x64 macro (40 mW, about 57 mA, for the macros). Sign-off judges the
+drop at these figures. In the workload run at 833 ps the SRAMs drew 67.2 mW
+(their views' own 27.2 mW and the 40 mW above), 1.68 times the figures above
+(run 32). Static drop is linear in the currents, so at that power it is at
+most 1.68 times sign-off's figure, about 1.2% on VDD against sign-off's 0.70%.
+This is an estimate, and the SRAM figures rest on typical-only views.
 
 The ``clk`` tree has its root at the south edge. Its trunk, every net from
 the root to the leaf drivers, is routed on M6 and M7 only, and only the leaf

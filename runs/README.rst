@@ -5,8 +5,8 @@ Each row is one run of the flow that decided something. The records beside
 this table give the reports, the cause and what followed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
-estimates. Runs 8 to 10 and 20 give the router's extraction after detailed
-routing, and runs 11 to 19, 21 to 24 and 28 sign-off's. Cell area is the standard-cell area without
+estimates. Runs 8 to 10, 20 and 29 give the router's extraction after detailed
+routing, and runs 11 to 19, 21 to 24, 28 and 30 to 33 sign-off's. Cell area is the standard-cell area without
 macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
 to 14 built the same layout byte for byte.
 
@@ -248,6 +248,52 @@ to 14 built the same layout byte for byte.
      - 0
      - 0
      - 9,785
+   * - 29
+     - 1.1 RTL at 833 ps
+     - routing, seven flow configurations on three placements each (cause
+       trace)
+     - -6.1 to +18.4
+     - 0 to -11.5
+     - -15.4 to +7.3
+     - 0
+     - 0
+     -
+   * - 30
+     - 1.1 RTL at 833 ps
+     - sign-off slack and electrical on three layouts of run 29
+     - +5.9 to +9.2
+     - 0
+     - -11.3 to -6.8
+     - 0
+     -
+     -
+   * - 31
+     - 1.1 RTL at 833 ps
+     - head, release 2.1 flow, sign-off slack and electrical
+     - +10.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 9,427
+   * - 32
+     - 1.1 RTL at 833 ps
+     - head, recorded sign-off of release 2.1
+     - +10.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 9,427
+   * - 33
+     - 1.1 RTL at 833 ps
+     - head, release 2.1 run from a clean clone
+     - +10.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 9,427
 
 The records are:
 
@@ -266,3 +312,5 @@ The records are:
 * `Run 22, timing models against the block and sign-off <13_timing_models.rst>`_
 * `Runs 20, 21, 23 and 24, the 1.2 GHz grade <14_grade_1_2ghz.rst>`_
 * `Runs 25 to 28, the spacing run timed by the ring clock, and release 2.0 <15_ring_timed_bench.rst>`_
+* `Run 29, repair cells at their cause <16_repair_causes.rst>`_
+* `Runs 30 to 33, release 2.1 <17_release_2_1.rst>`_
