@@ -3,7 +3,12 @@
 module sketch_engine
   import sketch_pkg::*;
 #(
+  // Row count of the build, from SKETCH_ROWS where a build defines it
+`ifdef SKETCH_ROWS
+  parameter int ROWS = `SKETCH_ROWS
+`else
   parameter int ROWS = 6
+`endif
 ) (
   input  logic clk,
   input  logic ring_clk,
