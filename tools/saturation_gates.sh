@@ -37,7 +37,7 @@ rm -rf "$out/cells" "$out/saturation.log" "$out/start.log"
 mkdir -p "$out/cells"
 
 # Write the scenario and the expected reports from the model
-python3 tests/saturation/scenario.py "$out/scenario.txt"
+python3 tests/saturation/scenario.py "$out/scenario.txt" --rows "${ROWS:-6}"
 
 # Name the kit's cell models for each threshold voltage in the netlist
 # The kit ships models for the R cells only, and the L and SL cells share their functions.

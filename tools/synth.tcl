@@ -1,10 +1,11 @@
 # Synthesis of the sketch engine
 
 # Read the options
-# The file list holds one RTL file a line, in the order of design.json.
-set options [dict create -top sketch_engine -sdc constraints/func.sdc -stages "" -threads 8]
+# The file list holds one RTL file a line, in the order of the design description.
+# -defines takes NAME=VALUE words for the RTL, such as the row count of a derivative.
+set options [dict create -top sketch_engine -sdc constraints/func.sdc -stages "" -threads 8 -defines ""]
 foreach {name value} $argv {
-    if {$name ni {-files -out -top -sdc -stages -threads}} {
+    if {$name ni {-files -out -top -sdc -stages -threads -defines}} {
         error "synth.tcl: unknown option $name"
     }
     dict set options $name $value
@@ -56,7 +57,12 @@ foreach line [split [read $list] \n] {
 }
 close $list
 puts "synth: reading [llength $files] RTL files"
-read_rtl -top [dict get $options -top] $files
+set defines {}
+foreach define [dict get $options -defines] {
+    puts "synth: defining $define"
+    lappend defines -define $define
+}
+read_rtl -top [dict get $options -top] {*}$defines $files
 
 # Keep registers for the equivalence and RTL checks
 # Registers keep their names and polarity, and constant or equal ones stay, so that the

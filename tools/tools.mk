@@ -2,7 +2,7 @@
 
 # Synthesis
 SYNTH_THREADS = 8
-SYNTHESIZE = gatesyn tools/synth.tcl -threads $(SYNTH_THREADS)
+SYNTHESIZE = gatesyn tools/synth.tcl -threads $(SYNTH_THREADS) $(if $(RTL_DEFINES),-defines "$(RTL_DEFINES)")
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # Layout

@@ -8,9 +8,15 @@ rtl_root=${2:-.}
 simulator=${SIMULATOR:-poppy sim}
 mkdir -p "$out"
 
-# List the RTL of design.json, then the models and the bench
-python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' \
-  "$rtl_root" > "$out/files.f"
+# List the RTL of the design description, then the models and the bench
+# RTL_DEFINES holds NAME=VALUE words, such as the row count of a derivative.
+design=${DESIGN:-design.json}
+: > "$out/files.f"
+for define in ${RTL_DEFINES:-}; do
+  echo "+define+$define" >> "$out/files.f"
+done
+python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"]))' \
+  "$rtl_root" "$design" >> "$out/files.f"
 cat tests/xprop/files.f >> "$out/files.f"
 echo "xprop: $(wc -l < "$out/files.f") files, RTL from $rtl_root"
 

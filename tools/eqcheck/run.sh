@@ -26,7 +26,9 @@ echo "eqcheck: writing the reference"
 libs=""
 for lib in $(cat "$liberty_list"); do libs="$libs --lib $lib"; done
 files=$(grep -v '^#' "$rtl_list" | sed "s|^\([^/]\)|$root/\1|")
-gatesyn ref --top $top $libs --remove-port scan_out -o "$work/in/ref.v" \
+defines=""
+for define in ${RTL_DEFINES:-}; do defines="$defines -D $define"; done
+gatesyn ref --top $top $libs $defines --remove-port scan_out -o "$work/in/ref.v" \
     --findings "$work/in/ref.findings" $files
 
 # Copy the netlist without its scan outputs
