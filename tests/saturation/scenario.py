@@ -10,7 +10,6 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from sketch_model import COUNT_MAX, Sketch, pack_report  # noqa: E402
 
-ROWS = 6
 EPOCH_LENGTH = 2_200_000
 THRESHOLD = 1000
 KEYS = (0x0A000001, 0xC0A80101)
@@ -33,7 +32,9 @@ EPOCH_COUNTS = (
 def main():
     parser = argparse.ArgumentParser(description="write the saturation bench's scenario and expected reports")
     parser.add_argument("output", type=pathlib.Path)
+    parser.add_argument("--rows", type=int, default=6, help="row count of the design under test")
     args = parser.parse_args()
+    rows = args.rows
 
     # Refuse a plan that does not saturate or does not fit in its epoch
     for epoch, counts in enumerate(EPOCH_COUNTS):
@@ -44,9 +45,9 @@ def main():
             sys.exit(f"scenario: key {KEYS[k]:08x} never passes {COUNT_MAX}")
 
     # Refuse keys that share a bucket in a row, because each would hide the other's change
-    sketch = Sketch(rows=ROWS, threshold=THRESHOLD, epoch_length=EPOCH_LENGTH)
+    sketch = Sketch(rows=rows, threshold=THRESHOLD, epoch_length=EPOCH_LENGTH)
     places = [sketch.locate(key) for key in KEYS]
-    for r in range(ROWS):
+    for r in range(rows):
         if places[0][r] == places[1][r]:
             sys.exit(f"scenario: keys {KEYS[0]:08x} and {KEYS[1]:08x} share a bucket in row {r}")
 
