@@ -16,7 +16,15 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 CORE_PERIOD_PS ?= 833
 export CORE_PERIOD_PS
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# Row count and design description
+# The head has six rows and defines nothing. A derivative sets ROWS and its own
+# description, and the RTL then takes its row count from SKETCH_ROWS.
+ROWS ?= 6
+DESIGN ?= design.json
+RTL_DEFINES = $(if $(filter-out 6,$(ROWS)),SKETCH_ROWS=$(ROWS))
+export ROWS DESIGN RTL_DEFINES
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.tcl constraints/grade.tcl
 FLOW_COMMON = flow/libraries.tcl flow/checks.tcl
 
@@ -28,7 +36,7 @@ FLOW_COMMON = flow/libraries.tcl flow/checks.tcl
 # The stamp is rewritten only when the hash differs, so that make sees it as new only then.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; echo "period $(CORE_PERIOD_PS)"; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo "$(2)"; echo "period $(CORE_PERIOD_PS)"; echo "rows $(ROWS) $(RTL_DEFINES)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -36,10 +44,10 @@ endef
 synth: $(NETLIST)
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
-	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN) lists no RTL files"; exit 1; }
 	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/rtl.f
 	rm -rf $(BUILD)/synth/stages
 	$(SYNTHESIZE) -files $(BUILD)/synth/rtl.f -out $@ -stages $(BUILD)/synth/stages 2>&1 | tee $(BUILD)/synth/synth.log
@@ -49,6 +57,8 @@ FLOW_RESULTS = $(BUILD)/flow
 export RESULTS_DIR = $(FLOW_RESULTS)
 export SYNTH_NETLIST_FILES = $(NETLIST)
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+# The floorplan check takes the outline of the row count from the specification
+FLOORPLAN_CHECK = --rows $(ROWS)
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 
 floorplan: $(BUILD)/floorplan/done
@@ -70,7 +80,7 @@ $(BUILD)/place/done: $(BUILD)/place/inputs.sha
 	$(LAYOUT) -log $(BUILD)/place/place.log flow/place.tcl
 	@if grep -E 'STA-036[67]|not found' $(BUILD)/place/place.log; then echo "place: a constraint matches nothing"; exit 1; fi
 	python3 scripts/utilization.py $(PLACED_DEF) | tee $(BUILD)/place/utilization.log
-	python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(PLACED_DEF) | tee $(BUILD)/place/check_floorplan.log
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK) --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(PLACED_DEF) | tee $(BUILD)/place/check_floorplan.log
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW_RESULTS)/place.png $(OPENROAD) flow/image.tcl > $(BUILD)/place/image.log 2>&1
 	cp $< $@
 
@@ -279,7 +289,7 @@ signoff: final
 	$(MAKE) layout-checks || failed=1; \
 	$(MAKE) xprop || failed=1; \
 	$(MAKE) scan-sim || failed=1; \
-	python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(FINAL_DEF) --chains || failed=1; \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK) --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(FINAL_DEF) --chains || failed=1; \
 	exit $${failed:-0}
 
 # Own simulations
@@ -610,4 +620,21 @@ manifest-1.1:
 views-1.1:
 	$(MAKE) views BUILD=$(BUILD_1_1) FLOW_RESULTS=$(RESULTS_1_1) VIEW_COMMITTED=views/release_1_1
 
+endif
+
+# Eight-row derivative
+# The head's stages, checks, views and sign-off with SKETCH_ROWS 8, in
+# build/r8 at a core period of 1000 ps. Each target NAME-r8 runs NAME there.
+BUILD_R8 = $(BUILD)/r8
+R8_SETTINGS = ROWS=8 DESIGN=design_r8.json CORE_PERIOD_PS=1000 BUILD=$(BUILD_R8) \
+	SIGNOFF_CONFIG=signoff/sketch_engine_r8.toml VIEW_COMMITTED=views/r8 ECO_CHANGES=flow/eco_changes_r8.txt \
+	FLOORPLAN_CHECK="--rows 8 --limits signoff/sketch_engine_r8.limits.toml"
+R8_TARGETS = synth floorplan place cts route eco final endpoints causes hold-eco equivalence layout-checks \
+	handoff manifest views signoff release saturation saturation-gates xprop scan-sim bench early
+
+.PHONY: $(addsuffix -r8,$(R8_TARGETS))
+
+ifneq ($(abspath $(BUILD)),$(abspath $(BUILD_R8)))
+$(addsuffix -r8,$(R8_TARGETS)):
+	$(MAKE) $(patsubst %-r8,%,$@) $(R8_SETTINGS)
 endif
