@@ -6,10 +6,12 @@ import os
 import re
 import sys
 
-# Frozen outline, width by height, with the margin on each side. The
-# floorplan check compares the layout with the table of the RTL freeze, so a
-# change here goes there too.
-FROZEN_CORE = (191.9, 287.9)
+# Core of each row count, width by height, with the margin on each side. The
+# six-row core is the outline frozen at RTL freeze, and the floorplan check
+# compares the layout with the specification's table, so a change here goes
+# there too. The eight-row core is the first estimate of the wide plan, about
+# 66,200 um2 at 52%, until its first full pass fixes it.
+CORES = {6: (191.9, 287.9), 8: (320.0, 207.0)}
 CORE_MARGIN = 1.08
 
 # Macro origins sit on multiples of 2.16 um in y, so that rows (0.27 um) and
@@ -32,6 +34,14 @@ SIDE_MACRO = "fakeram_256x64"
 # cell counts of the units planned there (front end, row updates, decode).
 # Trial placements with a narrower west strip lost 10 to 30 ps.
 STRIP_SHARE = {"west": 0.20, "channel": 0.33, "east": 0.47}
+
+# Wide plan of eight rows: two pairs of columns, each pair facing its own
+# channel of four row units, with the decode side in a strip between the pairs
+# and the report queue in the east strip. The strips that hold a 256x64 macro
+# have their least width already, so the spare goes to the front end and the
+# row channels, in the share of the head's plan.
+WIDE_PAIRS = (((0, 1), (2, 3)), ((4, 5), (6, 7)))
+WIDE_STRIP_SHARE = {"west": 0.25, "first channel": 0.35, "decode": 0.05, "second channel": 0.35, "east": 0.0}
 
 
 def snap(value, step):
@@ -114,10 +124,10 @@ def columns_for(rows):
     return west, east, third
 
 
-def frozen_outline(site):
+def outline(site, core_size):
     site_width, row_height = site
-    sites = round(FROZEN_CORE[0] / site_width)
-    rows = round(FROZEN_CORE[1] / row_height)
+    sites = round(core_size[0] / site_width)
+    rows = round(core_size[1] / row_height)
     width = round(sites * site_width, 3)
     height = round(rows * row_height, 3)
     core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + width, 3), round(CORE_MARGIN + height, 3))
@@ -179,6 +189,60 @@ def plan(die, core, rows, macros, site_width):
     orient = facing(macros[SIDE_MACRO], "west")
     placements.append((SIDE_MACRO, "u_list_ram\\W+u_macro", side_x, list_y, orient, None))
     placements.append((SIDE_MACRO, "u_report_ram\\W+u_macro", side_x, report_y, orient, None))
+    return placements, strips
+
+
+def plan_wide(die, core, macros, site_width):
+    row_w, row_h = macros[ROW_MACRO]["size"]
+    side_w, side_h = macros[SIDE_MACRO]["size"]
+    x0, y0, x1, y1 = core
+    width = x1 - x0
+    height = y1 - y0
+
+    stack = 2 * row_h
+    if stack + 2 * MACRO_HALO[1] > height:
+        sys.exit(f"floorplan: a column of {stack:.1f} um does not fit a core {height:.1f} um tall")
+
+    # Give each strip its least width, then share out the rest
+    side_strip = 2 * MIN_STRIP + side_w
+    least = {"west": MIN_STRIP, "first channel": MIN_STRIP, "decode": side_strip,
+             "second channel": MIN_STRIP, "east": side_strip}
+    free = width - 4 * row_w
+    spare = free - sum(least.values())
+    if spare < 0:
+        sys.exit(f"floorplan: {free:.1f} um of free width is too little for the strips, {sum(least.values()):.1f} needed")
+    strips = {name: least[name] + spare * WIDE_STRIP_SHARE[name] for name in least}
+
+    # Line up the column tops, with more of the spare height to the south
+    top = snap_down(y1 - (height - stack) * 0.4, MACRO_Y_STEP)
+    first_x = snap(x0 + strips["west"], site_width)
+    xs = [first_x, snap(first_x + row_w + strips["first channel"], site_width)]
+    decode_x0 = xs[1] + row_w
+    xs.append(snap(decode_x0 + strips["decode"], site_width))
+    xs.append(snap(xs[2] + row_w + strips["second channel"], site_width))
+    placements = []
+    columns = [column for pair in WIDE_PAIRS for column in pair]
+    for index, (column, x) in enumerate(zip(columns, xs)):
+        side = "east" if index % 2 == 0 else "west"
+        for k, r in enumerate(column):
+            y = snap_down(top - (k + 1) * row_h, MACRO_Y_STEP)
+            placements.append((ROW_MACRO, f"u_row\\W*{r}\\W+u_ram\\W+u_macro", x, y, facing(macros[ROW_MACRO], side), r))
+
+    # Put the list memory in the middle of the decode strip
+    list_x = snap(decode_x0 + (xs[2] - decode_x0 - side_w) / 2, site_width)
+    if min(list_x - decode_x0, xs[2] - list_x - side_w) < MIN_STRIP - site_width:
+        sys.exit(f"floorplan: decode strip too narrow for {SIDE_MACRO}")
+    list_y = snap_down(y0 + 0.5 * height - side_h / 2, MACRO_Y_STEP)
+
+    # Put the report memory in the east strip, clear of the keep-out
+    report_x = snap(x1 - MIN_STRIP - side_w, site_width)
+    if report_x - (xs[3] + row_w) < MIN_STRIP - site_width:
+        sys.exit(f"floorplan: east strip too narrow for {SIDE_MACRO}")
+    keepout_y0 = die[3] - KEEPOUT
+    report_y = snap_down(min(y0 + 0.40 * height - side_h / 2, keepout_y0 - MACRO_Y_STEP * 2 - side_h), MACRO_Y_STEP)
+    orient = facing(macros[SIDE_MACRO], "west")
+    placements.append((SIDE_MACRO, "u_list_ram\\W+u_macro", list_x, list_y, orient, None))
+    placements.append((SIDE_MACRO, "u_report_ram\\W+u_macro", report_x, report_y, orient, None))
     return placements, strips
 
 
@@ -252,10 +316,13 @@ if SITE not in sites:
 os.makedirs(args.out_dir, exist_ok=True)
 
 if args.step == "outline":
-    die, core, site_count, row_count = frozen_outline(sites[SITE])
+    if args.rows not in CORES:
+        sys.exit(f"floorplan: no outline for ROWS={args.rows}")
+    core_size = CORES[args.rows]
+    die, core, site_count, row_count = outline(sites[SITE], core_size)
     write_outline(die, core, os.path.join(args.out_dir, "outline.tcl"))
     die_w, die_h = die[2] - die[0], die[3] - die[1]
-    print(f"floorplan: frozen core {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um, on the grid "
+    print(f"floorplan: core of {args.rows} rows {core_size[0]} x {core_size[1]} um, on the grid "
           f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um ({site_count} sites, {row_count} rows)")
     print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, {die_w * die_h:.0f} um2, height over width {die_h / die_w:.3f}")
     sys.exit(0)
@@ -271,7 +338,10 @@ if args.netlist:
     if counts.get(SIDE_MACRO, 0) != 2:
         sys.exit(f"floorplan: netlist has {counts.get(SIDE_MACRO, 0)} {SIDE_MACRO}, expected 2")
 
-placements, strips = plan(args.die, args.core, args.rows, lefs, sites[SITE][0])
+if args.rows == 8:
+    placements, strips = plan_wide(args.die, args.core, lefs, sites[SITE][0])
+else:
+    placements, strips = plan(args.die, args.core, args.rows, lefs, sites[SITE][0])
 write_placement(args.die, placements, os.path.join(args.out_dir, "placement.tcl"))
 print("floorplan: strips " + ", ".join(f"{k} {v:.1f} um" for k, v in strips.items()))
 for master, pattern, x, y, orient, row in placements:

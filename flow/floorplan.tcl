@@ -15,12 +15,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 
-# Take the frozen outline
+# Take the outline of the row count
 set lef_args {}
 foreach lef [lrange $lef_files 1 end] {
   lappend lef_args --lef $lef
 }
-puts [exec python3 $flow_dir/floorplan.py outline {*}$lef_args --out-dir $results_dir]
+set rows [expr {[info exists ::env(ROWS)] ? $::env(ROWS) : 6}]
+puts [exec python3 $flow_dir/floorplan.py outline --rows $rows {*}$lef_args --out-dir $results_dir]
 source $results_dir/outline.tcl
 
 # Make rows and tracks
@@ -39,7 +40,6 @@ proc box_um {box} {
 set die [box_um [$block getDieArea]]
 set core [box_um [$block getCoreArea]]
 puts "floorplan: die $die, core $core um"
-set rows [expr {[info exists ::env(ROWS)] ? $::env(ROWS) : 6}]
 puts [exec python3 $flow_dir/floorplan.py placement --die $die --core $core --rows $rows \
   --netlist $netlist {*}$lef_args --out-dir $results_dir]
 
