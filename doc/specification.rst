@@ -1376,6 +1376,42 @@ derived again and compared with the committed one), ``eco-1.1`` and
 ``handoff-1.1`` for the own checks and views, all in build/release_1_1.
 
 
+Eight-row derivative
+====================
+
+The derivative is the same engine with eight rows (``SKETCH_ROWS`` 8) at
+the 1.0 GHz grade, for line cards that want no false reports at the same
+line rate. It has eight row SRAMs and the two 256x64 SRAMs, and the ports,
+registers, modes, chains, grade, uncertainties, port budgets, pin edges,
+keep-out and metal use of the head. Its sign-off configuration is
+signoff/sketch_engine_r8.toml, and ``make NAME-r8`` builds it in build/r8.
+
+Eight-row outline
+-----------------
+
+The outline is a wide rectangle, width to height about 1.5:1, sized for 52%
+utilization. Until the first full pass it comes from the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - cell area, scan, clock trees, hold buffers and repair included
+     - 10,400 um2 (estimate)
+   * - taps and end caps
+     - 290 um2 (estimate)
+   * - macros, 8 x 33.25 x 84 um and 2 x 16.72 x 42 um
+     - 23,749 um2
+   * - total at 52%, (10,400 + 290 + 23,749) / 0.52
+     - 66,229 um2
+   * - core, width by height
+     - 320.0 x 207.0 um
+   * - die, with the 1.08 um margin on each side
+     - 322.2 x 209.3 um (67,413 um2)
+
+
 Sign-off
 ========
 

@@ -17,7 +17,8 @@ SIDE_MACRO = "fakeram_256x64"
 KEEPOUT = 24.0
 MACRO_HALO = (2.16, 1.08)
 UTILIZATION_BAND = 2.0
-SPEC_SECTION = "RTL freeze"
+# Section of the specification that holds the outline of each row count
+SPEC_SECTIONS = {6: "RTL freeze", 8: "Eight-row outline"}
 MIN_CHANNEL = 14.0
 LOW_METAL = {"M1", "M2", "M3", "M4", "M5"}
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -76,26 +77,26 @@ def read_lefs(paths):
     return macros, sites
 
 
-def read_frozen_outline(path):
+def read_frozen_outline(path, section_name):
     """Core, die and margin of the frozen outline, and the utilization that sized it."""
     try:
         text = open(path).read()
     except OSError as error:
         raise ValueError(f"cannot read {path}: {error.strerror}")
-    heading = re.search(rf"^{re.escape(SPEC_SECTION)}\n-+\n", text, re.M)
+    heading = re.search(rf"^{re.escape(section_name)}\n-+\n", text, re.M)
     if not heading:
-        raise ValueError(f"{path} has no section {SPEC_SECTION}")
+        raise ValueError(f"{path} has no section {section_name}")
     body = text[heading.end():]
     following = re.search(r"^\S.*\n[-=~^]{3,}\n", body, re.M)
     body = body[:following.start()] if following else body
     rows = re.findall(r"^\s*\* - (.+?)\n\s+- (.+?)\n", body, re.M)
     if not rows:
-        raise ValueError(f"{path}, section {SPEC_SECTION}, has no table")
+        raise ValueError(f"{path}, section {section_name}, has no table")
 
     def row(prefix):
         found = [(item, value) for item, value in rows if item.startswith(prefix)]
         if len(found) != 1:
-            raise ValueError(f"{path}, section {SPEC_SECTION}: {len(found)} table rows begin with '{prefix}'")
+            raise ValueError(f"{path}, section {section_name}: {len(found)} table rows begin with '{prefix}'")
         return found[0]
 
     frozen = {}
@@ -103,16 +104,16 @@ def read_frozen_outline(path):
         item, value = row(key)
         size = re.match(r"(\d+\.\d+) x (\d+\.\d+) um", value)
         if not size:
-            raise ValueError(f"{path}, section {SPEC_SECTION}: '{value}' is not 'W x H um'")
+            raise ValueError(f"{path}, section {section_name}: '{value}' is not 'W x H um'")
         frozen[key] = (float(size.group(1)), float(size.group(2)))
         frozen[key + "_digits"] = len(size.group(1).split(".")[1])
     margin = re.search(r"(\d+\.\d+) um margin", row("die")[0])
     if not margin:
-        raise ValueError(f"{path}, section {SPEC_SECTION}: the die row gives no margin")
+        raise ValueError(f"{path}, section {section_name}: the die row gives no margin")
     frozen["margin"] = float(margin.group(1))
     target = re.match(r"total at (\d+(?:\.\d+)?)%", row("total at")[0])
     if not target:
-        raise ValueError(f"{path}, section {SPEC_SECTION}: the total row gives no utilization")
+        raise ValueError(f"{path}, section {section_name}: the total row gives no utilization")
     frozen["utilization"] = float(target.group(1))
     return frozen
 
@@ -365,6 +366,10 @@ def check_macros(design, lefs, rows_wanted):
         report(False, "row memories placed")
         return
 
+    if rows == 8:
+        check_wide_plan(design, lefs, row_macros, side_macros)
+        return
+
     west, east, third = expected_columns(rows)
     width, height = lefs[ROW_MACRO]["size"]
     columns = []
@@ -392,6 +397,42 @@ def check_macros(design, lefs, rows_wanted):
     for name, place in side_macros.items():
         ok = place is not None and place[0] >= strip and place[1] + lefs[SIDE_MACRO]["size"][1] <= keepout_y
         report(ok, f"{name} in the east strip below the keep-out")
+
+
+def check_wide_plan(design, lefs, row_macros, side_macros):
+    """Two pairs of columns of two rows, the list memory between the pairs, the report memory east."""
+    width = lefs[ROW_MACRO]["size"][0]
+    side_width, side_height = lefs[SIDE_MACRO]["size"]
+    columns = []
+    for members, facing, label in (((0, 1), "east", "first"), ((2, 3), "west", "second"),
+                                   ((4, 5), "east", "third"), ((6, 7), "west", "fourth")):
+        places = [row_macros[r][1] for r in members]
+        xs = {round(p[0], 3) for p in places}
+        report(len(xs) == 1, f"{label} column rows {list(members)} share one x ({sorted(xs)})")
+        orients = {ORIENT[p[2]] for p in places}
+        sides = {pin_side(ROW_MACRO, p[2], lefs) for p in places}
+        report(sides == {facing}, f"{label} column rows {list(members)} {'/'.join(sorted(orients))} with pins facing {facing}")
+        ys = [p[1] for p in places]
+        report(ys == sorted(ys, reverse=True), f"{label} column rows {list(members)} run north to south")
+        columns.append(min(xs))
+
+    report(columns == sorted(columns), "columns run first to fourth from west to east")
+    for pair, (west, east) in enumerate(((columns[0], columns[1]), (columns[2], columns[3]))):
+        channel = east - (west + width)
+        report(channel >= MIN_CHANNEL, f"channel of pair {pair + 1} {channel:.1f} um wide, at least {MIN_CHANNEL} um")
+
+    die = design["die"]
+    keepout_y = die[3] - KEEPOUT
+    decode = (columns[1] + width, columns[2])
+    for name, place in side_macros.items():
+        if place is None:
+            report(False, f"{name} placed")
+        elif "list" in name:
+            room = min(place[0] - decode[0], decode[1] - place[0] - side_width)
+            report(room >= MIN_CHANNEL, f"{name} in the decode strip between the pairs, {room:.1f} um from each column")
+        else:
+            ok = place[0] >= columns[3] + width + MIN_CHANNEL and place[1] + side_height <= keepout_y
+            report(ok, f"{name} in the east strip below the keep-out")
 
 
 def check_outline(design, frozen, site):
@@ -614,6 +655,7 @@ parser.add_argument("--floorplan", help="DEF written by the floorplan stage")
 parser.add_argument("--placed", help="DEF written by placement (or later)")
 parser.add_argument("--limits", default="signoff/sketch_engine.limits.toml")
 parser.add_argument("--spec", default="doc/specification.rst", help="specification with the frozen outline")
+parser.add_argument("--spec-section", help="section with the outline table; default: that of the row count")
 parser.add_argument("--flow-dir", default="flow")
 parser.add_argument("--rows", type=int, help="expected row memories; default: as many as the DEF has")
 parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
@@ -631,9 +673,10 @@ supply_layer = routing.get("top_supply_layer", "M9")
 
 print(f"check: layers from {args.limits}: signals to {top_layer}, supply pins on {supply_layer}")
 check_flow_settings(args.flow_dir, top_layer, supply_layer)
+section_name = args.spec_section or SPEC_SECTIONS.get(args.rows or 6, "")
 try:
-    frozen = read_frozen_outline(args.spec)
-    print(f"check: frozen outline from {args.spec}, section {SPEC_SECTION}: core {frozen['core'][0]} x {frozen['core'][1]} um, "
+    frozen = read_frozen_outline(args.spec, section_name)
+    print(f"check: frozen outline from {args.spec}, section {section_name}: core {frozen['core'][0]} x {frozen['core'][1]} um, "
           f"die {frozen['die'][0]} x {frozen['die'][1]} um, margin {frozen['margin']} um, sized at {frozen['utilization']:g}%")
 except ValueError as error:
     frozen = None
