@@ -156,6 +156,7 @@ saturation-gates:
 	SATURATION_START='$(SATURATION_START)' $(SATURATION_GATES) $(SATURATION_GATES_OUT) $(SATURATION_NETLIST)
 
 # CI runs the bench with mutants and the own benches, then proves and checks the placed design
+# The eight-row derivative gets its bench, counter saturation and placed design the same way.
 ci:
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) units
@@ -163,6 +164,11 @@ ci:
 	$(MAKE) place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early EARLY_INPUT=$(PLACED_DEF)
+	$(MAKE) bench-r8
+	$(MAKE) saturation-r8
+	$(MAKE) place-r8
+	$(MAKE) equivalence-r8 EQUIVALENCE_NETLIST=$(BUILD_R8)/flow/3_place.v
+	$(MAKE) early-r8 EARLY_INPUT=$(BUILD_R8)/flow/3_place.def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/signoff
