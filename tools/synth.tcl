@@ -3,15 +3,21 @@
 # Read the options
 # The file list holds one RTL file a line, in the order of the design description.
 # -defines takes NAME=VALUE words for the RTL, such as the row count of a derivative.
-set options [dict create -top sketch_engine -sdc constraints/func.sdc -stages "" -threads 8 -defines ""]
+# -hierarchy kept keeps every module, for a count of the cells by unit.
+set options [dict create -top sketch_engine -sdc constraints/func.sdc -stages "" -threads 8 -defines "" \
+    -hierarchy flat]
 foreach {name value} $argv {
-    if {$name ni {-files -out -top -sdc -stages -threads -defines}} {
+    if {$name ni {-files -out -top -sdc -stages -threads -defines -hierarchy}} {
         error "synth.tcl: unknown option $name"
     }
     dict set options $name $value
 }
 foreach name {-files -out} {
     if {![dict exists $options $name]} { error "synth.tcl: $name is required" }
+}
+set hierarchy [dict get $options -hierarchy]
+if {$hierarchy ni {flat kept}} {
+    error "synth.tcl: -hierarchy takes flat or kept, not $hierarchy"
 }
 set out [dict get $options -out]
 set report_dir [file dirname $out]
@@ -62,6 +68,14 @@ foreach define [dict get $options -defines] {
     puts "synth: defining $define"
     lappend defines -define $define
 }
+
+# Keep the modules for a count by unit
+# The logic is still optimized across the borders and only then grouped into the modules,
+# so that the cells are those of the flat build.
+if {$hierarchy eq "kept"} {
+    puts "synth: keeping every module"
+    set_keep_hierarchy -all -across
+}
 read_rtl -top [dict get $options -top] {*}$defines $files
 
 # Keep registers for the equivalence and RTL checks
@@ -107,3 +121,40 @@ report_estimate > $report_dir/synth_estimate.txt
 report_checks -path_count 10 > $report_dir/synth_paths.txt
 write_netlist $out
 puts "synth: wrote $out"
+
+# Count cells by instance
+# A cell of a kept module is named by the path of its instance, up to the last slash.
+# The top's own cells have no slash and are written under the path /. The macros are
+# counted apart, because all_registers lists them too.
+if {$hierarchy eq "kept"} {
+    set register_names [dict create]
+    foreach cell [all_registers -cells] {
+        dict set register_names [get_full_name $cell] 1
+    }
+    set counts [dict create]
+    foreach cell [get_cells *] {
+        set name [get_full_name $cell]
+        set path [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {$path eq ""} { set path / }
+        if {![dict exists $counts $path]} { dict set counts $path {0 0 0 0.0 0.0} }
+        lassign [dict get $counts $path] cells registers macros area macro_area
+        incr cells
+        set cell_area [get_property $cell area]
+        if {[get_property $cell is_macro]} {
+            incr macros
+            set macro_area [expr {$macro_area + $cell_area}]
+        } elseif {[dict exists $register_names $name]} {
+            incr registers
+        }
+        set area [expr {$area + $cell_area}]
+        dict set counts $path [list $cells $registers $macros $area $macro_area]
+    }
+    set table [open $report_dir/instance_cells.tsv w]
+    puts $table "instance\tcells\tregisters\tmacros\tarea\tmacro_area"
+    foreach path [lsort [dict keys $counts]] {
+        lassign [dict get $counts $path] cells registers macros area macro_area
+        puts $table [format "%s\t%d\t%d\t%d\t%.3f\t%.3f" $path $cells $registers $macros $area $macro_area]
+    }
+    close $table
+    puts "synth: counted [llength [get_cells *]] cells in [dict size $counts] instances"
+}

@@ -5,6 +5,9 @@ SYNTH_THREADS = 8
 SYNTHESIZE = gatesyn tools/synth.tcl -threads $(SYNTH_THREADS) $(if $(RTL_DEFINES),-defines "$(RTL_DEFINES)")
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
+# Synthesis with every module kept, for the cells by unit
+SYNTHESIZE_UNITS = $(SYNTHESIZE) -hierarchy kept
+
 # Layout
 LAYOUT_TOOL = laypnr
 LAYOUT_THREADS = 4
