@@ -52,6 +52,21 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/synth/stages
 	$(SYNTHESIZE) -files $(BUILD)/synth/rtl.f -out $@ -stages $(BUILD)/synth/stages 2>&1 | tee $(BUILD)/synth/synth.log
 
+# Cells by unit
+# A synthesis with every module kept, which only counts the cells. The layout takes the
+# flat netlist. The folder is named by row count and period, whatever BUILD is.
+UNIT_CELLS = build/unit_cells/$(ROWS)-$(CORE_PERIOD_PS)
+
+.PHONY: unit-cells
+
+unit-cells:
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN) lists no RTL files"; exit 1; }
+	mkdir -p $(UNIT_CELLS)
+	rm -f $(UNIT_CELLS)/instance_cells.tsv $(UNIT_CELLS)/unit_cells.txt
+	printf '%s\n' $(RTL_FILES) > $(UNIT_CELLS)/rtl.f
+	$(SYNTHESIZE_UNITS) -files $(UNIT_CELLS)/rtl.f -out $(UNIT_CELLS)/$(TOP).v 2>&1 | tee $(UNIT_CELLS)/synth.log
+	python3 scripts/unit_cells.py --rows $(ROWS) $(UNIT_CELLS)/instance_cells.tsv | tee $(UNIT_CELLS)/unit_cells.txt
+
 # Floorplan and placement
 FLOW_RESULTS = $(BUILD)/flow
 export RESULTS_DIR = $(FLOW_RESULTS)
