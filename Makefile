@@ -651,7 +651,7 @@ R8_SETTINGS = ROWS=8 DESIGN=design_r8.json CORE_PERIOD_PS=1000 BUILD=$(BUILD_R8)
 	SIGNOFF_CONFIG=signoff/sketch_engine_r8.toml VIEW_COMMITTED=views/r8 ECO_CHANGES=flow/eco_changes_r8.txt \
 	FLOORPLAN_CHECK="--rows 8 --limits signoff/sketch_engine_r8.limits.toml"
 R8_TARGETS = synth floorplan place cts route eco final endpoints causes hold-eco equivalence layout-checks \
-	handoff manifest views signoff release saturation saturation-gates xprop scan-sim bench early
+	handoff manifest views signoff release saturation saturation-gates xprop scan-sim bench early unit-cells
 
 .PHONY: $(addsuffix -r8,$(R8_TARGETS))
 
