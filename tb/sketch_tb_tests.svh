@@ -1604,14 +1604,40 @@
     stale_count_phase();
   endtask
 
-  localparam int unsigned STALE_EPOCH_LENGTH = 49152;
+  // Decode margin of the stale-count run
+  // The last decode ends this many cycles after its last enumeration step at most, counted from
+  // the EPOCH read that saw its close. The scan takes a slot of two cycles for each of its 256 words
+  // and for each header sent in the decode epoch, the list writer holds it one cycle on each heavy
+  // bucket of every row, the unmix and query pipeline takes 64 cycles, and the mirror's age and one
+  // STATUS read take 30 ring_clk cycles (300 ns). At six rows and 833 ps this is
+  // (256 + 600) x 2 + 144 + 64 + 361 = 2,281 cycles, at eight rows and 1000 ps
+  // (256 + 1,120) x 2 + 256 + 64 + 300 = 3,372.
+  localparam int SCAN_SLOTS = 256;
+  localparam int QUERY_PIPELINE_CYCLES = 64;
+  localparam int STATUS_LAG_PS = 300000;
+  localparam int PARTNER_HEADERS = 5;
 
-  // Decode margin
-  // The last decode of the stale-count run takes one cycle an enumeration step and at most 2,328
-  // more, counted from the EPOCH read that saw its close: 1,712 for the scan (256 idle slots behind
-  // at most 600 headers), 192 list writes, 64 of unmix and query pipeline, and 360 for the mirror's
-  // age and one STATUS read (30 ring_clk cycles at 0.833 ns).
-  localparam longint DECODE_MARGIN = 2400;
+  function int status_lag_cycles();
+    int period_ps;
+    period_ps = int'(2000.0 * bus.clk_half_ns);
+    return (STATUS_LAG_PS + period_ps - 1) / period_ps;
+  endfunction
+
+  function longint decode_margin(input int headers, input int heavy_buckets);
+    return 2 * (SCAN_SLOTS + headers) + heavy_buckets + QUERY_PIPELINE_CYCLES + status_lag_cycles();
+  endfunction
+
+  // Epoch length of the stale-count run
+  // The epoch that carries the last decode must also hold its bound, which starts up to 300 ns
+  // after the close. Its length is the model's step count for the targets' lists plus the margin
+  // and that lag, rounded up to 4,096 cycles and never below the register's minimum.
+  localparam int EPOCH_GRAIN = 4096;
+
+  function int unsigned stale_epoch_length(input longint steps, input longint margin);
+    longint length;
+    length = (steps + margin + status_lag_cycles() + EPOCH_GRAIN - 1) / EPOCH_GRAIN * EPOCH_GRAIN;
+    return length < MIN_EPOCH_LENGTH ? MIN_EPOCH_LENGTH : 32'(length);
+  endfunction
 
   // Counts written before a CLEAR must not survive its sweep in any row or lane. One target for
   // each row and lane has its bucket to itself in that row and shares its bucket with a partner
@@ -1620,6 +1646,11 @@
   task stale_count_phase();
     logic [31:0] targets[$];
     logic [31:0] partners[$];
+    logic [9:0] lists[8][$];
+    logic [31:0] candidates[$];
+    longint steps;
+    longint margin;
+    int unsigned length;
     note("stale counts after a clear");
 
     // Pick the targets, then the partners apart from every other key
@@ -1640,10 +1671,23 @@
       end
     end
 
-    // Targets counted in the open epoch, then a CLEAR with a new threshold and a longer epoch,
-    // because 24 random keys in every list take about 31,000 enumeration steps
+    // Size the margin and the epoch from the targets' lists and the decode epoch's headers
+    foreach (targets[t]) begin
+      for (int r = 0; r < rows; r++) lists[r].push_back(model.index_of(targets[t], r));
+    end
+    for (int r = 0; r < rows; r++) begin
+      lists[r].sort();
+      while (lists[r].size() > LIST_ENTRIES) void'(lists[r].pop_back());
+    end
+    model.enumerate(lists, candidates, steps);
+    margin = decode_margin(partners.size() * PARTNER_HEADERS, targets.size() * rows);
+    length = stale_epoch_length(steps, margin);
+    note($sformatf("stale-count decode of %0d steps expected, margin %0d cycles, epoch length %0d",
+                   steps, margin, length));
+
+    // Count the targets in the open epoch, then CLEAR with a new threshold and the longer epoch
     reg_write(REG_THRESHOLD, 40, 2'b00);
-    reg_write(REG_EPOCH_LENGTH, STALE_EPOCH_LENGTH, 2'b00);
+    reg_write(REG_EPOCH_LENGTH, length, 2'b00);
     foreach (targets[t]) plan_add(targets[t], 150);
     plan_shuffle();
     plan_send(epoch_start_clk + 24000, KIND_COUNTED);
@@ -1655,14 +1699,14 @@
     closes_since_sweep = 0;
     last_record = null;
     pending_threshold = 40;
-    epoch_length = STALE_EPOCH_LENGTH;
-    pending_epoch_length = STALE_EPOCH_LENGTH;
+    epoch_length = length;
+    pending_epoch_length = length;
 
     // The partners alone, then the targets rise by 100 over them
-    foreach (partners[p]) plan_add(partners[p], 5);
+    foreach (partners[p]) plan_add(partners[p], PARTNER_HEADERS);
     run_epoch(KIND_COUNTED);
     wait_close(4000);
-    foreach (partners[p]) plan_add(partners[p], 5);
+    foreach (partners[p]) plan_add(partners[p], PARTNER_HEADERS);
     foreach (targets[t]) plan_add(targets[t], 100);
     run_epoch(KIND_COUNTED);
     wait_close(4000);
@@ -1677,8 +1721,13 @@
       if (!found) fail($sformatf("bench: target %0d not expected as a rise of 100", t));
     end
 
+    // Check the step count that sized the epoch
+    if (last_record != null && last_record.steps != steps) begin
+      fail($sformatf("bench: the stale-count decode takes %0d steps, %0d were expected", last_record.steps, steps));
+    end
+
     // The next epoch carries the decode
-    foreach (partners[p]) plan_add(partners[p], 5);
+    foreach (partners[p]) plan_add(partners[p], PARTNER_HEADERS);
     plan_shuffle();
     plan_send(epoch_start_clk + 4000, KIND_COUNTED);
 
@@ -1687,7 +1736,7 @@
       logic [31:0] value;
       longint limit;
       if (last_record == null) fail("bench: no decode expected after the stale-count clear");
-      limit = epoch_start_clk + (last_record == null ? 0 : last_record.steps) + DECODE_MARGIN;
+      limit = epoch_start_clk + (last_record == null ? 0 : last_record.steps) + margin;
       forever begin
         read_status(value);
         if (!value[ST_DECODING] || last_address_clk > limit) break;
