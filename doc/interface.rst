@@ -456,7 +456,8 @@ otherwise. Unused bits read 0 and are ignored when written.
      - ``STATUS``
      - r
      - 0x00060000
-     - see the STATUS table
+     - see the STATUS table, 0x00080000 after reset in the eight-row
+       derivative
    * - 0x41
      - ``EPOCH``
      - r
@@ -515,7 +516,10 @@ otherwise. Unused bits read 0 and are ignored when written.
      - closes that did not decode (see Full epochs)
 
 Every other address, including a ``HASH_MASK`` address for a row at or
-above ``ROWS``, is an error. The reset values of the status registers are
+above ``ROWS``, is an error. The head has six rows, so 0x1C to 0x1F are
+errors there. The eight-row derivative (``SKETCH_ROWS`` 8) has every row of
+the table below, and its ``STATUS`` reads 0x00080000 after reset. Every
+other register, port and behaviour of the derivative is that of the head. The reset values of the status registers are
 those of the core after its reset, as the mirror shows them.
 
 .. list-table::
