@@ -87,6 +87,52 @@ compared with sign-off by port groups. The views of releases 2.0 and 2.1 are
 written and compared as described below.
 
 
+Eight-row derivative
+====================
+
+The eight-row derivative (release 3.0, in progress) is the same engine with
+eight row SRAMs, for pipes that want no false reports at the same line rate.
+It runs at the 1.0 GHz grade and has the ports, registers, budgets, grade,
+pin edges, keep-out and metal use of the head. Its outline is turned against
+the head's: the head is a tall block (194.1 x 290.0 um die) and the
+derivative a wide one, so plan its place in the pipe for a block about
+324 um wide and 217 um tall. The macros stand in four columns of two, with
+the decode logic between the two pairs of columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Head (release 2.1)
+     - Derivative
+   * - die, width by height
+     - 194.1 x 290.0 um
+     - 323.8 x 216.5 um
+   * - die area
+     - 56,278 um2
+     - 70,124 um2
+   * - height over width
+     - 1.494
+     - 0.669
+   * - macros
+     - 6 x 256x256, 2 x 256x64
+     - 8 x 256x256, 2 x 256x64
+   * - stated SRAM power
+     - 40 mW
+     - 52 mW
+
+The derivative's pins keep their edges. In its second layout (run 38) the
+header pins lie at y 54.2 to 57.2 um on the west edge, the report pins at
+y 66.5 to 89.0 um on the east edge, ``clk`` at x 161.9 um on the south edge,
+the ring, reset and test pins at x 145.3 to 157.2 um, ``scan_out`` at
+x 158.3 to 168.0 um and ``scan_in`` near both south corners. The pins move
+along their edges from one layout to the next, so take their positions from
+the LEF of the release. The derivative has no released views yet: its
+layout is in its first passes, and its views will be committed in
+views/r8 from the layout that is signed off.
+
+
 Hand-off views
 ==============
 
