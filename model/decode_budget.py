@@ -10,6 +10,7 @@ from sketch_model import QUERY_CYCLES, SCAN_CYCLES, Sketch, mix
 BUDGET = 250000
 THRESHOLD = 1000
 SEEDS = tuple(range(1, 11))
+MISSED_ROWS = (6, 8)
 
 # Rows, list entries, lanes and role. Only the checked ones set the exit status.
 CONFIGURATIONS = (
@@ -30,7 +31,8 @@ holds at least ENTRIES distinct buckets of the drawn keys. Each key gets {THRESH
 and none in the epoch before (threshold {THRESHOLD}), after a warm-up close. The model's own scan then
 lists the heavy buckets in index order, so a row with more distinct buckets keeps its lowest ENTRIES
 and drops the rest. A candidate is true when it is a drawn key. Reports are the candidates that the
-point query confirms.
+point query confirms. A drawn key is missed when it is not a candidate, because a full row dropped
+one of its buckets.
 Cycles: load is one list read a cycle. Search is test + descend + return + emit steps of the
 enumeration. Queries take one idle slot in 32 (64 cycles), the scan 256 idle slots (16,384 cycles).
 The total adds scan, load, search and queries as if none overlapped, and is held to {BUDGET:,} cycles."""
@@ -72,6 +74,7 @@ def run_one(rows, entries, lanes, seed):
         "keys": len(keys),
         "dropped": sketch.list_dropped,
         "true": true_count,
+        "missed": len(keys) - true_count,
         "false": len(candidates) - true_count,
         "reports": len(reports),
         "load": cycles.load,
@@ -124,6 +127,19 @@ def main():
         print(f"{rows:>4} {entries:>4} {lanes:>5} {span(results, 'true'):>7} {span(results, 'false'):>11} "
               f"{span(results, 'reports'):>11} {span(results, 'search'):>15} {span(results, 'queries'):>15} "
               f"{worst:>11,} {BUDGET - worst:>8,}  {verdict}")
+
+    # List missed true keys by seed
+    print()
+    print(f"Missed true keys with full lists of 32 entries and 16 lanes, rows {' and '.join(str(rows) for rows in MISSED_ROWS)}")
+    print(f"{'rows':>4} {'seed':>4} {'keys':>4} {'true':>4} {'missed':>6} {'drop':>4} {'false':>6}")
+    for rows, entries, lanes, role, results, worst in summary:
+        if rows not in MISSED_ROWS or entries != 32 or lanes != 16:
+            continue
+        for seed, result in zip(SEEDS, results):
+            print(f"{rows:>4} {seed:>4} {result['keys']:>4} {result['true']:>4} {result['missed']:>6} "
+                  f"{result['dropped']:>4} {result['false']:>6}")
+        print(f"{rows:>4} {'all':>4} {span(results, 'keys'):>4} {span(results, 'true'):>4} {span(results, 'missed'):>6} "
+              f"{span(results, 'dropped'):>4} {span(results, 'false'):>6}")
     print(f"Run time {time.time() - start:.1f} s")
 
     if failed:
