@@ -1390,7 +1390,9 @@ Eight-row outline
 -----------------
 
 The outline is a wide rectangle, width to height about 1.5:1, sized for 52%
-utilization. Until the first full pass it comes from the plan's estimate:
+utilization of the routed design. The first full pass was built on the plan's
+estimate of 320.0 x 207.0 um (about 10,400 um2 of cells) and ended at 54.1%.
+Its routed layout (run 37) gives the area that fixes the outline:
 
 .. list-table::
    :header-rows: 1
@@ -1398,18 +1400,29 @@ utilization. Until the first full pass it comes from the plan's estimate:
 
    * - Item
      - Value
-   * - cell area, scan, clock trees, hold buffers and repair included
-     - 10,400 um2 (estimate)
+   * - placed cells, without taps and fill
+     - 75,355
+   * - of which hold cells
+     - 3,909
+   * - cell area, scan, clock trees, hold cells, repair and spares included
+     - 11,866 um2
    * - taps and end caps
-     - 290 um2 (estimate)
+     - 267 um2
    * - macros, 8 x 33.25 x 84 um and 2 x 16.72 x 42 um
      - 23,749 um2
-   * - total at 52%, (10,400 + 290 + 23,749) / 0.52
-     - 66,229 um2
-   * - core, width by height
-     - 320.0 x 207.0 um
+   * - total at 52%, (11,866 + 267 + 23,749) / 0.52
+     - 69,002 um2
+   * - core, width by height at 1.5:1
+     - 321.7 x 214.5 um
    * - die, with the 1.08 um margin on each side
-     - 322.2 x 209.3 um (67,413 um2)
+     - 323.8 x 216.5 um (70,124 um2)
+
+The core is rounded to whole sites and rows, 321.678 x 214.38 um (5,957 sites
+and 794 rows), which gives a die of 323.838 x 216.54 um, 70,124 um2, with a
+height over width of 0.669. The floorplan check reads the core, die and
+margin from this table at eight rows and fails a layout on any other outline.
+It fails release 2.1's floorplan at eight rows on its core, its die and its
+row count.
 
 
 Sign-off

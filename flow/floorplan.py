@@ -6,12 +6,11 @@ import os
 import re
 import sys
 
-# Core of each row count, width by height, with the margin on each side. The
-# six-row core is the outline frozen at RTL freeze, and the floorplan check
-# compares the layout with the specification's table, so a change here goes
-# there too. The eight-row core is the first estimate of the wide plan, about
-# 66,200 um2 at 52%, until its first full pass fixes it.
-CORES = {6: (191.9, 287.9), 8: (320.0, 207.0)}
+# Core of each row count, width by height, with the margin on each side. Each
+# is fixed from the routed area of a full pass at 52%, and the floorplan check
+# compares the layout with the specification's table of that row count, so a
+# change here goes there too.
+CORES = {6: (191.9, 287.9), 8: (321.7, 214.5)}
 CORE_MARGIN = 1.08
 
 # Macro origins sit on multiples of 2.16 um in y, so that rows (0.27 um) and
