@@ -16,6 +16,10 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 CORE_PERIOD_PS ?= 833
 export CORE_PERIOD_PS
 
+# Longest wire between clock tree cells, in um, where an outline needs one
+CTS_BUFFER_DISTANCE ?=
+export CTS_BUFFER_DISTANCE
+
 # Row count and design description
 # The head has six rows and defines nothing. A derivative sets ROWS and its own
 # description, and the RTL then takes its row count from SKETCH_ROWS.
@@ -208,7 +212,7 @@ GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_2201
 cts: $(BUILD)/cts/done
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/done FORCE
-	$(call stamp,$(BUILD)/place/done $(CONSTRAINTS) flow/scan_stitch.tcl flow/cts.tcl flow/planned_trees.tcl scripts/buffer_report.py $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/place/done $(CONSTRAINTS) flow/scan_stitch.tcl flow/cts.tcl flow/planned_trees.tcl scripts/buffer_report.py $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION) $(CTS_BUFFER_DISTANCE))
 
 $(BUILD)/cts/done: $(BUILD)/cts/inputs.sha
 	CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT) -log $(BUILD)/cts/cts.log flow/cts.tcl
@@ -647,7 +651,7 @@ endif
 # The head's stages, checks, views and sign-off with SKETCH_ROWS 8, in
 # build/r8 at a core period of 1000 ps. Each target NAME-r8 runs NAME there.
 BUILD_R8 = $(BUILD)/r8
-R8_SETTINGS = ROWS=8 DESIGN=design_r8.json CORE_PERIOD_PS=1000 BUILD=$(BUILD_R8) \
+R8_SETTINGS = ROWS=8 DESIGN=design_r8.json CORE_PERIOD_PS=1000 BUILD=$(BUILD_R8) CTS_BUFFER_DISTANCE=80 \
 	SIGNOFF_CONFIG=signoff/sketch_engine_r8.toml VIEW_COMMITTED=views/r8 ECO_CHANGES=flow/eco_changes_r8.txt \
 	FLOORPLAN_CHECK="--rows 8 --limits signoff/sketch_engine_r8.limits.toml"
 R8_TARGETS = synth floorplan place cts route eco final endpoints causes hold-eco equivalence layout-checks \

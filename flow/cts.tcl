@@ -69,8 +69,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set tree_slew [expr {[info exists ::env(CTS_MAX_SLEW)] ? $::env(CTS_MAX_SLEW) : 45}]
 set tree_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 25}]
 set cell_count [llength [$block getInsts]]
+set tree_options {}
+# Bound the trunk's wires on a wide outline
+# On the eight-row outline, 322 um wide, a net from the first to the second
+# level of the tree ran about 130 um and reached 87 ps of slew at SS. A wide
+# outline sets CTS_BUFFER_DISTANCE, so that the tree builder puts buffers into
+# such wires while it still balances the branches.
+if {[info exists ::env(CTS_BUFFER_DISTANCE)] && $::env(CTS_BUFFER_DISTANCE) ne ""} {
+  lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+  puts "cts: buffers at most $::env(CTS_BUFFER_DISTANCE) um apart on the trunk"
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -max_slew $tree_slew -max_skew $tree_skew
+  -max_slew $tree_slew -max_skew $tree_skew {*}$tree_options
 set ::clock_tree_built 1
 set cell_count [count_cells $cell_count "clock tree"]
 
