@@ -5,7 +5,9 @@ Release 3.0 runs the head's RTL with ``SKETCH_ROWS`` 8 at 1000 ps, and the
 bench takes the row count from ``STATUS`` after reset. Two runs of the bench
 did not fit eight rows: the decode run's last decode, whose bound and epoch
 were sized for six rows, and the overrun run, whose search for a slow list
-never ended. Both are fixed in the tests file, and the engine did not change.
+never ends. The decode run is fixed in the tests file. The overrun run is
+not, because the tests file is open at eight rows only for the decode run,
+so it stays a listed miss. The engine did not change.
 
 The decode run's margin and epoch
 ---------------------------------
@@ -60,24 +62,32 @@ decode run failed at seed 1 on the unchanged engine::
 The overrun run
 ---------------
 
-The overrun run draws random lists in the model until one takes more than
-45,000 steps. It drew 40 keys at every row count, and at eight rows such a
-list hardly ever takes that long, because the seventh and eighth rows prune
-the search. The draws take no simulated time, so the watchdog never fired
-and the run did not end. It now draws 4 x (16 - ROWS) keys (40 at six rows,
-as before, and 32 at eight) and fails after 100 draws. At seeds 1 to 8 the
-search took 1 to 10 draws at eight rows. With 40 keys at eight rows the new
-check failed as it must::
+The overrun run draws random lists of 40 keys in the model until one takes
+more than 45,000 steps, with no bound on the draws. At eight rows such a
+list hardly ever turns up, because the seventh and eighth rows prune the
+search, and the draws take no simulated time, so the watchdog never fires
+and the run does not end. Sign-off stops it with no verdict after 10
+minutes::
+
+   FAIL  bench        14 of 15 items passed
+           fail run/test=overrun: no verdict after 10 minutes
+
+A trial in the tests file (commit ``1057942``, taken back in ``59ea7a8``)
+drew 4 x (16 - ROWS) keys (40 at six rows, as before, and 32 at eight) and
+failed after 100 draws. At seeds 1 to 8 that search took 1 to 10 draws at
+eight rows, and with 40 keys at eight rows it failed as it must::
 
    BENCH FAIL 2353.3 ns overrun: bench: no list of 40 keys took 45,000 steps in 100 draws
+
+The run that the overrun test needs is listed in signoff/pending.
 
 Runs at seeds 1 to 8
 --------------------
 
 Sign-off built the bench (``signoff run --only lock,design,bench``) at
-commit ``1057942`` for each configuration, and every run was repeated from
-its command line with ``+seed=N`` for seeds 1 to 8. All 264 runs (11 runs,
-8 seeds, 3 configurations) passed, every eight-row log read ``reset done,
+commit ``1057942``, with the trial's bounded search, for each configuration,
+and every run was repeated from its command line with ``+seed=N`` for seeds
+1 to 8. All 264 runs (11 runs, 8 seeds, 3 configurations) passed, every eight-row log read ``reset done,
 ROWS 8`` and every six-row log ``ROWS 6``. The decode run's last decode:
 
 Eight rows at 1000 ps (``signoff/sketch_engine_r8.toml``):
@@ -136,7 +146,9 @@ Coverage and mutants
 --------------------
 
 ``signoff run -j 4 ... --only lock,design,bench,coverage,mutants`` passed for
-both configurations:
+both configurations at commit ``1057942``, with the trial's bounded search.
+Without it the eight-row draw cannot be judged, because the overrun run
+does not end, so these are the trial's figures and not sign-off's:
 
 ==========================  ===================  ===================
 Check                       Eight rows, 1000 ps  Head, 833 ps
@@ -221,3 +233,7 @@ Not run
   the default seed and were not run here.
 * Mutant 28 of the eight-row draw has no test that catches it at the
   default seed.
+* Coverage and mutants at eight rows with the committed tests file, whose
+  overrun run does not end there. The bench at commit ``59ea7a8`` passed
+  every other run at eight rows and measured 500.4 headers per 1,000
+  cycles.

@@ -5,8 +5,9 @@ Each row is one run of the flow that decided something. The records beside
 this table give the reports, the cause and what followed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
-estimates. Runs 8 to 10, 20 and 29 give the router's extraction after detailed
-routing, and runs 11 to 19, 21 to 24, 28 and 30 to 33 sign-off's. Cell area is the standard-cell area without
+estimates. Runs 8 to 10, 20, 29 and 38 give the router's extraction after
+detailed routing, and runs 11 to 19, 21 to 24, 28, 30 to 33, 37 and 39
+sign-off's. Runs 34 to 39 are of the eight-row derivative at 1000 ps. Cell area is the standard-cell area without
 macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
 to 14 built the same layout byte for byte.
 
@@ -295,6 +296,51 @@ to 14 built the same layout byte for byte.
      - 0
      - 9,427
 
+   * - 34
+     - 2.1 RTL, eight rows
+     - bench at seeds 1 to 8, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 35
+     - 2.1 RTL, eight rows
+     - synthesis, cells by unit
+     -
+     -
+     -
+     -
+     -
+     - 8,928
+   * - 36
+     - 2.1 RTL, eight rows
+     - placement on the estimated outline
+     - -402.1
+     - -21,245.4
+     -
+     - 3 tracks
+     -
+     - 11,031
+   * - 37
+     - 2.1 RTL, eight rows
+     - first full pass, sign-off without the bench
+     - +36.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 11,866
+   * - 38
+     - 2.1 RTL, eight rows
+     - routing on the fixed outline
+     - +29.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 11,682
 The records are:
 
 * `Run 1, first synthesis and the row count <01_first_synthesis.rst>`_
@@ -314,3 +360,6 @@ The records are:
 * `Runs 25 to 28, the spacing run timed by the ring clock, and release 2.0 <15_ring_timed_bench.rst>`_
 * `Run 29, repair cells at their cause <16_repair_causes.rst>`_
 * `Runs 30 to 33, release 2.1 <17_release_2_1.rst>`_
+* `Run 34, the bench at eight rows <18_eight_row_bench.rst>`_
+* `Run 35, synthesis at eight rows by unit <19_eight_row_synthesis.rst>`_
+* `Runs 36 to 39, the eight-row layout and its outline <20_eight_row_layout.rst>`_
