@@ -639,3 +639,96 @@ and rebuilt cell, 6,484 in release 1.0 against 12,719 in release 2.0, and the
 specification now gives it. It also noted that the SRAMs drew 67.3 mW in the
 workload run at 833 ps, 1.68 times the specification's 40 mW, so the IR drop
 at that power is estimated from the measured figure.
+
+Review of the eight-row derivative
+==================================
+
+The plan of release 3.0 (the engine with eight rows at the 1.0 GHz grade,
+on a wide outline of its own) was reviewed against the customer's
+requirements, the derivative's sign-off limits and the released repository.
+Each finding was shown by a failing case and names the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J-1
+     - The testbench instantiates ``sketch_engine`` without parameters and
+       sign-off's benches override none, so a design description "at eight
+       rows" elaborates six rows. The bench reads 6 from ``STATUS``, accepts
+       it and passes on the wrong design, and the RTL-to-netlist check fails
+       against an eight-row netlist.
+     - high
+     - The top's ``ROWS`` comes from the define ``SKETCH_ROWS``, 6 where it
+       is absent. design_r8.json sets it for the RTL and the bench, and the
+       synthesis, the simulations and the equivalence reference take it from
+       the build's row count. No function changed.
+     - the head's synthesized netlist equal byte for byte to release 2.1's;
+       every bench log of the derivative reads ``ROWS 8`` after reset;
+       sign-off's equiv and rtl checks of the eight-row netlist (run 37);
+       the floorplan refuses a netlist whose row memories differ from
+       ``ROWS``
+   * - J-2
+     - A strip beside a macro column must be at least 16.2 um wide for its
+       taps, so a strip that holds a 256x64 macro needs 49.1 um. The draft's
+       widths summed to 315 um with a 35 um east strip and a 60 um decode
+       strip that do not fit.
+     - medium
+     - The floorplan derives the strips from the least widths and shares
+       out the rest (west 26.2, channels 30.3, decode 51.1 and east 49.1 um
+       on the 320 x 207 um estimate).
+     - the floorplan check at eight rows, strip densities and M6 crossings
+       at placement and routing (runs 36 to 38)
+   * - J-3
+     - The derivative's locked limits carry no die area or aspect goal, so
+       its sign-off passes any outline.
+     - medium
+     - The outline is fixed from the first full pass (321.7 x 214.5 um
+       core, 70,124 um2 die) and stands in the specification's eight-row
+       table, which the floorplan check reads until the goals join the
+       locked limits before closure.
+     - the floorplan check fails release 2.1's floorplan at eight rows on
+       core, die and row count; the second layout on the fixed outline
+       routes at 51.8% (run 38)
+   * - J-4
+     - The decode run sends 1,120 headers in the decode epoch at eight rows
+       against 600 at six, so the scan can take 2,752 cycles, over the
+       locked margin of 2,400. Full lists in eight rows take up to 46,234
+       search cycles in an epoch of 49,152.
+     - medium
+     - The decode run's margin is counted from its own traffic at the run's
+       period: two cycles for each of the scan's 256 slots and each header
+       of the decode epoch, one for each heavy bucket, 64 for the unmix and
+       query pipeline and 300 ns for the mirror and one read (2,281 cycles
+       at six rows and 833 ps, 3,372 at eight rows and 1000 ps). Its epoch
+       is the model's steps plus the margin, rounded up to 4,096 and at
+       least 32,768. The overrun run, which does not end at eight rows,
+       stays a listed miss.
+     - ``test=decode`` at bench seeds 1 to 8 at eight rows and at six rows
+       at 833 and 1000 ps, and the bound seen failing with the headers left
+       out of the margin (run 34)
+   * - J-5
+     - The draft promised fewer false and missed keys, but full rows drop up
+       to 19 entries at eight rows, so 19 to 30 true keys are found against
+       23 to 30 at six. Only false candidates fall, from 12 to 31 to none.
+     - medium
+     - The derivative's purpose is no false reports at the same line rate,
+       and the specification states that more true keys can be missed when
+       the lists overflow.
+     - the decode budget run, with the true keys missed at each seed: 3 to
+       16 at eight rows with no false candidate, 3 to 12 at six rows with 12
+       to 31 (run 34)
+
+The review also noted that the point query already takes its minimum over
+eight rows, that the hash masks and the key broadcast cross the first pair
+of columns, that the SRAM clock tap serves 2,276 inputs, that the size base
+is release 1.0's 9,522 um2 at 1.0 GHz, that the record check needs the
+derivative's own rows, that the saturation scenario fixed six rows, and that
+the integration notes must state the turned outline. Each is answered in the
+specification, the run records of runs 34 to 38 or the integration notes.
