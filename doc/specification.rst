@@ -1385,6 +1385,36 @@ line rate. It has eight row SRAMs and the two 256x64 SRAMs, and the ports,
 registers, modes, chains, grade, uncertainties, port budgets, pin edges,
 keep-out and metal use of the head. Its sign-off configuration is
 signoff/sketch_engine_r8.toml, and ``make NAME-r8`` builds it in build/r8.
+The RTL is the head's, and the top takes ``ROWS`` from the define
+``SKETCH_ROWS``, 6 where it is absent. ``STATUS`` reads 0x00080000 after
+reset.
+
+With full lists the decode budget run (section Decode budget) gives no false
+candidate at eight rows, against 12 to 31 at six, and the point query
+reports every false candidate that it confirms. A full row drops more list
+entries at eight rows, so more true keys can be missed when the lists
+overflow: 3 to 16 of 33 to 35 at eight rows against 3 to 12 at six, over
+seeds 1 to 10. The search takes 27,568 to 46,234 cycles there and the worst
+total 64,794, inside the 250,000-cycle budget. The derivative's purpose is
+therefore no false reports at the same line rate, not fewer missed keys.
+
+The eight-row synthesis has 62,542 cells at 1000 ps, against 49,516 at six
+rows (run 35). A row costs about 6,500 cells: 2,588 in its own hash, update
+and memory wrapper, and 3,924 in the units that grow with the row count
+(the reverse hash's list and intersection, the bucket scan's heavy tests,
+the point query, and the mask staging and shadow of the ring node and the
+configuration crossing). The stated SRAM power is 8 x 6 + 2 x 2 = 52 mW.
+
+The floorplan stands four columns of two row memories in two pairs, each
+pair's pins facing its own channel of four row units. The list memory
+stands in a decode strip between the pairs, and the report memory in the
+east strip under the keep-out. A strip beside a macro column is at least
+16.2 um wide so that every row piece gets a tap, so a strip that holds a
+256x64 macro is at least 49.1 um wide. The floorplan gives the decode and
+east strips that width, and shares the rest of the width out to the west
+strip (25%), the two channels (35% each) and the decode strip (5%). The
+SRAM clock tap serves 2,276 inputs (8 x 266 + 2 x 74). On the 322 um wide
+outline the clock tree's wires are held to 80 um between tree cells.
 
 Eight-row outline
 -----------------
