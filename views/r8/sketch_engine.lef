@@ -1,0 +1,1355 @@
+# Abstract of sketch_engine.
+# Written by flow/abstract.tcl (make handoff) from the final database. Do not edit.
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO sketch_engine
+  FOREIGN sketch_engine 0 0 ;
+  CLASS BLOCK ;
+  SIZE 323.838 BY 216.54 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  161.904 0 161.928 0.084 ;
+    END
+  END clk
+  PIN hdr_key[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 54.144 0.084 54.168 ;
+    END
+  END hdr_key[0]
+  PIN hdr_key[10]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 54.24 0.084 54.264 ;
+    END
+  END hdr_key[10]
+  PIN hdr_key[11]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 54.336 0.084 54.36 ;
+    END
+  END hdr_key[11]
+  PIN hdr_key[12]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 54.432 0.084 54.456 ;
+    END
+  END hdr_key[12]
+  PIN hdr_key[13]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 54.528 0.084 54.552 ;
+    END
+  END hdr_key[13]
+  PIN hdr_key[14]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 54.624 0.084 54.648 ;
+    END
+  END hdr_key[14]
+  PIN hdr_key[15]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 54.72 0.084 54.744 ;
+    END
+  END hdr_key[15]
+  PIN hdr_key[16]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 54.816 0.084 54.84 ;
+    END
+  END hdr_key[16]
+  PIN hdr_key[17]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 54.912 0.084 54.936 ;
+    END
+  END hdr_key[17]
+  PIN hdr_key[18]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.008 0.084 55.032 ;
+    END
+  END hdr_key[18]
+  PIN hdr_key[19]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.104 0.084 55.128 ;
+    END
+  END hdr_key[19]
+  PIN hdr_key[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.2 0.084 55.224 ;
+    END
+  END hdr_key[1]
+  PIN hdr_key[20]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.296 0.084 55.32 ;
+    END
+  END hdr_key[20]
+  PIN hdr_key[21]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.392 0.084 55.416 ;
+    END
+  END hdr_key[21]
+  PIN hdr_key[22]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.488 0.084 55.512 ;
+    END
+  END hdr_key[22]
+  PIN hdr_key[23]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.584 0.084 55.608 ;
+    END
+  END hdr_key[23]
+  PIN hdr_key[24]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.68 0.084 55.704 ;
+    END
+  END hdr_key[24]
+  PIN hdr_key[25]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.776 0.084 55.8 ;
+    END
+  END hdr_key[25]
+  PIN hdr_key[26]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.872 0.084 55.896 ;
+    END
+  END hdr_key[26]
+  PIN hdr_key[27]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 55.968 0.084 55.992 ;
+    END
+  END hdr_key[27]
+  PIN hdr_key[28]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.064 0.084 56.088 ;
+    END
+  END hdr_key[28]
+  PIN hdr_key[29]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.16 0.084 56.184 ;
+    END
+  END hdr_key[29]
+  PIN hdr_key[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.256 0.084 56.28 ;
+    END
+  END hdr_key[2]
+  PIN hdr_key[30]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.352 0.084 56.376 ;
+    END
+  END hdr_key[30]
+  PIN hdr_key[31]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.448 0.084 56.472 ;
+    END
+  END hdr_key[31]
+  PIN hdr_key[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.544 0.084 56.568 ;
+    END
+  END hdr_key[3]
+  PIN hdr_key[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.64 0.084 56.664 ;
+    END
+  END hdr_key[4]
+  PIN hdr_key[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.736 0.084 56.76 ;
+    END
+  END hdr_key[5]
+  PIN hdr_key[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.832 0.084 56.856 ;
+    END
+  END hdr_key[6]
+  PIN hdr_key[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 56.928 0.084 56.952 ;
+    END
+  END hdr_key[7]
+  PIN hdr_key[8]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 57.024 0.084 57.048 ;
+    END
+  END hdr_key[8]
+  PIN hdr_key[9]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 57.12 0.084 57.144 ;
+    END
+  END hdr_key[9]
+  PIN hdr_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 57.216 0.084 57.24 ;
+    END
+  END hdr_valid
+  PIN ring_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  149.568 0 149.592 0.084 ;
+    END
+  END ring_clk
+  PIN ring_in_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  150.912 0 150.936 0.084 ;
+    END
+  END ring_in_data[0]
+  PIN ring_in_data[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  148.992 0 149.016 0.084 ;
+    END
+  END ring_in_data[1]
+  PIN ring_in_data[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  151.584 0 151.608 0.084 ;
+    END
+  END ring_in_data[2]
+  PIN ring_in_data[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  151.776 0 151.8 0.084 ;
+    END
+  END ring_in_data[3]
+  PIN ring_in_data[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  152.928 0 152.952 0.084 ;
+    END
+  END ring_in_data[4]
+  PIN ring_in_data[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  153.312 0 153.336 0.084 ;
+    END
+  END ring_in_data[5]
+  PIN ring_in_data[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  152.832 0 152.856 0.084 ;
+    END
+  END ring_in_data[6]
+  PIN ring_in_data[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  153.024 0 153.048 0.084 ;
+    END
+  END ring_in_data[7]
+  PIN ring_in_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  154.752 0 154.776 0.084 ;
+    END
+  END ring_in_valid
+  PIN ring_out_data[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  157.152 0 157.176 0.084 ;
+    END
+  END ring_out_data[0]
+  PIN ring_out_data[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  156.96 0 156.984 0.084 ;
+    END
+  END ring_out_data[1]
+  PIN ring_out_data[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  154.176 0 154.2 0.084 ;
+    END
+  END ring_out_data[2]
+  PIN ring_out_data[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  156.864 0 156.888 0.084 ;
+    END
+  END ring_out_data[3]
+  PIN ring_out_data[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  156.768 0 156.792 0.084 ;
+    END
+  END ring_out_data[4]
+  PIN ring_out_data[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  155.136 0 155.16 0.084 ;
+    END
+  END ring_out_data[5]
+  PIN ring_out_data[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  154.656 0 154.68 0.084 ;
+    END
+  END ring_out_data[6]
+  PIN ring_out_data[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  155.04 0 155.064 0.084 ;
+    END
+  END ring_out_data[7]
+  PIN ring_out_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  157.056 0 157.08 0.084 ;
+    END
+  END ring_out_valid
+  PIN ring_rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  154.272 0 154.296 0.084 ;
+    END
+  END ring_rst_n
+  PIN rpt_data[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 67.296 323.838 67.32 ;
+    END
+  END rpt_data[0]
+  PIN rpt_data[10]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 67.2 323.838 67.224 ;
+    END
+  END rpt_data[10]
+  PIN rpt_data[11]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 68.16 323.838 68.184 ;
+    END
+  END rpt_data[11]
+  PIN rpt_data[12]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 69.024 323.838 69.048 ;
+    END
+  END rpt_data[12]
+  PIN rpt_data[13]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 66.816 323.838 66.84 ;
+    END
+  END rpt_data[13]
+  PIN rpt_data[14]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 68.832 323.838 68.856 ;
+    END
+  END rpt_data[14]
+  PIN rpt_data[15]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 70.176 323.838 70.2 ;
+    END
+  END rpt_data[15]
+  PIN rpt_data[16]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 69.312 323.838 69.336 ;
+    END
+  END rpt_data[16]
+  PIN rpt_data[17]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 70.272 323.838 70.296 ;
+    END
+  END rpt_data[17]
+  PIN rpt_data[18]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 71.328 323.838 71.352 ;
+    END
+  END rpt_data[18]
+  PIN rpt_data[19]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 69.696 323.838 69.72 ;
+    END
+  END rpt_data[19]
+  PIN rpt_data[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 67.104 323.838 67.128 ;
+    END
+  END rpt_data[1]
+  PIN rpt_data[20]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 71.52 323.838 71.544 ;
+    END
+  END rpt_data[20]
+  PIN rpt_data[21]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 70.464 323.838 70.488 ;
+    END
+  END rpt_data[21]
+  PIN rpt_data[22]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 71.232 323.838 71.256 ;
+    END
+  END rpt_data[22]
+  PIN rpt_data[23]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 75.936 323.838 75.96 ;
+    END
+  END rpt_data[23]
+  PIN rpt_data[24]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 72 323.838 72.024 ;
+    END
+  END rpt_data[24]
+  PIN rpt_data[25]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 72.576 323.838 72.6 ;
+    END
+  END rpt_data[25]
+  PIN rpt_data[26]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 72.96 323.838 72.984 ;
+    END
+  END rpt_data[26]
+  PIN rpt_data[27]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 73.824 323.838 73.848 ;
+    END
+  END rpt_data[27]
+  PIN rpt_data[28]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 73.44 323.838 73.464 ;
+    END
+  END rpt_data[28]
+  PIN rpt_data[29]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 74.592 323.838 74.616 ;
+    END
+  END rpt_data[29]
+  PIN rpt_data[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 68.352 323.838 68.376 ;
+    END
+  END rpt_data[2]
+  PIN rpt_data[30]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 74.688 323.838 74.712 ;
+    END
+  END rpt_data[30]
+  PIN rpt_data[31]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 76.416 323.838 76.44 ;
+    END
+  END rpt_data[31]
+  PIN rpt_data[32]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 81.216 323.838 81.24 ;
+    END
+  END rpt_data[32]
+  PIN rpt_data[33]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 79.488 323.838 79.512 ;
+    END
+  END rpt_data[33]
+  PIN rpt_data[34]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 85.92 323.838 85.944 ;
+    END
+  END rpt_data[34]
+  PIN rpt_data[35]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 83.712 323.838 83.736 ;
+    END
+  END rpt_data[35]
+  PIN rpt_data[36]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 83.616 323.838 83.64 ;
+    END
+  END rpt_data[36]
+  PIN rpt_data[37]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 83.424 323.838 83.448 ;
+    END
+  END rpt_data[37]
+  PIN rpt_data[38]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 87.456 323.838 87.48 ;
+    END
+  END rpt_data[38]
+  PIN rpt_data[39]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 87.168 323.838 87.192 ;
+    END
+  END rpt_data[39]
+  PIN rpt_data[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 67.008 323.838 67.032 ;
+    END
+  END rpt_data[3]
+  PIN rpt_data[40]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 85.632 323.838 85.656 ;
+    END
+  END rpt_data[40]
+  PIN rpt_data[41]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 84.096 323.838 84.12 ;
+    END
+  END rpt_data[41]
+  PIN rpt_data[42]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 88.608 323.838 88.632 ;
+    END
+  END rpt_data[42]
+  PIN rpt_data[43]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 86.208 323.838 86.232 ;
+    END
+  END rpt_data[43]
+  PIN rpt_data[44]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 84.672 323.838 84.696 ;
+    END
+  END rpt_data[44]
+  PIN rpt_data[45]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 88.512 323.838 88.536 ;
+    END
+  END rpt_data[45]
+  PIN rpt_data[46]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 86.976 323.838 87 ;
+    END
+  END rpt_data[46]
+  PIN rpt_data[47]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 86.592 323.838 86.616 ;
+    END
+  END rpt_data[47]
+  PIN rpt_data[48]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 80.256 323.838 80.28 ;
+    END
+  END rpt_data[48]
+  PIN rpt_data[49]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 85.152 323.838 85.176 ;
+    END
+  END rpt_data[49]
+  PIN rpt_data[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 67.68 323.838 67.704 ;
+    END
+  END rpt_data[4]
+  PIN rpt_data[50]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 88.128 323.838 88.152 ;
+    END
+  END rpt_data[50]
+  PIN rpt_data[51]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 87.36 323.838 87.384 ;
+    END
+  END rpt_data[51]
+  PIN rpt_data[52]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 80.736 323.838 80.76 ;
+    END
+  END rpt_data[52]
+  PIN rpt_data[53]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 81.6 323.838 81.624 ;
+    END
+  END rpt_data[53]
+  PIN rpt_data[54]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 88.32 323.838 88.344 ;
+    END
+  END rpt_data[54]
+  PIN rpt_data[55]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 87.072 323.838 87.096 ;
+    END
+  END rpt_data[55]
+  PIN rpt_data[56]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 82.56 323.838 82.584 ;
+    END
+  END rpt_data[56]
+  PIN rpt_data[57]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 88.416 323.838 88.44 ;
+    END
+  END rpt_data[57]
+  PIN rpt_data[58]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 82.176 323.838 82.2 ;
+    END
+  END rpt_data[58]
+  PIN rpt_data[59]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 83.328 323.838 83.352 ;
+    END
+  END rpt_data[59]
+  PIN rpt_data[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 66.528 323.838 66.552 ;
+    END
+  END rpt_data[5]
+  PIN rpt_data[60]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 84.576 323.838 84.6 ;
+    END
+  END rpt_data[60]
+  PIN rpt_data[61]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 87.648 323.838 87.672 ;
+    END
+  END rpt_data[61]
+  PIN rpt_data[62]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 84.864 323.838 84.888 ;
+    END
+  END rpt_data[62]
+  PIN rpt_data[63]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 85.728 323.838 85.752 ;
+    END
+  END rpt_data[63]
+  PIN rpt_data[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 66.912 323.838 66.936 ;
+    END
+  END rpt_data[6]
+  PIN rpt_data[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 67.584 323.838 67.608 ;
+    END
+  END rpt_data[7]
+  PIN rpt_data[8]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 66.72 323.838 66.744 ;
+    END
+  END rpt_data[8]
+  PIN rpt_data[9]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 67.488 323.838 67.512 ;
+    END
+  END rpt_data[9]
+  PIN rpt_ready
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 88.896 323.838 88.92 ;
+    END
+  END rpt_ready
+  PIN rpt_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  323.754 88.992 323.838 89.016 ;
+    END
+  END rpt_valid
+  PIN rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  154.848 0 154.872 0.084 ;
+    END
+  END rst_n
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  145.248 0 145.272 0.084 ;
+    END
+  END scan_en
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.016 0 2.04 0.084 ;
+    END
+  END scan_in[0]
+  PIN scan_in[10]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.112 0 2.136 0.084 ;
+    END
+  END scan_in[10]
+  PIN scan_in[11]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.208 0 2.232 0.084 ;
+    END
+  END scan_in[11]
+  PIN scan_in[12]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.304 0 2.328 0.084 ;
+    END
+  END scan_in[12]
+  PIN scan_in[13]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.4 0 2.424 0.084 ;
+    END
+  END scan_in[13]
+  PIN scan_in[14]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.496 0 2.52 0.084 ;
+    END
+  END scan_in[14]
+  PIN scan_in[15]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.592 0 2.616 0.084 ;
+    END
+  END scan_in[15]
+  PIN scan_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.688 0 2.712 0.084 ;
+    END
+  END scan_in[1]
+  PIN scan_in[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.784 0 2.808 0.084 ;
+    END
+  END scan_in[2]
+  PIN scan_in[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.88 0 2.904 0.084 ;
+    END
+  END scan_in[3]
+  PIN scan_in[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.976 0 3 0.084 ;
+    END
+  END scan_in[4]
+  PIN scan_in[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  3.072 0 3.096 0.084 ;
+    END
+  END scan_in[5]
+  PIN scan_in[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  321.12 0 321.144 0.084 ;
+    END
+  END scan_in[6]
+  PIN scan_in[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  321.216 0 321.24 0.084 ;
+    END
+  END scan_in[7]
+  PIN scan_in[8]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  321.312 0 321.336 0.084 ;
+    END
+  END scan_in[8]
+  PIN scan_in[9]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  321.408 0 321.432 0.084 ;
+    END
+  END scan_in[9]
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  164.064 0 164.088 0.084 ;
+    END
+  END scan_out[0]
+  PIN scan_out[10]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  162.912 0 162.936 0.084 ;
+    END
+  END scan_out[10]
+  PIN scan_out[11]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  162.336 0 162.36 0.084 ;
+    END
+  END scan_out[11]
+  PIN scan_out[12]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  158.304 0 158.328 0.084 ;
+    END
+  END scan_out[12]
+  PIN scan_out[13]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  159.648 0 159.672 0.084 ;
+    END
+  END scan_out[13]
+  PIN scan_out[14]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  165.216 0 165.24 0.084 ;
+    END
+  END scan_out[14]
+  PIN scan_out[15]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  165.888 0 165.912 0.084 ;
+    END
+  END scan_out[15]
+  PIN scan_out[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  168 0 168.024 0.084 ;
+    END
+  END scan_out[1]
+  PIN scan_out[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  162.528 0 162.552 0.084 ;
+    END
+  END scan_out[2]
+  PIN scan_out[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  159.744 0 159.768 0.084 ;
+    END
+  END scan_out[3]
+  PIN scan_out[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  158.4 0 158.424 0.084 ;
+    END
+  END scan_out[4]
+  PIN scan_out[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  163.2 0 163.224 0.084 ;
+    END
+  END scan_out[5]
+  PIN scan_out[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  160.32 0 160.344 0.084 ;
+    END
+  END scan_out[6]
+  PIN scan_out[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  160.608 0 160.632 0.084 ;
+    END
+  END scan_out[7]
+  PIN scan_out[8]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  165.504 0 165.528 0.084 ;
+    END
+  END scan_out[8]
+  PIN scan_out[9]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  160.416 0 160.44 0.084 ;
+    END
+  END scan_out[9]
+  PIN test_mode
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  154.56 0 154.584 0.084 ;
+    END
+  END test_mode
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT  321.58 1.071 323.18 215.469 ;
+        RECT  310.78 1.071 312.38 215.469 ;
+        RECT  299.98 1.071 301.58 215.469 ;
+        RECT  289.18 1.071 290.78 215.469 ;
+        RECT  278.38 1.071 279.98 215.469 ;
+        RECT  267.58 1.071 269.18 215.469 ;
+        RECT  256.78 1.071 258.38 215.469 ;
+        RECT  245.98 1.071 247.58 215.469 ;
+        RECT  235.18 1.071 236.78 215.469 ;
+        RECT  224.38 1.071 225.98 215.469 ;
+        RECT  213.58 1.071 215.18 215.469 ;
+        RECT  202.78 1.071 204.38 215.469 ;
+        RECT  191.98 1.071 193.58 215.469 ;
+        RECT  181.18 1.071 182.78 215.469 ;
+        RECT  170.38 1.071 171.98 215.469 ;
+        RECT  159.58 1.071 161.18 215.469 ;
+        RECT  148.78 1.071 150.38 215.469 ;
+        RECT  137.98 1.071 139.58 215.469 ;
+        RECT  127.18 1.071 128.78 215.469 ;
+        RECT  116.38 1.071 117.98 215.469 ;
+        RECT  105.58 1.071 107.18 215.469 ;
+        RECT  94.78 1.071 96.38 215.469 ;
+        RECT  83.98 1.071 85.58 215.469 ;
+        RECT  73.18 1.071 74.78 215.469 ;
+        RECT  62.38 1.071 63.98 215.469 ;
+        RECT  51.58 1.071 53.18 215.469 ;
+        RECT  40.78 1.071 42.38 215.469 ;
+        RECT  29.98 1.071 31.58 215.469 ;
+        RECT  19.18 1.071 20.78 215.469 ;
+        RECT  8.38 1.071 9.98 215.469 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT  316.18 1.071 317.78 215.469 ;
+        RECT  305.38 1.071 306.98 215.469 ;
+        RECT  294.58 1.071 296.18 215.469 ;
+        RECT  283.78 1.071 285.38 215.469 ;
+        RECT  272.98 1.071 274.58 215.469 ;
+        RECT  262.18 1.071 263.78 215.469 ;
+        RECT  251.38 1.071 252.98 215.469 ;
+        RECT  240.58 1.071 242.18 215.469 ;
+        RECT  229.78 1.071 231.38 215.469 ;
+        RECT  218.98 1.071 220.58 215.469 ;
+        RECT  208.18 1.071 209.78 215.469 ;
+        RECT  197.38 1.071 198.98 215.469 ;
+        RECT  186.58 1.071 188.18 215.469 ;
+        RECT  175.78 1.071 177.38 215.469 ;
+        RECT  164.98 1.071 166.58 215.469 ;
+        RECT  154.18 1.071 155.78 215.469 ;
+        RECT  143.38 1.071 144.98 215.469 ;
+        RECT  132.58 1.071 134.18 215.469 ;
+        RECT  121.78 1.071 123.38 215.469 ;
+        RECT  110.98 1.071 112.58 215.469 ;
+        RECT  100.18 1.071 101.78 215.469 ;
+        RECT  89.38 1.071 90.98 215.469 ;
+        RECT  78.58 1.071 80.18 215.469 ;
+        RECT  67.78 1.071 69.38 215.469 ;
+        RECT  56.98 1.071 58.58 215.469 ;
+        RECT  46.18 1.071 47.78 215.469 ;
+        RECT  35.38 1.071 36.98 215.469 ;
+        RECT  24.58 1.071 26.18 215.469 ;
+        RECT  13.78 1.071 15.38 215.469 ;
+        RECT  2.98 1.071 4.58 215.469 ;
+    END
+  END VSS
+  OBS
+    LAYER M1 ;
+      RECT 0.000 0.000 323.838 192.540 ;
+      RECT 0.000 192.540 299.838 216.540 ;
+    LAYER M2 ;
+      RECT 0.000 0.000 323.838 192.540 ;
+      RECT 0.000 192.540 299.838 216.540 ;
+    LAYER M3 ;
+      RECT 0.000 0.000 323.838 192.540 ;
+      RECT 0.000 192.540 299.838 216.540 ;
+    LAYER M4 ;
+      RECT 0.000 0.000 323.838 192.540 ;
+      RECT 0.000 192.540 299.838 216.540 ;
+    LAYER M5 ;
+      RECT 0.000 0.000 323.838 192.540 ;
+      RECT 0.000 192.540 299.838 216.540 ;
+    LAYER M6 ;
+      RECT 0.000 0.000 323.838 192.540 ;
+      RECT 0.000 192.540 299.838 216.540 ;
+    LAYER M7 ;
+      RECT 0.000 0.000 323.838 192.540 ;
+      RECT 0.000 192.540 299.838 216.540 ;
+    LAYER M8 ;
+      RECT 0.000 0.000 323.838 216.540 ;
+  END
+END sketch_engine
+
+END LIBRARY
