@@ -684,7 +684,7 @@ covers it.
        out the rest (west 26.2, channels 30.3, decode 51.1 and east 49.1 um
        on the 320 x 207 um estimate).
      - the floorplan check at eight rows, strip densities and M6 crossings
-       at placement and routing (runs 36 to 38)
+       at placement and routing (runs 36 to 40)
    * - J-3
      - The derivative's locked limits carry no die area or aspect goal, so
        its sign-off passes any outline.
@@ -731,4 +731,4 @@ of columns, that the SRAM clock tap serves 2,276 inputs, that the size base
 is release 1.0's 9,522 um2 at 1.0 GHz, that the record check needs the
 derivative's own rows, that the saturation scenario fixed six rows, and that
 the integration notes must state the turned outline. Each is answered in the
-specification, the run records of runs 34 to 38 or the integration notes.
+specification, the run records of runs 34 to 40 or the integration notes.

@@ -122,15 +122,16 @@ the decode logic between the two pairs of columns.
      - 40 mW
      - 52 mW
 
-The derivative's pins keep their edges. In its second layout (run 38) the
-header pins lie at y 54.2 to 57.2 um on the west edge, the report pins at
-y 66.5 to 89.0 um on the east edge, ``clk`` at x 161.9 um on the south edge,
-the ring, reset and test pins at x 145.3 to 157.2 um, ``scan_out`` at
-x 158.3 to 168.0 um and ``scan_in`` near both south corners. The pins move
-along their edges from one layout to the next, so take their positions from
-the LEF of the release. The derivative has no released views yet: its
-layout is in its first passes, and its views will be committed in
-views/r8 from the layout that is signed off.
+The derivative's pins keep their edges. In its layouts on the fixed outline
+(runs 38 and 40) the header pins lie at y 54.2 to 57.2 um on the west edge,
+the report pins at y 66.5 to 89.0 um on the east edge, ``clk`` at x 161.9 um
+on the south edge, the ring, reset and test pins at x 145.3 to 157.2 um,
+``scan_out`` at x 158.3 to 168.0 um and ``scan_in`` near both south corners.
+The pins move along their edges from one layout to the next, so take their
+positions from the LEF of the release. views/r8 holds the views of run 40,
+checked by ``make handoff-r8`` and against sign-off's scan port figures, for
+planning only. That layout is not signed off, and the views of the release
+will replace them.
 
 
 Hand-off views

@@ -6,8 +6,8 @@ this table give the reports, the cause and what followed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
 estimates. Runs 8 to 10, 20, 29 and 38 give the router's extraction after
-detailed routing, and runs 11 to 19, 21 to 24, 28, 30 to 33, 37 and 39
-sign-off's. Runs 34 to 39 are of the eight-row derivative at 1000 ps. Cell area is the standard-cell area without
+detailed routing, and runs 11 to 19, 21 to 24, 28, 30 to 33, 37 and 40
+sign-off's. Runs 34 to 40 are of the eight-row derivative at 1000 ps. Cell area is the standard-cell area without
 macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
 to 14 built the same layout byte for byte.
 
@@ -341,6 +341,24 @@ to 14 built the same layout byte for byte.
      - 0
      - 0
      - 11,682
+   * - 39
+     - 2.1 RTL, eight rows
+     - fixed outline, bounded clock tree, sign-off stopped
+     -
+     -
+     -
+     - 0
+     - 0
+     - 11,765
+   * - 40
+     - 2.1 RTL, eight rows
+     - run 39 after its ECO, sign-off without the bench
+     - +25.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 11,765
 The records are:
 
 * `Run 1, first synthesis and the row count <01_first_synthesis.rst>`_
@@ -362,4 +380,4 @@ The records are:
 * `Runs 30 to 33, release 2.1 <17_release_2_1.rst>`_
 * `Run 34, the bench at eight rows <18_eight_row_bench.rst>`_
 * `Run 35, synthesis at eight rows by unit <19_eight_row_synthesis.rst>`_
-* `Runs 36 to 39, the eight-row layout and its outline <20_eight_row_layout.rst>`_
+* `Runs 36 to 40, the eight-row layout and its outline <20_eight_row_layout.rst>`_
