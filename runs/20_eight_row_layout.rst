@@ -245,8 +245,10 @@ was, with ``--record``:
 The only failure was the pending row of the slew miss, which the run had
 mended, and the row was removed. The hand-off views of run 40 passed every
 check of ``make handoff-r8``, and the shift models agreed with sign-off's
-scan port figures (``make manifest-r8``). They are committed in views/r8,
-and sign-off's rebuilt check then passed its views.
+scan port figures (``make manifest-r8``). They are committed in views/r8. A
+run of ``--only rebuilt,electrical`` on the same layout after that passed
+electrical (13 of 13) and all 10 items of rebuilt that compare views, and
+failed only on the rebuilt row of signoff/pending, which was then removed.
 
 ==================================================  ==========  ==========
 Figure (sign-off)                                   Run 37      Run 40
