@@ -280,6 +280,11 @@ reset simulation and the scan shift simulation through all 16 chains.
 The bounded tree took fewer hold cells (2,885 against 3,909) and a lower
 port skew, for 47 ps more insertion delay.
 
+The counter saturation bench ran on run 40's final netlist from an unknown
+start (``make saturation-gates-r8``, 6.6 million cycles, ``ROWS 8``) and
+ended in ``SATURATION PASS`` with its four reports as the scenario expects.
+The synthesized netlist and the other starts were not run.
+
 The head's final DEF, built from the same commit, is byte for byte that of
 release 2.1 (run 33), so the derivative's floorplan, tree and ECO settings
 leave the head as it was.
