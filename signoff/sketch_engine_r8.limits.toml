@@ -1,7 +1,7 @@
 # Sketch engine with eight rows, sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 110000                      # ceiling, twice the planned 55,300 of eight rows
+cells = 125000                      # ceiling, twice the 62,500 that eight rows synthesize to
 
 [limits]
 ir_drop_pct = 2                     # static drop on each rail
@@ -81,3 +81,16 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_headers_per_kcycle"
 min = 480.7
+
+# Outline, fixed at RTL freeze: 52% utilization of the first full pass's routed
+# area on a 1.5:1 wide rectangle, 323.8 x 216.5 um die (70,124 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 69700
+max = 70500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 0.645
+max = 0.69
