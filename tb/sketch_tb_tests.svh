@@ -964,11 +964,16 @@
   endtask
 
   // Random keys whose full lists take longer to decode than an epoch
+  // The draws take no simulated time, so the watchdog cannot end them, and the search fails after
+  // 100 draws instead.
+  localparam int SLOW_LIST_DRAWS = 100;
+
   task pick_slow_list(input int count, input int unsigned threshold, ref logic [31:0] keys[$]);
     int unsigned saved_threshold;
+    int draw;
     saved_threshold = model.threshold;
     model.threshold = threshold;
-    forever begin
+    for (draw = 0; draw < SLOW_LIST_DRAWS; draw++) begin
       decode_record record;
       keys.delete();
       for (int i = 0; i < count; i++) keys.push_back(random_key());
@@ -979,6 +984,7 @@
       note($sformatf("slow list candidate: %0d steps, %0d candidates", record.steps, record.candidates));
       if (record.steps > 45000) break;
     end
+    if (draw == SLOW_LIST_DRAWS) fail($sformatf("bench: no list of %0d keys took 45,000 steps in %0d draws", count, draw));
     model.threshold = saved_threshold;
   endtask
 
@@ -989,7 +995,10 @@
     watchdog_cycles = 140000;
     start_run();
     enable_engine(MIN_EPOCH_LENGTH, 100);
-    pick_slow_list(40, 100, slow_keys);
+
+    // Draw four keys fewer for each row, because each row prunes more of the search. At eight
+    // rows a list of 40 keys hardly ever takes 45,000 steps.
+    pick_slow_list(4 * (16 - rows), 100, slow_keys);
     late = random_key();
 
     // Epoch 0 warm-up
