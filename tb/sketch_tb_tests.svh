@@ -1526,7 +1526,7 @@
     logic [31:0] used[$];
     logic [31:0] stale;
     int half;
-    watchdog_cycles = 420000;
+    watchdog_cycles = 500000;
     start_run();
 
     // Commit the complement of every reset mask and new mix keys while disabled
@@ -1611,6 +1611,7 @@
     expect_status(32'h7EF, 32'h001, "after the clear");
     check_counters("after the clear");
     stale_count_phase();
+    passed_entry_phase();
   endtask
 
   // Decode margin of the stale-count run
@@ -1761,6 +1762,106 @@
     check_decode_done("decode after the stale-count clear");
     expect_status(32'h7EF, 32'h001, "end of decode");
     check_counters("end of decode");
+  endtask
+
+  // A key that a row reaches only through an entry that the search has already left
+  // Row 4 lists 16 buckets, so its lowest, bucket 0, stands in entry 15. The unlisted key's bucket
+  // in row 4 has the top field of another listed entry and the four low fields of bucket 0, all 0,
+  // and every other row lists its bucket. Once the first sub-key has narrowed row 4 away from
+  // entry 15, no listed entry agrees with the key, so it must not become a candidate.
+  localparam int PASSED_ROW = 4;
+  localparam int PASSED_ENTRIES = 16;
+  localparam int PASSED_COUNT = 50;
+
+  task passed_entry_phase();
+    logic [31:0] unlisted;
+    logic [31:0] lowest;
+    logic [31:0] keys[$];
+    logic [31:0] used[$];
+    logic [9:0] unlisted_bucket;
+    logic [9:0] bucket;
+    int heavy_buckets;
+    note("a key that only a passed entry of row 4 agrees with");
+
+    // Pick the unlisted key, then the key of bucket 0 in row 4
+    do begin
+      unlisted = random_key();
+      unlisted_bucket = model.index_of(unlisted, PASSED_ROW);
+    end while (unlisted_bucket[7:0] != 0 || unlisted_bucket[9:8] == 0);
+    used.push_back(unlisted);
+    do lowest = random_key(); while (model.index_of(lowest, PASSED_ROW) != 0 || !model.disjoint(lowest, used));
+    keys.push_back(lowest);
+
+    // List the unlisted key's bucket in every other row through a partner of its own
+    for (int r = 0; r < rows; r++) begin
+      if (r != PASSED_ROW) keys.push_back(row_partner(unlisted, r, keys));
+    end
+
+    // Fill row 4 to 16 buckets, the first with the unlisted key's top field
+    foreach (keys[k]) used.push_back(keys[k]);
+    while (keys.size() < PASSED_ENTRIES) begin
+      logic [31:0] key;
+      key = random_key();
+      bucket = model.index_of(key, PASSED_ROW);
+      if (keys.size() == rows && bucket[9:8] != unlisted_bucket[9:8]) continue;
+      if (!model.disjoint(key, used)) continue;
+      keys.push_back(key);
+      used.push_back(key);
+    end
+    note($sformatf("key %08x unlisted in row %0d at bucket %03x, %0d keys listed", unlisted, PASSED_ROW,
+                   unlisted_bucket, keys.size()));
+
+    // Let the decode after the stale-count decode start, then CLEAR, which drops it
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    reg_write(REG_EPOCH_LENGTH, MIN_EPOCH_LENGTH, 2'b00);
+    reg_write(REG_CONTROL, 32'h3, 2'b00);
+    commit(2'b00);
+    if (last_record != null) last_record.partial_ok = 1'b1;
+    wait_status(32'h13, 32'h11, 5000, "clear before the unlisted key");
+    epoch_start_clk = last_address_clk;
+    model.sweep();
+    closes_since_sweep = 0;
+    last_record = null;
+    epoch_length = MIN_EPOCH_LENGTH;
+    pending_epoch_length = MIN_EPOCH_LENGTH;
+    check_reports_drained("clear before the unlisted key");
+
+    // An empty epoch, then the keys rise over it
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+    foreach (keys[k]) plan_add(keys[k], PASSED_COUNT);
+    run_epoch(KIND_COUNTED);
+    wait_close(4000);
+
+    // Check that the lists are the ones described above
+    if (last_record == null) begin
+      fail("bench: no decode of the unlisted key's lists");
+    end else begin
+      if (last_record.listed[PASSED_ROW].size() != PASSED_ENTRIES || last_record.listed[PASSED_ROW][0] != 0) begin
+        fail($sformatf("bench: row %0d lists %0d buckets from %03x, expected %0d from 000", PASSED_ROW,
+                       last_record.listed[PASSED_ROW].size(), last_record.listed[PASSED_ROW][0], PASSED_ENTRIES));
+      end
+      for (int r = 0; r < rows; r++) begin
+        logic [9:0] list[$];
+        bit listed;
+        list = last_record.listed[r];
+        listed = 0;
+        foreach (list[e]) if (list[e] == model.index_of(unlisted, r)) listed = 1;
+        if (listed != (r != PASSED_ROW)) fail($sformatf("bench: the unlisted key's bucket is listed %0d in row %0d", listed, r));
+      end
+      note($sformatf("unlisted key's decode: %0d steps, %0d candidates", last_record.steps, last_record.candidates));
+    end
+
+    // Wait for the decode within its steps and margin
+    heavy_buckets = 0;
+    if (last_record != null) foreach (last_record.list_count[r]) heavy_buckets += last_record.list_count[r];
+    repeat (MIRROR_AGE_LIMIT + 1) @(negedge bus.ring_clk);
+    wait_status(32'h0C, 32'h00, (last_record == null ? 0 : last_record.steps) + decode_margin(0, heavy_buckets),
+                "decode of the unlisted key");
+    check_decode_done("decode of the unlisted key");
+    expect_status(32'h7EF, 32'h001, "end of the unlisted key");
+    check_counters("end of the unlisted key");
   endtask
 
   // Two headers at consecutive clk edges
