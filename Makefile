@@ -174,20 +174,26 @@ saturation:
 saturation-gates:
 	SATURATION_START='$(SATURATION_START)' $(SATURATION_GATES) $(SATURATION_GATES_OUT) $(SATURATION_NETLIST)
 
-# CI runs the bench with mutants and the own benches, then proves and checks the placed design
-# The eight-row derivative gets its counter saturation and placed design the same way. Its
-# bench is left out, because the overrun run does not end at eight rows (signoff/pending).
-ci:
+# CI runs the own benches, then the checks of the head and of the eight-row derivative
+# side by side: each configuration's bench with coverage and mutants, its counter
+# saturation, and the proof and early sign-off of its placed design. Each side runs its
+# tools on CI_THREADS threads, so that the two together stay within the machine's cores.
+CI_THREADS = 4
+
+.PHONY: ci-checks ci-checks-r8
+
+ci: units
+	$(MAKE) -j2 --output-sync=line ci-checks ci-checks-r8 SYNTH_THREADS=$(CI_THREADS) SIGNOFF_CORES=$(CI_THREADS)
+
+ci-checks:
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) units
 	$(MAKE) saturation
 	$(MAKE) place
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early EARLY_INPUT=$(PLACED_DEF)
-	$(MAKE) saturation-r8
-	$(MAKE) place-r8
-	$(MAKE) equivalence-r8 EQUIVALENCE_NETLIST=$(BUILD_R8)/flow/3_place.v
-	$(MAKE) early-r8 EARLY_INPUT=$(BUILD_R8)/flow/3_place.def
+
+ci-checks-r8:
+	$(MAKE) ci-checks $(R8_SETTINGS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/signoff
