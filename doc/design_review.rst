@@ -724,6 +724,22 @@ covers it.
      - the decode budget run, with the true keys missed at each seed: 3 to
        16 at eight rows with no false candidate, 3 to 12 at six rows with 12
        to 31 (run 34)
+   * - J-6
+     - At eight rows the overrun run never ends. It draws lists of 40
+       random keys until one takes more than 45,000 enumeration steps, but
+       the two extra rows prune the search to at most 29,926 steps in 100
+       draws at bench seeds 1 to 8, and the draws take no simulated time,
+       so the watchdog never fires. Sign-off stops the run with no verdict
+       after 10 minutes, and the derivative's bench, coverage and mutants
+       cannot be judged.
+     - medium
+     - The run draws 4 x (16 - ROWS) keys, 40 at six rows as before and 32
+       at eight, and fails with a BENCH FAIL line after 100 draws without a
+       slow list. The six-row runs are unchanged draw for draw.
+     - ``test=overrun`` at bench seeds 1 to 8 in all three configurations,
+       with 1 to 10 draws at eight rows, the bound seen failing with 40
+       keys at eight rows (run 41), and the derivative's coverage and
+       mutants (run 42)
 
 The review also noted that the point query already takes its minimum over
 eight rows, that the hash masks and the key broadcast cross the first pair
