@@ -20,6 +20,12 @@ export CORE_PERIOD_PS
 CTS_BUFFER_DISTANCE ?=
 export CTS_BUFFER_DISTANCE
 
+# Registers whose wide fan-out gets a planned tree at placement, and whether the
+# limit repairs also see the nets behind the constant test pins
+PLANNED_FANOUT ?=
+REPAIR_CONSTANT_NETS ?= 0
+export PLANNED_FANOUT REPAIR_CONSTANT_NETS
+
 # Row count and design description
 # The head has six rows and defines nothing. A derivative sets ROWS and its own
 # description, and the RTL then takes its row count from SKETCH_ROWS.
@@ -92,7 +98,7 @@ $(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha
 place: $(BUILD)/place/done
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/done FORCE
-	$(call stamp,$(BUILD)/floorplan/done $(CONSTRAINTS) flow/scan_swap.tcl flow/place.tcl flow/planned_trees.tcl flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/floorplan/done $(CONSTRAINTS) flow/scan_swap.tcl flow/place.tcl flow/planned_trees.tcl flow/modes.tcl flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION) $(PLANNED_FANOUT) $(REPAIR_CONSTANT_NETS))
 
 $(BUILD)/place/done: $(BUILD)/place/inputs.sha
 	$(LAYOUT) -log $(BUILD)/place/scan_swap.log flow/scan_swap.tcl
@@ -218,7 +224,7 @@ GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_2201
 cts: $(BUILD)/cts/done
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/done FORCE
-	$(call stamp,$(BUILD)/place/done $(CONSTRAINTS) flow/scan_stitch.tcl flow/cts.tcl flow/planned_trees.tcl scripts/buffer_report.py $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION) $(CTS_BUFFER_DISTANCE))
+	$(call stamp,$(BUILD)/place/done $(CONSTRAINTS) flow/scan_stitch.tcl flow/cts.tcl flow/planned_trees.tcl scripts/buffer_report.py $(LATE_FLOW) $(CLOCK_TRUNK_HOOK),$(LAYOUT_VERSION) $(CTS_BUFFER_DISTANCE) $(REPAIR_CONSTANT_NETS))
 
 $(BUILD)/cts/done: $(BUILD)/cts/inputs.sha
 	CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT) -log $(BUILD)/cts/cts.log flow/cts.tcl
@@ -230,7 +236,7 @@ $(BUILD)/cts/done: $(BUILD)/cts/inputs.sha
 route: $(BUILD)/route/done
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/done FORCE
-	$(call stamp,$(BUILD)/cts/done $(CONSTRAINTS) flow/route.tcl $(LATE_FLOW) $(CLOCK_TRUNK_HOOK) $(ROUTED_REPAIR_HOOK),$(LAYOUT_VERSION) $(ROUTE_SETUP_OPTIONS))
+	$(call stamp,$(BUILD)/cts/done $(CONSTRAINTS) flow/route.tcl $(LATE_FLOW) $(CLOCK_TRUNK_HOOK) $(ROUTED_REPAIR_HOOK),$(LAYOUT_VERSION) $(ROUTE_SETUP_OPTIONS) $(REPAIR_CONSTANT_NETS))
 
 $(BUILD)/route/done: $(BUILD)/route/inputs.sha
 	CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) ROUTE_SETUP_OPTIONS='$(ROUTE_SETUP_OPTIONS)' \
@@ -658,6 +664,8 @@ endif
 # build/r8 at a core period of 1000 ps. Each target NAME-r8 runs NAME there.
 BUILD_R8 = $(BUILD)/r8
 R8_SETTINGS = ROWS=8 DESIGN=design_r8.json CORE_PERIOD_PS=1000 BUILD=$(BUILD_R8) CTS_BUFFER_DISTANCE=80 \
+	PLANNED_FANOUT="u_epoch_control.threshold* u_bucket_scan.threshold_minus_one* u_bucket_scan.threshold_zero*" \
+	REPAIR_CONSTANT_NETS=1 \
 	SIGNOFF_CONFIG=signoff/sketch_engine_r8.toml VIEW_COMMITTED=views/r8 ECO_CHANGES=flow/eco_changes_r8.txt \
 	FLOORPLAN_CHECK="--rows 8 --limits signoff/sketch_engine_r8.limits.toml"
 R8_TARGETS = synth floorplan place cts route eco final endpoints causes hold-eco equivalence layout-checks \

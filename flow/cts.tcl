@@ -360,7 +360,7 @@ report_clock_tree_figures "after the tree"
 
 # Repair limits and setup
 count_limits "limit repair"
-repair_design
+repair_limits
 set cell_count [count_cells $cell_count "limit repair"]
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 # Setup repair sizes and rebuilds logic but buffers no nets. With buffering,
@@ -380,7 +380,7 @@ set cell_count [count_cells $cell_count "hold repair"]
 
 # Mend slew left by setup repair
 count_limits "second limit repair"
-repair_design
+repair_limits
 set cell_count [count_cells $cell_count "second limit repair"]
 
 # Legalize

@@ -23,3 +23,19 @@ proc define_modes {func_sdc shift_sdc} {
   set_propagated_clock [all_clocks]
   set_mode func
 }
+
+# Repair slew, load and fanout with the test pins free
+# scan_en and test_mode are constant in both modes, so the timer gives the
+# nets behind them no slew and the repair passes them by, while sign-off
+# judges them. REPAIR_CONSTANT_NETS frees the two pins in the current mode for
+# the repair alone.
+proc repair_limits {args} {
+  set free [expr {[info exists ::env(REPAIR_CONSTANT_NETS)] && $::env(REPAIR_CONSTANT_NETS)}]
+  if {$free} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  repair_design {*}$args
+  if {$free} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
+}

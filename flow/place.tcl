@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/planned_trees.tcl
+source $flow_dir/modes.tcl
 
 read_db $results_dir/2_scan.odb
 set block [ord::get_db_block]
@@ -99,6 +100,80 @@ set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0 -random_seed $seed
 set cell_count [count_cells $cell_count "global placement"]
 
+# Plan the trees of wide register fan-outs
+# PLANNED_FANOUT names registers whose outputs reach loads across the core.
+# Left to the slew repair, each threshold bit of the eight-row layout, with
+# 70 loads over 150 um, got strings of up to seven buffers in series, 530 ps
+# ahead of the compares (run 40).
+set fanout_patterns [expr {[info exists ::env(PLANNED_FANOUT)] ? $::env(PLANNED_FANOUT) : ""}]
+set fanout_roots {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set matched [llength [lmap pattern $fanout_patterns {
+    expr {[string match $pattern $name] ? $pattern : [continue]}
+  }]]
+  if {!$matched || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set queue [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set pins [lmap load [$net getITerms] {
+      expr {[$load isInputSignal] ? $load : [continue]}
+    }]
+    if {[llength $pins] > 16} {
+      build_planned_tree $net $pins fanout_tree 12 40 4 50 1 1 BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+      lappend fanout_roots $net
+      continue
+    }
+
+    # Follow the inverter that the scan flop's inverted output leaves
+    foreach pin $pins {
+      set load [$pin getInst]
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      }
+    }
+  }
+}
+if {[llength $fanout_patterns] > 0 && [llength $fanout_roots] == 0} {
+  error "place: PLANNED_FANOUT matches no register with more than 16 loads"
+}
+
+# Place again around the planned trees
+# The first placement drew the compares and the decrement toward the
+# unbuffered fan-out, so they sat far from their own inputs.
+if {[llength $fanout_roots] > 0} {
+  global_placement -incremental -timing_driven -routability_driven -density $density \
+    -keep_resize_below_overflow 0 -random_seed $seed
+}
+
+# Put each tree buffer back at the middle of its loads, leaves first
+# The placement above spread the buffers, whose nets then broke the slew
+# limit after routing, since the trees are kept from repair. The register
+# and the inverter after it go beside the root, because where the placer left
+# them they drove the root through strings of slew buffers.
+foreach net $fanout_roots {
+  set root [[lindex [lmap load [$net getITerms] {
+    expr {[$load isInputSignal] ? $load : [continue]}
+  }] 0] getInst]
+  center_planned_tree $root fanout_tree_
+  lassign [$root getLocation] root_x root_y
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL"} {
+    set cell [$driver getInst]
+    $cell setLocation $root_x $root_y
+    if {[[$cell getMaster] isSequential]} {
+      break
+    }
+    set driver [[[$cell findITerm A] getNet] getFirstOutput]
+  }
+}
+set cell_count [count_cells $cell_count "planned fan-out trees"]
+
 # Place the spare cells
 source $flow_dir/spares.tcl
 set cell_count [count_cells $cell_count "spare cells"]
@@ -160,7 +235,7 @@ set cell_count [count_cells $cell_count "planned trees"]
 # Repair slew, load and fanout
 estimate_parasitics -placement
 count_limits "limit repair"
-repair_design
+repair_limits
 set cell_count [count_cells $cell_count "limit repair"]
 
 # Legalize
@@ -173,7 +248,7 @@ foreach guide $guides {
 # Repair what legalization moved past the limits
 estimate_parasitics -placement
 count_limits "second limit repair"
-repair_design
+repair_limits
 set cell_count [count_cells $cell_count "second limit repair"]
 detailed_placement
 check_placement

@@ -71,31 +71,76 @@ proc drive_groups {groups master prefix} {
   return $inputs
 }
 
+# Move a planned tree's buffers to the middle of their loads, leaves first
+# Buffers below the given one are found by their name prefix.
+proc center_planned_tree {buffer prefix} {
+  set net [[$buffer findITerm Y] getNet]
+  set loads [lmap load [$net getITerms] {
+    expr {[$load isInputSignal] ? $load : [continue]}
+  }]
+  foreach load $loads {
+    if {[string match ${prefix}* [[$load getInst] getName]]} {
+      center_planned_tree [$load getInst] $prefix
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$buffer getMaster]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+}
+
 # Build a tree from a net to the given load pins
 # Leaves hold up to $leaf_size pins within $leaf_reach um, and each level above
 # drives up to $branch buffers within $branch_reach um, until the net itself
-# drives no more than $branch of them. Buffers and nets are dont_touch, so that
-# later repairs leave the tree as planned.
-proc build_planned_tree {net pins prefix leaf_size leaf_reach branch branch_reach} {
+# drives no more than $branch of them. With $root set, the reach doubles at
+# each level above the first, so that the levels close in however far the
+# loads spread, and the top halves them by place until one buffer drives the
+# tree, so that no net runs from the middle to every corner. Buffers and nets are dont_touch, so that later repairs leave the
+# tree as planned, unless $keep is 0.
+proc build_planned_tree {net pins prefix leaf_size leaf_reach branch branch_reach {root 0} {keep 1}
+    {leaf_cell BUFx12f_ASAP7_75t_L} {branch_cell BUFx16f_ASAP7_75t_L}} {
   set db [ord::get_db]
-  set leaf_master [$db findMaster BUFx12f_ASAP7_75t_L]
-  set branch_master [$db findMaster BUFx16f_ASAP7_75t_L]
+  set leaf_master [$db findMaster $leaf_cell]
+  set branch_master [$db findMaster $branch_cell]
   set ::planned_tree_buffers {}
   set level 0
   set loads [drive_groups [split_by_place $pins $leaf_size $leaf_reach] $leaf_master ${prefix}_leaf]
   set leaves [llength $loads]
   set buffers $leaves
+  set reach $branch_reach
   while {[llength $loads] > $branch} {
     incr level
-    set loads [drive_groups [split_by_place $loads $branch $branch_reach] $branch_master ${prefix}_level${level}]
+    set loads [drive_groups [split_by_place $loads $branch $reach] $branch_master ${prefix}_level${level}]
+    incr buffers [llength $loads]
+    if {$root} {
+      set reach [expr {2 * $reach}]
+    }
+  }
+  while {$root && [llength $loads] > 1} {
+    incr level
+    set groups [list $loads]
+    if {[llength $loads] > 2} {
+      set groups [split_by_place $loads [expr {([llength $loads] + 1) / 2}] 1e9]
+    }
+    set loads [drive_groups $groups $branch_master ${prefix}_root]
     incr buffers [llength $loads]
   }
   foreach pin $loads {
     $pin connect $net
   }
   foreach buffer $::planned_tree_buffers {
-    $buffer setDoNotTouch 1
-    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    $buffer setDoNotTouch $keep
+    [[$buffer findITerm Y] getNet] setDoNotTouch $keep
   }
   puts [format "planned tree %s: %d pins, %d leaves, %d buffers, %d levels above the leaves" \
     $prefix [llength $pins] $leaves $buffers $level]

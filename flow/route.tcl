@@ -89,7 +89,7 @@ puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_befor
 # of the constant scan_en and its clock gate branch (run 31), which repair
 # had left with the smallest cells. A 15% margin mended them for a few cells.
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin 15
+repair_limits -slew_margin 15
 puts "route: slew repair with a margin added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 check_placement
