@@ -359,6 +359,25 @@ to 14 built the same layout byte for byte.
      - 0
      - 0
      - 11,765
+   * - 41
+     - 2.1 RTL, eight rows and six
+     - bench at seeds 1 to 8 in three configurations
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 42
+     - 2.1 RTL, eight rows and six
+     - coverage and mutants of both configurations, make ci
+     -
+     -
+     -
+     -
+     -
+     -
+
 The records are:
 
 * `Run 1, first synthesis and the row count <01_first_synthesis.rst>`_
@@ -381,3 +400,4 @@ The records are:
 * `Run 34, the bench at eight rows <18_eight_row_bench.rst>`_
 * `Run 35, synthesis at eight rows by unit <19_eight_row_synthesis.rst>`_
 * `Runs 36 to 40, the eight-row layout and its outline <20_eight_row_layout.rst>`_
+* `Runs 41 and 42, the overrun run and row 4's entry 15 at eight rows <21_overrun_and_mutant.rst>`_
