@@ -188,6 +188,10 @@ Both counter saturation runs, both proofs of the placed netlists and both
 early sign-off runs passed. The derivative's side ended last, with its early
 sign-off taking 245 s.
 
+The same run at commit ``b9597c5``, which adds the planned threshold trees
+and the repair of the test pins' nets to the derivative's placement, passed
+in 975 s (16 min 15 s).
+
 Not run
 -------
 
