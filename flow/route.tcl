@@ -148,5 +148,6 @@ write_def $results_dir/5_route.def
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results_dir/5_route.spef
 read_spef $results_dir/5_route.spef
+report_limits_free route
 report_clock_tree_figures "after routing"
 report_timing_figures

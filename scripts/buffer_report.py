@@ -23,7 +23,7 @@ ORIGINS = [
     ("repair of limits", re.compile(r"^load_[a-z]+\d+$")),
     ("logic rebuilt by setup repair", re.compile(r"^remap\d+$")),
     ("input port buffers", re.compile(r"^input\d+$")),
-    ("planned trees", re.compile(r"^((scan_en|scan_en_gate|test_mode|core_reset)_tree_|scan_en_gate_buffer\d*$)")),
+    ("planned trees", re.compile(r"^((scan_en|scan_en_gate|test_mode|core_reset|fanout)_tree_|scan_en_gate_buffer\d*$)")),
     ("clock trees", re.compile(r"^(clkbuf_|sram_clock_buffer_|clk_port_buffer|ring_clk_port_buffer)")),
     ("spare cells", re.compile(r"^spare_")),
     ("taps and end caps", re.compile(r"^(TAP_|PHY_)")),
