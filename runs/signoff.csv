@@ -44,16 +44,18 @@ sketch_engine-release_1_1,setup_slack_ns,0.045639
 sketch_engine-release_1_1,synth_cells,49508
 sketch_engine-release_1_1,timed_endpoints,55051
 sketch_engine-release_1_1,wire_length_um,471860
-sketch_engine_r8,cell_area_um2,11765.2
+sketch_engine_r8,bench_headers_per_kcycle,500.4
+sketch_engine_r8,cell_area_um2,12061.6
 sketch_engine_r8,core_area_um2,68961.3
 sketch_engine_r8,die_area_um2,70123.9
+sketch_engine_r8,die_aspect,0.668668
 sketch_engine_r8,excepted_endpoints,10284
 sketch_engine_r8,exceptions,12
-sketch_engine_r8,hold_slack_ns,0.006284
+sketch_engine_r8,hold_slack_ns,0.006568
 sketch_engine_r8,max_delays_ns,11
 sketch_engine_r8,period_ns,1
-sketch_engine_r8,power_mw,92.6632
-sketch_engine_r8,setup_slack_ns,0.025089
+sketch_engine_r8,power_mw,92.5497
+sketch_engine_r8,setup_slack_ns,0.041097
 sketch_engine_r8,synth_cells,62532
 sketch_engine_r8,timed_endpoints,68651
-sketch_engine_r8,wire_length_um,508271
+sketch_engine_r8,wire_length_um,530795
