@@ -740,6 +740,37 @@ covers it.
        with 1 to 10 draws at eight rows, the bound seen failing with 40
        keys at eight rows (run 41), and the derivative's coverage and
        mutants (run 42)
+   * - J-7
+     - At placement each threshold bit reaches about 70 gate inputs of the
+       32 heavy tests and the point query, in four clusters over both
+       channels, 150 x 100 um apart. The slew repair strings up to seven
+       buffers in series on it, so the bucket scan reads -456.9 ps before
+       setup repair (run 40), and only the clock tree stage's sizing meets
+       it.
+     - medium
+     - Each bit of the threshold and its decrement gets a planned tree at
+       placement, halved by place at the top so that no net runs from the
+       middle to every corner, with the register beside its root. The
+       placer runs again around the trees, and the tree buffers go back to
+       the middle of their loads. The head keeps its release 2.1 layout.
+     - the bucket scan at -186.7 ps at placement, the threshold's path into
+       the point query at -8.7 ps, no pin over the slew limit after routing
+       (run 43); sign-off's slack and electrical groups (run 44)
+   * - J-8
+     - ``test_mode`` is constant in both modes, so the timer gives the nets
+       behind it no slew and the repairs pass them by. An ``INVx1`` behind
+       the ``test_mode`` tree drove the inverted ``test_mode`` 112 um to the
+       reset bypass at 264 ps (run 39), and the ECO list sized that one
+       generated instance, which a new synthesis can rename.
+     - medium
+     - Every limit repair of the derivative frees ``scan_en`` and
+       ``test_mode`` in the functional mode while it runs, and the routing
+       stage counts the pins over the limits with the pins free on the
+       router's extraction. The ECO list is empty.
+     - 0 pins over the limits with the test pins free at the end of the
+       routing stage, the ``test_mode`` port net mended from 200.7 ps and
+       the clock gates' scan enable branch from 515.4 ps (run 43);
+       sign-off's electrical group in both modes (run 44)
 
 The review also noted that the point query already takes its minimum over
 eight rows, that the hash masks and the key broadcast cross the first pair
@@ -748,3 +779,80 @@ is release 1.0's 9,522 um2 at 1.0 GHz, that the record check needs the
 derivative's own rows, that the saturation scenario fixed six rows, and that
 the integration notes must state the turned outline. Each is answered in the
 specification, the run records of runs 34 to 40 or the integration notes.
+
+Review of the closure layout change
+===================================
+
+The layout change of release 3.0 (the threshold's planned trees and the
+limit repairs with the test pins free, findings J-7 and J-8) was reviewed
+against the customer's requirements and the change itself, on the layout of
+trial H. Each finding was shown by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - The repair on extracted wires at the end of the routing stage keeps
+       the case analysis, and its recovery step can downsize a cell on a
+       constant net, which then looks met. Nothing in the flow would see it
+       before sign-off.
+     - medium
+     - The routing stage counts the pins over the limits with the test
+       pins free on the router's extraction after that repair, and prints
+       the count. Sign-off's electrical group is the gate.
+     - ``route: pins over the limits with the test pins free: 0 slew``
+       (run 44); sign-off's electrical group (run 44)
+   * - L-2
+     - In 21 of the 41 bits the register beside the root still drives the
+       root through a slew buffer, because its output net keeps its other
+       loads (the scan input of the next flop in the first chain order, the
+       decrement, the enable feedback), which now lie away from it. It costs
+       about 50 ps at placement.
+     - medium
+     - Not fixed. The scan chains are stitched again by place at the clock
+       tree stage, and that stage's setup repair removes such buffers.
+     - the bucket scan at +9.1 ps after the clock tree stage (run 43)
+   * - L-3
+     - The reverse hash reads -256.2 ps at placement in trial H against
+       -185.8 ps in the same placement without the trees. The second
+       placement moves its 20-gate lane test.
+     - medium
+     - Not fixed. The reverse hash moved between -154.6 and -260.5 ps over
+       the trials, and it is met after the clock tree stage's sizing.
+       Timing at placement stays listed as open with its best figures.
+     - placement trials A to H and the placement without trees (run 43)
+   * - L-4
+     - The 41 trees hold 1,190 buffers for 2,558 inputs, against 410 slew
+       buffers on the same nets in run 40, because leaves of 40 um reach
+       over the spread hold about 3.5 inputs each.
+     - low
+     - Kept. Routed utilization stays inside the 50 to 54% band.
+     - the utilization check (run 44)
+   * - L-5
+     - The committed views of the derivative are run 40's, so sign-off's
+       rebuilt group fails on the new layout.
+     - medium
+     - The views are written again from the closing layout and committed.
+     - sign-off's rebuilt group (run 44)
+   * - L-6
+     - With ``REPAIR_SCAN_FREE`` set for a trial, the limit repair put both
+       pins back at 0, so the setup and hold repairs that follow ran with
+       the case analysis the trial meant to lift.
+     - low
+     - The limit repair leaves the pins alone when the trial has freed
+       them.
+     - read in flow/modes.tcl; no trial was run
+   * - L-7
+     - The walk from a register stops at the first net with more than 16
+       loads, so an inverter on that net with a wide fan-out of its own
+       would get no tree.
+     - low
+     - Not fixed. Each of the 41 registers has exactly one wide net.
+     - the 41 trees in the placement log (run 43)
+

@@ -90,14 +90,14 @@ written and compared as described below.
 Eight-row derivative
 ====================
 
-The eight-row derivative (release 3.0, in progress) is the same engine with
-eight row SRAMs, for pipes that want no false reports at the same line rate.
-It runs at the 1.0 GHz grade and has the ports, registers, budgets, grade,
-pin edges, keep-out and metal use of the head. Its outline is turned against
-the head's: the head is a tall block (194.1 x 290.0 um die) and the
-derivative a wide one, so plan its place in the pipe for a block about
-324 um wide and 217 um tall. The macros stand in four columns of two, with
-the decode logic between the two pairs of columns.
+The eight-row derivative (release 3.0) is the same engine with eight row
+SRAMs, for pipes that want no false reports at the same line rate. It runs
+at the 1.0 GHz grade and has the ports, registers, budgets, grade, pin
+edges, keep-out and metal use of the head. Its outline is turned against the
+head's: the head is a tall block (194.1 x 290.0 um die) and the derivative a
+wide one, so plan its place in the pipe for a block 323.8 um wide and
+216.5 um tall. The macros stand in four columns of two, with the decode
+logic between the two pairs of columns.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ the decode logic between the two pairs of columns.
 
    * - Figure
      - Head (release 2.1)
-     - Derivative
+     - Derivative (release 3.0)
    * - die, width by height
      - 194.1 x 290.0 um
      - 323.8 x 216.5 um
@@ -121,17 +121,66 @@ the decode logic between the two pairs of columns.
    * - stated SRAM power
      - 40 mW
      - 52 mW
+   * - power in the workload run, TT
+     - 79.0 mW
+     - 92.5 mW
+   * - static IR drop, VDD, at the stated SRAM power
+     - 0.70%
+     - 0.61% (4.3 mV)
+   * - views
+     - views/head
+     - views/r8
 
-The derivative's pins keep their edges. In its layouts on the fixed outline
-(runs 38 and 40) the header pins lie at y 54.2 to 57.2 um on the west edge,
-the report pins at y 66.5 to 89.0 um on the east edge, ``clk`` at x 161.9 um
-on the south edge, the ring, reset and test pins at x 145.3 to 157.2 um,
-``scan_out`` at x 158.3 to 168.0 um and ``scan_in`` near both south corners.
-The pins move along their edges from one layout to the next, so take their
-positions from the LEF of the release. views/r8 holds the views of run 40,
-checked by ``make handoff-r8`` and against sign-off's scan port figures, for
-planning only. That layout is not signed off, and the views of the release
-will replace them.
+The derivative's pins keep the head's edges. In release 3.0 (run 44) the
+header pins lie at y 54.2 to 57.2 um on the west edge, the report pins at
+y 66.5 to 89.0 um on the east edge, ``clk`` at x 161.9 um on the south edge,
+the ring, reset and test pins at x 145.3 to 157.2 um, ``scan_out`` at
+x 158.3 to 168.0 um and ``scan_in`` near both south corners. Take the exact
+positions from views/r8/sketch_engine.lef. views/r8 holds the release's
+views, written and checked by ``make handoff-r8`` and compared with
+sign-off's scan port figures. The GDS, netlists and SPEF are built by
+``make release-r8`` and are not committed.
+
+The clock arrival at the derivative's registers in the functional mode, from
+the own clock check of run 44 on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 21 9 15 21 9
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` range
+     - Skew
+     - ``ring_clk`` mean
+     - ``ring_clk`` range
+     - Skew
+   * - SS
+     - 343.5 ps
+     - 330.4 to 359.3 ps
+     - 28.9 ps
+     - 265.9 ps
+     - 262.5 to 267.5 ps
+     - 5.0 ps
+   * - TT
+     - 254.8 ps
+     - 244.4 to 267.4 ps
+     - 23.0 ps
+     - 200.5 ps
+     - 198.1 to 202.8 ps
+     - 4.7 ps
+   * - FF
+     - 204.6 ps
+     - 195.7 to 215.4 ps
+     - 19.8 ps
+     - 163.6 ps
+     - 161.1 to 166.3 ps
+     - 5.2 ps
+
+The SRAM clock pins are tapped 34 to 50 ps ahead of the register mean at
+SS. The worst clock transition was 49.3 ps, at an SRAM clock tap at SS. The
+16 chains hold 534 to 1,066 flops. Everything else in this guide holds for
+the derivative with its own figures in the release notes.
 
 
 Hand-off views

@@ -2,6 +2,240 @@
 Release notes
 =============
 
+Release 3.0
+===========
+
+Release 3.0 of ``sketch_engine`` is the eight-row derivative
+(``sketch_engine_r8``): the head's RTL with ``SKETCH_ROWS`` 8, ten SRAM
+macros, at the 1.0 GHz grade, on a wide outline of its own. It is meant for
+pipes that want no false reports at the head's line rate. Ports, registers,
+port budgets, grade, modes, the 16 scan chains, pin edges, keep-out and
+metal use are the head's, and ``STATUS`` gives the row count (0x00080000).
+The head is release 2.1, unchanged.
+
+What changed
+------------
+
+* The top takes ``ROWS`` from the define ``SKETCH_ROWS``, 6 where it is
+  absent. design_r8.json sets it for synthesis, the simulations and the
+  equivalence reference. No other RTL changed.
+* The outline is 323.838 x 216.54 um (70,124 um2, height over width 0.669).
+  Four columns of two row SRAMs stand in two pairs around their channels,
+  the list SRAM in the decode strip between the pairs and the report SRAM in
+  the east strip under the keep-out. The die area and aspect are goals of
+  the derivative's sign-off limits.
+* Each bit of the threshold and of its decrement gets a planned buffer tree
+  at placement, with its register beside the root. The placer runs again
+  around the trees, and the tree buffers go back to the middle of their
+  loads. The slew repair had strung up to seven buffers in series on each
+  bit (runs 40 and 43).
+* The limit repairs free ``scan_en`` and ``test_mode`` while they run, so the
+  nets behind the constant test pins are repaired like the rest, and the
+  routing stage reports what is left over the limits with the pins free.
+  The derivative's ECO list is empty.
+* The clock tree bounds the wire between its cells to 80 um.
+* The testbench's decode run sizes its margin and epoch by the row count
+  and its own traffic, and ends with a decode in which entry 15 of row 4
+  alone agrees with a key that must not be reported. The overrun run draws
+  4 x (16 - ROWS) keys and fails after 100 draws without a slow list.
+  ``make ci`` runs the bench, coverage and mutants of both configurations
+  side by side.
+
+The head's settings are unchanged, and its synthesized netlist, placed DEF
+and final DEF at the release commit are those of release 2.1 byte for byte.
+
+Building release 3.0
+--------------------
+
+Check out commit ``7dbcf62`` in a clean clone, make ``build`` an empty
+folder, and run ``make release-r8``. It runs the derivative's flow to GDS in
+build/r8, writes and checks the hand-off views, runs the sign-off command on
+signoff/sketch_engine_r8.toml with the release bars, then the project's own
+checks, and writes the manifest with the verdict on that GDS.
+
+Cells by class
+--------------
+
+Placed cells without taps, end caps and fill in run 44, by the names that
+the layout stages give the cells they add (``scripts/buffer_report.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cells
+     - Release 3.0 (run 44)
+     - Release 2.1 (run 32)
+   * - synthesized, without the SRAMs
+     - 61,913
+     - 49,343
+   * - setup repair buffers
+     - 2,598
+     - 1,955
+   * - slew and load repair buffers
+     - 3,589
+     - 2,927
+   * - hold cells
+     - 3,414
+     - 2,218
+   * - planned trees (1,190 of them the threshold's in 3.0)
+     - 1,911
+     - 695
+   * - clock tree cells
+     - 1,046
+     - 805
+   * - logic rebuilt by setup repair
+     - 1,038
+     - 503
+   * - spare cells and input port buffers
+     - 684
+     - 657
+   * - total
+     - 76,193
+     - 59,103
+
+Power in the workload run at 1.0 ns, at TT, from sign-off's power check and
+``scripts/power_split.py``. The SRAMs' figure is their views' own power and
+the 52 mW that the configuration states beside them (6 mW for each 256x256
+macro, 2 mW for each 256x64 one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - mW
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Release 2.1
+   * - SRAMs, views
+     - 26.96
+     - 0.31
+     - 1.29
+     - 28.57
+     - 27.19
+   * - SRAMs, stated
+     -
+     -
+     -
+     - 52.00
+     - 40.00
+   * - clock tree
+     - 1.47
+     - 2.38
+     - 0.00
+     - 3.86
+     - 3.64
+   * - the rest
+     - 7.27
+     - 0.74
+     - 0.11
+     - 8.12
+     - 8.19
+   * - total
+     - 35.71
+     - 3.44
+     - 1.40
+     - 92.55
+     - 79.02
+
+The static IR drop is 0.61% (4.3 mV) on VDD at the stated 52 mW of SRAM
+power. The SRAMs drew 80.6 mW in the workload run, 1.55 times that, which
+puts the drop at about 0.95% (an estimate that scales the drop with the
+SRAM power, as for the head).
+
+Figures of release 3.0
+----------------------
+
+The figures come from the recorded sign-off (run 44, ``sketch_engine_r8``
+in runs/signoff.csv) and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Limit
+   * - core period
+     - 1.0 ns
+     - 1.0 ns
+   * - setup slack, func, SS
+     - +41.1 ps, ``rpt_ready`` to the report queue
+     - 0
+   * - hold slack, worst of SS, TT and FF
+     - +6.6 ps at FF, ``hdr_key[9]`` (+29.4 ps at SS, +15.6 ps at TT)
+     - 0
+   * - shift setup slack, SS
+     - +4,588.7 ps
+     - 0
+   * - port-register skew on ``clk`` at SS
+     - 11.3 ps
+     - 50 ps
+   * - clock slew, worst tree pin (own check, SS, TT and FF, both modes)
+     - 49.3 ps at ``sram_clock_buffer_5/Y`` at SS
+     - 60 ps
+   * - clock insertion at SS, ``clk`` and ``ring_clk``
+     - 343.5 ps (skew 28.9 ps), 265.9 ps (skew 5.0 ps)
+     -
+   * - SLVT share of instances (own check)
+     - 4.2%
+     - 28%
+   * - static IR drop, VDD, at the stated SRAM power
+     - 0.61% (4.3 mV)
+     - 2%
+   * - power in the workload run
+     - 92.5 mW, 80.6 mW of it the SRAMs
+     -
+   * - die, area and height over width
+     - 323.838 x 216.54 um, 70,124 um2, 0.669
+     - 69,700 to 70,500 um2, 0.645 to 0.69
+   * - placed cells without taps, cell area, utilization
+     - 76,193, 12,062 um2, 52.3%
+     - 125,000; 50 to 54%
+   * - wire length
+     - 530,795 um
+     -
+   * - router violations, DRC violations
+     - 0, 0
+     - 0
+   * - throughput in the bench at 1.0 ns
+     - 500.4 headers per 1,000 cycles
+     - 480.7
+   * - bench
+     - 15 of 15 items, and every run at bench seeds 1 to 8 in run 41
+     - all
+   * - coverage, mutants
+     - 100% lines, 99.3% branches; 29 of 30 and 19 of 20
+     - 90%; 85% and 70%
+   * - gate-level runs
+     - 22 of 22
+     - all
+   * - counter saturation on the final netlist (own run)
+     - passes from X
+     -
+
+Known limitations of release 3.0
+--------------------------------
+
+* Eight rows give no false candidate in the model's budget lists but miss
+  more true keys when a full row drops list entries: 3 to 16 of 33 to 35
+  keys at eight rows, against 3 to 12 at six rows with 12 to 31 false
+  candidates (run 34).
+* Timing at placement stays over 5% of the period before setup repair in
+  the bucket scan (-186.7 ps), the reverse hash (-256.2 ps) and the point
+  query (-107.7 ps). The clock tree stage's sizing meets every class.
+* The threshold's 41 planned trees hold 1,190 buffers, against the 410 that
+  the slew repair used on the same nets, and the trees are kept from repair
+  after placement.
+* The gate-level saturation run was made from X only, with the SRAM words
+  unknown, in four states.
+* The derivative's bench runs take 36.3 s of the bench's 40 s budget.
+* The two mutants that cannot show at the ports survive, as in release 2.1.
+* The abstract obstructs M8 over the keep-out.
+
+
 Release 2.1
 ===========
 

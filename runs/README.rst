@@ -7,7 +7,7 @@ corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
 estimates. Runs 8 to 10, 20, 29 and 38 give the router's extraction after
 detailed routing, and runs 11 to 19, 21 to 24, 28, 30 to 33, 37 and 40
-sign-off's. Runs 34 to 40 are of the eight-row derivative at 1000 ps. Cell area is the standard-cell area without
+sign-off's, as do runs 44 and 45. Runs 34 to 45 are of the eight-row derivative at 1000 ps. Cell area is the standard-cell area without
 macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
 to 14 built the same layout byte for byte.
 
@@ -377,6 +377,24 @@ to 14 built the same layout byte for byte.
      -
      -
      -
+   * - 43
+     - 2.1 RTL, eight rows
+     - placement trials A to H, C, E, F and H routed
+     - -186.7 (H)
+     -
+     -
+     - 0
+     -
+     -
+   * - 44
+     - 2.1 RTL, eight rows
+     - sign-off, closing layout of release 3.0
+     - +41.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,062
 
 The records are:
 
@@ -401,3 +419,4 @@ The records are:
 * `Run 35, synthesis at eight rows by unit <19_eight_row_synthesis.rst>`_
 * `Runs 36 to 40, the eight-row layout and its outline <20_eight_row_layout.rst>`_
 * `Runs 41 and 42, the overrun run and row 4's entry 15 at eight rows <21_overrun_and_mutant.rst>`_
+* `Runs 43 to 45, the threshold's fan-out and the closing layout of release 3.0 <22_threshold_fanout.rst>`_
