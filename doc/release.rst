@@ -53,6 +53,14 @@ build/r8, writes and checks the hand-off views, runs the sign-off command on
 signoff/sketch_engine_r8.toml with the release bars, then the project's own
 checks, and writes the manifest with the verdict on that GDS.
 
+The release run (run 45, ``make release-r8 SIGNOFF_CORES=8``, 128 minutes)
+ended in SIGNOFF PASS with the release bars: 30 checks passed, frozen,
+antenna, levels and faults had nothing to judge, and the record check passed
+its 17 items against run 44's figures. Every own check passed, and so did the
+manifest with the comparison of the shift models with sign-off. Its final DEF
+is run 44's byte for byte, and the head's final DEF built in the same clone
+is release 2.1's. Release 3.0 is signed off at commit ``7dbcf62``.
+
 Cells by class
 --------------
 
@@ -149,7 +157,8 @@ Figures of release 3.0
 ----------------------
 
 The figures come from the recorded sign-off (run 44, ``sketch_engine_r8``
-in runs/signoff.csv) and its own checks.
+in runs/signoff.csv) and its own checks, and the release run (run 45)
+repeated them.
 
 .. list-table::
    :header-rows: 1

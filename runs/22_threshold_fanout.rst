@@ -73,7 +73,7 @@ the functional mode while they run. The first global route of run 44
 showed what that reaches: the ``test_mode`` port net at 200.7 ps and its
 three leaves at 207.8 ps, and the clock gates' scan enable branch at up to
 515.4 ps, none of which a repair had seen before. The routing stage's slew
-repair mended all of them (20 cells), and on the router's extraction the
+repair mended all of them (33 cells), and on the router's extraction the
 stage ends with::
 
    route: pins over the limits with the test pins free: 0 slew, 0 capacitance, 0 fanout
@@ -162,3 +162,37 @@ core, the die and the row count.
 
 Not run: the gate-level saturation bench from all ones and from random
 starts, and the saturation bench on the synthesized netlist.
+
+Run 45, the release run
+-----------------------
+
+Run 45 is ``make release-r8 SIGNOFF_CORES=8`` in a clean clone of commit
+``7dbcf62`` with an empty build folder, 128 minutes on 15 cores. It built the
+derivative from synthesis to GDS, wrote and checked the hand-off views, ran
+sign-off with the release bars, the own checks and the manifest:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS sketch_engine_r8: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The figures are run 44's, and so is the final DEF (SHA-256 ``f1f19ff7``),
+byte for byte. The own checks gave ``XPROP PASS``, ``SCAN PASS``, the floorplan
+and chain check all passed, and every clock slew, trunk, SLVT and utilization
+check passed with run 44's figures. The manifest reads "sign-off PASS on this
+GDS" and "shift models against sign-off pass", at a clean tree.
+
+In the same clone, ``make final`` built the head: its synthesized netlist
+(``5debf1c5``), placed DEF and final DEF (``76e051c6``) are those of release
+2.1's run 33 byte for byte.
+
+``make ci`` passed on a clean clone of ``2c2f456`` with an empty home in 18
+minutes 9 seconds, while run 45 used 8 of the cores.
+
+The counter saturation bench on the final netlist was not part of the
+release run. It passed on run 44's netlist, which run 45 repeats.

@@ -395,6 +395,15 @@ to 14 built the same layout byte for byte.
      - 0
      - 0
      - 12,062
+   * - 45
+     - 2.1 RTL, eight rows
+     - release run of release 3.0, clean clone
+     - +41.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,062
 
 The records are:
 
