@@ -23,8 +23,14 @@ export CTS_BUFFER_DISTANCE
 # Registers whose wide fan-out gets a planned tree at placement, and whether the
 # limit repairs also see the nets behind the constant test pins
 PLANNED_FANOUT ?=
-REPAIR_CONSTANT_NETS ?= 0
+REPAIR_CONSTANT_NETS ?= 1
 export PLANNED_FANOUT REPAIR_CONSTANT_NETS
+
+# Seed of the global placement
+# Other seeds give small legal changes of the placement, to judge a change over
+# several placements of one netlist.
+PLACE_SEED ?= 1
+export PLACE_SEED
 
 # Row count and design description
 # The head has six rows and defines nothing. A derivative sets ROWS and its own
@@ -98,7 +104,7 @@ $(BUILD)/floorplan/done: $(BUILD)/floorplan/inputs.sha
 place: $(BUILD)/place/done
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/done FORCE
-	$(call stamp,$(BUILD)/floorplan/done $(CONSTRAINTS) flow/scan_swap.tcl flow/place.tcl flow/planned_trees.tcl flow/modes.tcl flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION) $(PLANNED_FANOUT) $(REPAIR_CONSTANT_NETS))
+	$(call stamp,$(BUILD)/floorplan/done $(CONSTRAINTS) flow/scan_swap.tcl flow/place.tcl flow/planned_trees.tcl flow/modes.tcl flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION) $(PLANNED_FANOUT) $(REPAIR_CONSTANT_NETS) seed $(PLACE_SEED))
 
 $(BUILD)/place/done: $(BUILD)/place/inputs.sha
 	$(LAYOUT) -log $(BUILD)/place/scan_swap.log flow/scan_swap.tcl
@@ -665,7 +671,6 @@ endif
 BUILD_R8 = $(BUILD)/r8
 R8_SETTINGS = ROWS=8 DESIGN=design_r8.json CORE_PERIOD_PS=1000 BUILD=$(BUILD_R8) CTS_BUFFER_DISTANCE=80 \
 	PLANNED_FANOUT="u_epoch_control.threshold* u_bucket_scan.threshold_minus_one* u_bucket_scan.threshold_zero*" \
-	REPAIR_CONSTANT_NETS=1 \
 	SIGNOFF_CONFIG=signoff/sketch_engine_r8.toml VIEW_COMMITTED=views/r8 ECO_CHANGES=flow/eco_changes_r8.txt \
 	FLOORPLAN_CHECK="--rows 8 --limits signoff/sketch_engine_r8.limits.toml"
 R8_TARGETS = synth floorplan place cts route eco final endpoints causes hold-eco equivalence layout-checks \
