@@ -5,12 +5,14 @@ module bucket_scan #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  test_enable,
   input  logic                  scan_valid,
   input  logic [7:0]            scan_word,
   input  logic [ROWS-1:0][79:0] scan_last,
   input  logic [ROWS-1:0][79:0] scan_prior,
   input  logic                  list_enable,
   input  logic [19:0]           threshold,
+  input  logic                  copy_load,
   input  logic                  scan_start,
   output logic                  list_write,
   output logic [7:0]            list_address,
@@ -22,14 +24,16 @@ module bucket_scan #(
 );
 
   localparam int unsigned BUCKETS = 4 * ROWS;
+  localparam int unsigned COPIES = (BUCKETS + 7) / 8;
   localparam int unsigned DEPTH = 16;
   localparam int unsigned HOLD_LEVEL = 2;
 
   logic                       diff_valid;
   logic [7:0]                 diff_word;
   logic [BUCKETS-1:0][20:0]   diff;
-  logic [19:0]                threshold_minus_one;
-  logic                       threshold_zero;
+  logic [COPIES-1:0][19:0]    copy_threshold;
+  logic [COPIES-1:0][19:0]    copy_minus_one;
+  logic [COPIES-1:0]          copy_zero;
   logic [BUCKETS-1:0]         heavy;
   logic                       record_valid;
   logic [7:0]                 record_word;
@@ -71,19 +75,40 @@ module bucket_scan #(
     end
   end
 
-  // Prepare the limit for falls
-  always_ff @(posedge clk) begin
-    threshold_minus_one <= threshold - 20'd1;
-    threshold_zero <= threshold == 20'd0;
+  // Copy the threshold to each pair of rows
+  // A copy loads the cycle after epoch control takes a new threshold. The first word of
+  // a scan reaches the compares much later, so the copies are never stale there.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    logic        copy_clk;
+    logic [19:0] value;
+    logic [19:0] minus_one;
+    logic        zero;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (copy_load),
+      .test_enable (test_enable),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      value <= threshold;
+      minus_one <= threshold - 20'd1;
+      zero <= threshold == 20'd0;
+    end
+
+    assign copy_threshold[c] = value;
+    assign copy_minus_one[c] = minus_one;
+    assign copy_zero[c] = zero;
   end
 
   // Compare the magnitude with the threshold
   always_comb begin
     for (int k = 0; k < BUCKETS; k++) begin
       if (diff[k][20]) begin
-        heavy[k] = threshold_zero || ~diff[k][19:0] >= threshold_minus_one;
+        heavy[k] = copy_zero[k/8] || ~diff[k][19:0] >= copy_minus_one[k/8];
       end else begin
-        heavy[k] = diff[k][19:0] >= threshold;
+        heavy[k] = diff[k][19:0] >= copy_threshold[k/8];
       end
     end
   end

@@ -34,6 +34,7 @@ module epoch_control
   output logic list_enable,
   output logic scan_start,
   output logic [19:0] threshold,
+  output logic copy_load,
   input  logic scan_hold,
   input  logic list_overflow,
   input  logic list_busy,
@@ -257,6 +258,18 @@ module epoch_control
       threshold <= committed_threshold;
     end else if (sweep_finish) begin
       threshold <= committed_threshold;
+    end
+  end
+
+  // Load the threshold copies a cycle later
+  // The copies sit among the heavy tests and load on this register alone, so that their
+  // clock gate enables come from a flop and not from the close logic. Reset holds it set,
+  // so the copies take the reset threshold too.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy_load <= 1'b1;
+    end else begin
+      copy_load <= close_now | sweep_finish;
     end
   end
 

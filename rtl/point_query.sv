@@ -5,12 +5,14 @@ module point_query #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  test_enable,
   input  logic                  issue_valid,
   input  logic [31:0]           issue_key,
   input  logic [ROWS-1:0]       query_valid,
   input  logic [ROWS-1:0][19:0] query_last,
   input  logic [ROWS-1:0][19:0] query_prior,
   input  logic [19:0]           threshold,
+  input  logic                  copy_load,
   input  logic [10:0]           closed_epoch,
   output logic                  report_valid,
   output logic [63:0]           report_data,
@@ -43,8 +45,10 @@ module point_query #(
   logic                   change_valid;
   logic [31:0]            change_key;
   logic [20:0]            change;
-  logic [19:0]            threshold_minus_one;
-  logic                   threshold_zero;
+  logic                   copy_clk;
+  logic [19:0]            copy_threshold;
+  logic [19:0]            copy_minus_one;
+  logic                   copy_zero;
   logic                   heavy;
 
   function automatic logic [19:0] minimum(input logic [19:0] a, input logic [19:0] b);
@@ -143,17 +147,28 @@ module point_query #(
     change <= {1'b0, min_last} - {1'b0, min_prior};
   end
 
-  // Confirm the magnitude against the threshold
-  always_ff @(posedge clk) begin
-    threshold_minus_one <= threshold - 20'd1;
-    threshold_zero <= threshold == 20'd0;
+  // Copy the threshold
+  // The copy loads the cycle after epoch control takes a new threshold. No query is in
+  // flight then, because a close waits for the queries to drain and a sweep outlasts them.
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_load),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_threshold <= threshold;
+    copy_minus_one <= threshold - 20'd1;
+    copy_zero <= threshold == 20'd0;
   end
 
+  // Confirm the magnitude against the threshold
   always_comb begin
     if (change[20]) begin
-      heavy = threshold_zero || ~change[19:0] >= threshold_minus_one;
+      heavy = copy_zero || ~change[19:0] >= copy_minus_one;
     end else begin
-      heavy = change[19:0] >= threshold;
+      heavy = change[19:0] >= copy_threshold;
     end
   end
 

@@ -107,6 +107,7 @@ module sketch_engine
   logic list_enable;
   logic scan_start;
   logic [COUNT_BITS-1:0] threshold;
+  logic copy_load;
   logic scan_hold;
   logic [ROWS-1:0][5:0] list_count;
   logic list_overflow;
@@ -251,6 +252,7 @@ module sketch_engine
     .list_enable(list_enable),
     .scan_start(scan_start),
     .threshold(threshold),
+    .copy_load(copy_load),
     .scan_hold(scan_hold),
     .list_overflow(list_overflow),
     .list_busy(list_busy),
@@ -392,12 +394,14 @@ module sketch_engine
   ) u_bucket_scan (
     .clk(clk),
     .reset(core_reset),
+    .test_enable(scan_en),
     .scan_valid(row_scan_valid[0]),
     .scan_word(row_scan_word[0]),
     .scan_last(scan_last),
     .scan_prior(scan_prior),
     .list_enable(list_enable),
     .threshold(threshold),
+    .copy_load(copy_load),
     .scan_start(scan_start),
     .list_write(list_write),
     .list_address(list_write_address),
@@ -464,12 +468,14 @@ module sketch_engine
   ) u_point_query (
     .clk(clk),
     .reset(core_reset),
+    .test_enable(scan_en),
     .issue_valid(issue_valid),
     .issue_key(issue_key),
     .query_valid(query_valid),
     .query_last(query_last),
     .query_prior(query_prior),
     .threshold(threshold),
+    .copy_load(copy_load),
     .closed_epoch(closed_epoch),
     .report_valid(report_valid),
     .report_data(report_data),
