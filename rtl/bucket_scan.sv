@@ -35,6 +35,9 @@ module bucket_scan #(
   logic [COPIES-1:0][19:0]    copy_minus_one;
   logic [COPIES-1:0]          copy_zero;
   logic [BUCKETS-1:0]         heavy;
+  logic                       flag_valid;
+  logic [7:0]                 flag_word;
+  logic [BUCKETS-1:0]         flag_heavy;
   logic                       record_valid;
   logic [7:0]                 record_word;
   logic [BUCKETS-1:0]         record_heavy;
@@ -115,12 +118,23 @@ module bucket_scan #(
 
   always_ff @(posedge clk) begin
     if (reset || scan_start) begin
+      flag_valid <= 1'b0;
+    end else begin
+      flag_valid <= diff_valid;
+    end
+    flag_word <= diff_word;
+    flag_heavy <= heavy;
+  end
+
+  // Keep words with a heavy bucket
+  always_ff @(posedge clk) begin
+    if (reset || scan_start) begin
       record_valid <= 1'b0;
     end else begin
-      record_valid <= diff_valid && (|heavy);
+      record_valid <= flag_valid && (|flag_heavy);
     end
-    record_word <= diff_word;
-    record_heavy <= heavy;
+    record_word <= flag_word;
+    record_heavy <= flag_heavy;
   end
 
   // Queue words that hold heavy buckets
@@ -237,6 +251,6 @@ module bucket_scan #(
     end
   end
 
-  assign busy = diff_valid || record_valid || fill != 5'd0 || cur_valid || list_write || list_overflow;
+  assign busy = diff_valid || flag_valid || record_valid || fill != 5'd0 || cur_valid || list_write || list_overflow;
 
 endmodule
