@@ -24,7 +24,7 @@ module bucket_scan #(
 );
 
   localparam int unsigned BUCKETS = 4 * ROWS;
-  localparam int unsigned COPIES = (BUCKETS + 7) / 8;
+  localparam int unsigned COPIES = (ROWS == 8) ? 4 : (ROWS == 6) ? 3 : (ROWS + 1) / 2;
   localparam int unsigned DEPTH = 16;
   localparam int unsigned HOLD_LEVEL = 2;
 
@@ -78,7 +78,20 @@ module bucket_scan #(
     end
   end
 
-  // Copy the threshold to each pair of rows
+  // Group the rows as the floorplan stands them
+  // Rows at one height beside one channel share a copy, so that each copy sits among its
+  // compares: 0 and 3, 1 and 4, 2 and 5 at six rows, and 0 and 2, 1 and 3, 4 and 6, 5 and 7
+  // at eight.
+  function automatic int unsigned copy_of_row(input int unsigned row);
+    if (ROWS == 8) begin
+      return 2 * (row / 4) + row % 2;
+    end else if (ROWS == 6) begin
+      return row % 3;
+    end
+    return row / 2;
+  endfunction
+
+  // Copy the threshold to each group of rows
   // A copy loads the cycle after epoch control takes a new threshold. The first word of
   // a scan reaches the compares much later, so the copies are never stale there.
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
@@ -109,9 +122,9 @@ module bucket_scan #(
   always_comb begin
     for (int k = 0; k < BUCKETS; k++) begin
       if (diff[k][20]) begin
-        heavy[k] = copy_zero[k/8] || ~diff[k][19:0] >= copy_minus_one[k/8];
+        heavy[k] = copy_zero[copy_of_row(k / 4)] || ~diff[k][19:0] >= copy_minus_one[copy_of_row(k / 4)];
       end else begin
-        heavy[k] = diff[k][19:0] >= copy_threshold[k/8];
+        heavy[k] = diff[k][19:0] >= copy_threshold[copy_of_row(k / 4)];
       end
     end
   end
