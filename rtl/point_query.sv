@@ -41,7 +41,7 @@ module point_query #(
   logic [1:0][19:0]       pair_prior;
   logic                   last_second;
   logic                   prior_second;
-  logic [1:0][1:0][20:0]  difference;
+  (* keep *) logic [1:0][1:0][20:0] difference;
 
   logic                   change_valid;
   logic [31:0]            change_key;
@@ -136,7 +136,8 @@ module point_query #(
 
   // Take the signed change of the minimums
   // Every pairing of the candidates is subtracted beside the two compares, which then
-  // select one, so that no subtraction waits for a compare.
+  // select one, so that no subtraction waits for a compare. The differences are kept,
+  // because synthesis otherwise selects the operands first and subtracts once.
   assign last_second = !(pair_last[0] < pair_last[1]);
   assign prior_second = !(pair_prior[0] < pair_prior[1]);
 
