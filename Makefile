@@ -670,7 +670,6 @@ endif
 # build/r8 at a core period of 1000 ps. Each target NAME-r8 runs NAME there.
 BUILD_R8 = $(BUILD)/r8
 R8_SETTINGS = ROWS=8 DESIGN=design_r8.json CORE_PERIOD_PS=1000 BUILD=$(BUILD_R8) CTS_BUFFER_DISTANCE=80 \
-	PLANNED_FANOUT="u_epoch_control.threshold* u_bucket_scan.threshold_minus_one* u_bucket_scan.threshold_zero*" \
 	SIGNOFF_CONFIG=signoff/sketch_engine_r8.toml VIEW_COMMITTED=views/r8 ECO_CHANGES=flow/eco_changes_r8.txt \
 	FLOORPLAN_CHECK="--rows 8 --limits signoff/sketch_engine_r8.limits.toml"
 R8_TARGETS = synth floorplan place cts route eco final endpoints causes hold-eco equivalence layout-checks \
