@@ -285,7 +285,8 @@ Units and pipeline
      - per row, the read-modify-write pipeline with forwarding
      - 6 x 2,600
    * - ``bucket_scan``
-     - change of each rolled bucket, threshold, list writer
+     - change of each rolled bucket, threshold copies, heavy flags, list
+       writer
      - 3,500
    * - ``reverse_hash``
      - list load, depth-first enumeration in 16 lanes, candidate output
@@ -294,7 +295,8 @@ Units and pipeline
      - inverse of the mix, four stages, candidate FIFO
      - 2,800
    * - ``point_query``
-     - minimum over rows of each closed count, change, confirm
+     - minimum over rows of each closed count, change, threshold copy,
+       confirm
      - 700
    * - ``report_queue``
      - SRAM FIFO with a two-entry output buffer, drop counter
@@ -453,6 +455,44 @@ already written its word. The R2 loop (result register, forward select,
 rollover, increment, result register) must close in one cycle at the slow
 corner. Its budget is derived in Timing budgets.
 
+During a scan the rows return a word 9 cycles after it takes its slot, and
+``bucket_scan`` takes it through the stages below, with the return in
+cycle u:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - change
+     - u+1
+     - ``last - prior`` of every bucket of the word, 21 bits signed
+   * - flags
+     - u+2
+     - magnitude of each change against the threshold copy of its pair of
+       rows, one heavy flag a bucket, registered with the word and its valid
+   * - record
+     - u+3
+     - the flags reduced to one valid, so that only a word with a heavy
+       bucket is kept
+   * - queue
+     - u+4
+     - a queue of 16 words, from which the list writer takes the lowest
+       heavy bucket of the head word in each cycle
+
+The scan is held while the queue holds two words or more (``HOLD_LEVEL``),
+and the hold register reads the fill of the cycle before, so the last offer
+before a hold saw a fill of one word or less. A word enters the queue 13
+cycles after it takes its slot, ``epoch_control`` makes an offer only once
+the previous one has its slot, and slots are two cycles apart. After that
+fill at most eight words therefore arrive: the last offer and the seven
+before it. The queue therefore never holds more than nine words, seven short of its
+depth of 16. The scan's ``busy`` output covers every stage and the list
+writer, so a scan is complete only when its last list entry has been
+written.
+
 
 Memories and the bucket format
 ==============================
@@ -548,6 +588,22 @@ the close starts, and a decode that is still running is abandoned. An init
 sweep keeps the epoch number, drops any scan or decode, and cancels a held
 close, because the epoch that it would end has been cut short by the sweep.
 
+The threshold register of ``epoch_control`` drives no compare itself. The
+bucket scan holds a copy for each pair of rows (buckets 8k to 8k+7 share
+copy k, so six rows have three copies and eight rows four), and the point
+query holds one more. A copy holds the threshold, its decrement and its zero
+flag, which the test of a fall uses. ``epoch_control`` sets the register
+``copy_load`` in the cycle after it loads the threshold, at a close or at
+the end of an init sweep, and reset holds it set, so that the copies take
+the reset value as well. Each copy is clocked through its own clock gate,
+enabled by ``copy_load``, so it loads one cycle after the threshold and
+takes no clock power in between. One cycle late is early enough. The first
+word of a scan reaches the compares 13 cycles after the close, and no query
+is in flight when the threshold changes, because a close waits until the
+point query has no query pending and an init sweep takes 512 cycles, many
+times the length of a query. No timing exception is set on the threshold or
+its copies.
+
 The change of a bucket means something only when last and prior count
 epochs of equal length. A stretched epoch, an epoch cut short by a sweep, or
 a new epoch length would otherwise turn steady traffic into false heavy
@@ -563,10 +619,10 @@ The decode of epoch e then runs as follows:
 1. The scan rolls each of the 256 words of every row in idle slots. For each
    rolled bucket, ``bucket_scan`` compares the magnitude of ``last - prior``
    with the threshold, so that rises and falls are both heavy, and lists the
-   heavy ones. A list entry holds the bucket index in bits 9:0 and the
-   signed change in bits 30:10. The list writer holds the scan while it
-   drains. A row keeps its first heavy buckets in scan order up to the list
-   depth, and the rest are dropped and counted.
+   heavy ones. A list entry holds the bucket index alone, in bits 9:0,
+   because nothing reads the change back from the list. The list writer
+   holds the scan while it drains. A row keeps its first heavy buckets in
+   scan order up to the list depth, and the rest are dropped and counted.
 2. ``reverse_hash`` loads each row's list into registers (bucket indices and
    a valid vector a row). A row with an empty list ends the decode with no
    candidates, and a decode with no candidates ends once the lists are
@@ -584,7 +640,10 @@ The decode of epoch e then runs as follows:
    through the mix and hash like a header, in an idle slot.
    ``point_query`` takes the minimum over the rows of last and of prior and
    reports the key with ``change = min(last) - min(prior)`` when the
-   magnitude of the change reaches the threshold.
+   magnitude of the change reaches the threshold. One stage reduces the rows
+   to two candidates for each minimum. The next subtracts each candidate of
+   prior from each candidate of last beside the two compares that find the
+   minimums, and the compares then select one of the four differences.
 5. The decode must end before the next close, which otherwise abandons it.
    A query that is still in the row pipeline at that close must not report
    counts rolled to the new epoch.
@@ -868,9 +927,11 @@ resets directly.
 Clock gates use the kit's integrated clock gate behind ``clock_gate``, with
 ``scan_en`` as its test enable. They gate the 256-bit data registers of the
 row pipelines, the data stages of the mix and unmix, the list registers and
-lane data of the reverse hash, and the configuration shadow. Every gate's
-enable includes its domain's reset, so that a synchronous reset acts behind
-a closed gate. Valid bits, state machines and counters stay ungated.
+lane data of the reverse hash, the threshold copies and the configuration
+shadow. Every gate's enable includes its domain's reset, so that a
+synchronous reset acts behind a closed gate. The gates of the threshold
+copies take the reset through ``copy_load``, which reset holds set. Valid
+bits, state machines and counters stay ungated.
 
 
 Floorplan
@@ -1257,8 +1318,38 @@ in run 21 was +10.5 ps, at ``rpt_data[24]``.
 At 833 ps the R2 loop is no longer the critical path of the block. The
 ``rpt_ready`` path is. Every class closed by the setup repair of the layout
 flow (resizing and a small share of SLVT), so the restructures considered
-for the ``rpt_ready`` path, the point query and the R2 loop were not made,
-and the RTL is that of release 1.1.
+for the ``rpt_ready`` path, the point query and the R2 loop were not made
+then.
+
+Decode path of release 3.1
+--------------------------
+
+Timing at placement, before any setup repair, failed on three paths of the
+decode, both in the head's release 2.1 layout at 833 ps and seed 1 and in
+the derivative's committed placement (run 43, trial H) at 1000 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Head, ps
+     - Derivative, ps
+   * - ``u_epoch_control.threshold`` to ``u_bucket_scan.record_valid``
+     - -286.2
+     - -186.7
+   * - ``u_epoch_control.threshold`` to ``u_point_query.report_valid``
+     - -83.5
+     - -8.7
+   * - ``u_point_query.pair_prior`` to ``change``
+     - -24.8
+     - -107.7
+
+The derivative's figures are the worst of each path class. Release 3.1 mends
+all three in the RTL. The threshold reaches the compares through copies
+among them (see Epoch close and decode), the bucket scan registers its heavy
+flags before it reduces them, and the point query subtracts beside its last
+compares (see Units and pipeline and Epoch close and decode).
 
 
 Engineering changes
