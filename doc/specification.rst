@@ -322,7 +322,7 @@ Each added row costs about 2,800 cells and one macro. The row count is
 checked at the first synthesis.
 
 The planned size follows the release. Synthesis at ``ROWS`` 6 gives about
-49,700 cells, and scan, the clock trees, repair and the spare cells bring the
+50,200 cells, and scan, the clock trees, repair and the spare cells bring the
 placed count past the requirement's 50,000 or so. The 1.2 GHz layout of
 release 2.1 (run 32) is counted below against release 2.0 (run 23), release
 1.0, whose layout release 1.1 keeps, and the head's layout at 1.0 GHz (run
@@ -912,7 +912,7 @@ Test
 The block has full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Chains do not mix clock domains. The ring domain takes
 as many chains as keeps its chains no longer than the core's, and the rest
-are on ``clk``, balanced: 14 chains of 851 or 852 flops on ``clk`` and 2
+are on ``clk``, balanced: 14 chains of 862 or 863 flops on ``clk`` and 2
 of 470 on ``ring_clk``. The split is fixed from the flop counts of the
 first scan netlist. The chains are stitched after the clock tree is built
 and before hold repair. The flops of each domain are grouped by the leaf net
@@ -930,8 +930,10 @@ row pipelines, the data stages of the mix and unmix, the list registers and
 lane data of the reverse hash, the threshold copies and the configuration
 shadow. Every gate's enable includes its domain's reset, so that a
 synchronous reset acts behind a closed gate. The gates of the threshold
-copies take the reset through ``copy_load``, which reset holds set. Valid
-bits, state machines and counters stay ungated.
+copies take the reset through ``copy_load``, which reset holds set. The
+copies, ``copy_load`` and the flag stage of the bucket scan are ordinary
+scan flops on the 16 chains. Valid bits, state machines and counters stay
+ungated.
 
 
 Floorplan
