@@ -471,8 +471,8 @@ cycle u:
      - ``last - prior`` of every bucket of the word, 21 bits signed
    * - flags
      - u+2
-     - magnitude of each change against the threshold copy of its pair of
-       rows, one heavy flag a bucket, registered with the word and its valid
+     - magnitude of each change against the threshold copy of its row's
+       group, one heavy flag a bucket, registered with the word and its valid
    * - record
      - u+3
      - the flags reduced to one valid, so that only a word with a heavy
@@ -589,9 +589,10 @@ sweep keeps the epoch number, drops any scan or decode, and cancels a held
 close, because the epoch that it would end has been cut short by the sweep.
 
 The threshold register of ``epoch_control`` drives no compare itself. The
-bucket scan holds a copy for each pair of rows (buckets 8k to 8k+7 share
-copy k, so six rows have three copies and eight rows four), and the point
-query holds one more. A copy holds the threshold, its decrement and its zero
+bucket scan holds a copy for each group of rows that stand at one height
+beside one channel of the floorplan (rows 0 and 3, 1 and 4, 2 and 5 at six
+rows, and 0 and 2, 1 and 3, 4 and 6, 5 and 7 at eight), so that each copy
+sits among its compares, and the point query holds one more. A copy holds the threshold, its decrement and its zero
 flag, which the test of a fall uses. ``epoch_control`` sets the register
 ``copy_load`` in the cycle after it loads the threshold, at a close or at
 the end of an init sweep, and reset holds it set, so that the copies take
@@ -643,7 +644,9 @@ The decode of epoch e then runs as follows:
    magnitude of the change reaches the threshold. One stage reduces the rows
    to two candidates for each minimum. The next subtracts each candidate of
    prior from each candidate of last beside the two compares that find the
-   minimums, and the compares then select one of the four differences.
+   minimums, and the compares then select one of the four differences. The
+   four differences are kept apart in synthesis, which would otherwise choose
+   the operands first and subtract once, after the compares.
 5. The decode must end before the next close, which otherwise abandons it.
    A query that is still in the row pipeline at that close must not report
    counts rolled to the new epoch.
