@@ -55,13 +55,23 @@ module reverse_hash #(
   logic [LEVELS-1:0]                       level;
   logic [LEVELS-1:0]                       next_level;
   logic                                    tested;
-  logic [LEVELS-1:0][2:0]                  group;
-  logic [LEVELS-1:0][LANES-1:0]            bitmap;
+  logic [LEVELS-2:0][2:0]                  saved_group;
+  logic [LEVELS-2:0][LANES-1:0]            saved_bitmap;
+  logic [LEVELS-2:0]                       saved_last;
+  logic [LEVELS-2:0]                       saved_survivor;
   logic [2:0]                              cur_group;
   logic [LANES-1:0]                        cur_bitmap;
   logic                                    last_group;
+  logic                                    has_survivor;
   logic [2:0]                              test_group;
+  logic                                    test_last;
+  logic [2:0]                              return_group;
+  logic [LANES-1:0]                        return_bitmap;
+  logic                                    return_last;
+  logic                                    return_survivor;
   logic [LANES-1:0]                        pick_onehot;
+  logic [LANES-1:0]                        remaining;
+  logic                                    remaining_any;
   logic [3:0]                              pick_lane;
   logic [6:0]                              pick_value;
   logic [ROWS-1:0][LANES-1:0]              lane_pass;
@@ -69,7 +79,6 @@ module reverse_hash #(
   logic [ROWS-1:0][ENTRIES-1:0]            next_mask;
 
   logic                                    searching;
-  logic                                    has_survivor;
   logic                                    hold_free;
   logic                                    do_test;
   logic                                    do_descend;
@@ -221,21 +230,17 @@ module reverse_hash #(
     end
   end
 
-  // Select the state of the current level
-  always_comb begin
-    cur_group = 3'd0;
-    cur_bitmap = '0;
-    for (int j = 0; j < LEVELS; j++) begin
-      cur_group = cur_group | ({3{level[j]}} & group[j]);
-      cur_bitmap = cur_bitmap | ({LANES{level[j]}} & bitmap[j]);
-    end
-  end
-
-  assign last_group = (level[0] || level[1]) ? (cur_group == 3'd7) : (cur_group[1:0] == 2'd3);
+  // Find the group of the next test
   assign test_group = tested ? (cur_group + 3'd1) : 3'd0;
+  assign test_last = (level[0] || level[1]) ? (test_group == 3'd7) : (test_group[1:0] == 2'd3);
 
   // Take the lowest survivor
-  assign pick_onehot = cur_bitmap & (~cur_bitmap + LANES'(1));
+  for (genvar lane = 0; lane < LANES; lane++) begin : pick
+    assign pick_onehot[lane] = cur_bitmap[lane] && ((cur_bitmap & LANES'((1 << lane) - 1)) == '0);
+  end
+
+  assign remaining = cur_bitmap & ~pick_onehot;
+  assign remaining_any = |remaining;
 
   always_comb begin
     pick_lane = 4'd0;
@@ -365,7 +370,6 @@ module reverse_hash #(
 
   // Choose one step per cycle
   assign searching = (state == SEARCH) && !capture_valid;
-  assign has_survivor = |cur_bitmap;
   assign hold_free = !hold_valid || cand_ready;
   assign do_test = searching && (!tested || (!has_survivor && !last_group));
   assign do_descend = searching && tested && has_survivor && !level[LEVELS-1];
@@ -395,15 +399,47 @@ module reverse_hash #(
     end
   end
 
-  // Update the survivor bitmap of the current level
+  // Save the survivors left above on a descend
   always_ff @(posedge clk) begin
-    for (int j = 0; j < LEVELS; j++) begin
-      if (level[j] && do_test) begin
-        bitmap[j] <= lane_survives;
-        group[j] <= test_group;
-      end else if (level[j] && (do_descend || do_emit)) begin
-        bitmap[j] <= cur_bitmap & ~pick_onehot;
+    for (int j = 0; j < LEVELS - 1; j++) begin
+      if (level[j] && do_descend) begin
+        saved_bitmap[j] <= remaining;
+        saved_group[j] <= cur_group;
+        saved_last[j] <= last_group;
+        saved_survivor[j] <= remaining_any;
       end
+    end
+  end
+
+  always_comb begin
+    return_bitmap = '0;
+    return_group = 3'd0;
+    return_last = 1'b0;
+    return_survivor = 1'b0;
+    for (int j = 1; j < LEVELS; j++) begin
+      return_bitmap = return_bitmap | ({LANES{level[j]}} & saved_bitmap[j-1]);
+      return_group = return_group | ({3{level[j]}} & saved_group[j-1]);
+      return_last = return_last | (level[j] && saved_last[j-1]);
+      return_survivor = return_survivor | (level[j] && saved_survivor[j-1]);
+    end
+  end
+
+  // Update the survivors of the current level
+  // A descend leaves them as they are, because the next step tests the new level.
+  always_ff @(posedge clk) begin
+    if (do_test) begin
+      cur_bitmap <= lane_survives;
+      cur_group <= test_group;
+      last_group <= test_last;
+      has_survivor <= |lane_survives;
+    end else if (do_emit) begin
+      cur_bitmap <= remaining;
+      has_survivor <= remaining_any;
+    end else if (do_return) begin
+      cur_bitmap <= return_bitmap;
+      cur_group <= return_group;
+      last_group <= return_last;
+      has_survivor <= return_survivor;
     end
   end
 
