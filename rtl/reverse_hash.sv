@@ -30,6 +30,14 @@ module reverse_hash #(
   localparam int unsigned LANES = 16;
   localparam int unsigned ENTRIES = 32;
 
+  function automatic logic [6:0] mask_field(logic [LEVELS-1:0] at, logic [31:0] mask);
+    return ({7{at[0]}} & mask[31:25])
+         | ({7{at[1]}} & mask[24:18])
+         | ({7{at[2]}} & {1'b0, mask[17:12]})
+         | ({7{at[3]}} & {1'b0, mask[11:6]})
+         | ({7{at[4]}} & {1'b0, mask[5:0]});
+  endfunction
+
   typedef enum logic [1:0] {
     IDLE,
     LOAD,
@@ -64,6 +72,7 @@ module reverse_hash #(
   logic                                    last_group;
   logic                                    has_survivor;
   logic [2:0]                              test_group;
+  logic [2:0]                              next_group;
   logic                                    test_last;
   logic [2:0]                              return_group;
   logic [LANES-1:0]                        return_bitmap;
@@ -230,8 +239,7 @@ module reverse_hash #(
     end
   end
 
-  // Find the group of the next test
-  assign test_group = tested ? (cur_group + 3'd1) : 3'd0;
+  // Find whether the next test takes the last group
   assign test_last = (level[0] || level[1]) ? (test_group == 3'd7) : (test_group[1:0] == 2'd3);
 
   // Take the lowest survivor
@@ -266,20 +274,28 @@ module reverse_hash #(
     logic [3:0]               bucket_live;
     logic                     group_parity0;
     logic                     group_parity1;
+    logic [2:0]               row_group;
+    logic [LANES-1:0]         lane_parity0;
+    logic [LANES-1:0]         lane_parity1;
     logic [1:0]               pick_hash;
 
     // Cut the hash masks to the sub-key of the next level
+    // The fields of the three possible levels are selected ahead, so that the step
+    // decision drives only the last multiplexer.
     always_ff @(posedge clk) begin
-      field0 <= ({7{next_level[0]}} & mask0[r][31:25])
-              | ({7{next_level[1]}} & mask0[r][24:18])
-              | ({7{next_level[2]}} & {1'b0, mask0[r][17:12]})
-              | ({7{next_level[3]}} & {1'b0, mask0[r][11:6]})
-              | ({7{next_level[4]}} & {1'b0, mask0[r][5:0]});
-      field1 <= ({7{next_level[0]}} & mask1[r][31:25])
-              | ({7{next_level[1]}} & mask1[r][24:18])
-              | ({7{next_level[2]}} & {1'b0, mask1[r][17:12]})
-              | ({7{next_level[3]}} & {1'b0, mask1[r][11:6]})
-              | ({7{next_level[4]}} & {1'b0, mask1[r][5:0]});
+      if (reset || start) begin
+        field0 <= mask_field(LEVELS'(1), mask0[r]);
+        field1 <= mask_field(LEVELS'(1), mask1[r]);
+      end else if (do_descend) begin
+        field0 <= mask_field(level << 1, mask0[r]);
+        field1 <= mask_field(level << 1, mask1[r]);
+      end else if (do_return) begin
+        field0 <= mask_field(level >> 1, mask0[r]);
+        field1 <= mask_field(level >> 1, mask1[r]);
+      end else begin
+        field0 <= mask_field(level, mask0[r]);
+        field1 <= mask_field(level, mask1[r]);
+      end
     end
 
     // Cut the entries and masks to the levels on either side
@@ -340,21 +356,30 @@ module reverse_hash #(
       end
     end
 
+    // Keep a copy of the tested group beside each row
+    // The copies are equal to test_group and stay apart in synthesis, so that the
+    // lane test starts at a register placed with its row.
+    always_ff @(posedge clk) begin
+      row_group <= next_group;
+    end
+
     // Hash every lane of the tested group
-    assign group_parity0 = ^(test_group & field0[6:4]);
-    assign group_parity1 = ^(test_group & field1[6:4]);
+    assign group_parity0 = ^(row_group & field0[6:4]);
+    assign group_parity1 = ^(row_group & field1[6:4]);
 
     for (genvar lane = 0; lane < LANES; lane++) begin : lane_hash
       logic [1:0] hash;
 
-      assign hash[0] = (^(4'(lane) & field0[3:0])) ^ group_parity0;
-      assign hash[1] = (^(4'(lane) & field1[3:0])) ^ group_parity1;
+      assign lane_parity0[lane] = ^(4'(lane) & field0[3:0]);
+      assign lane_parity1[lane] = ^(4'(lane) & field1[3:0]);
+      assign hash[0] = lane_parity0[lane] ^ group_parity0;
+      assign hash[1] = lane_parity1[lane] ^ group_parity1;
       assign lane_pass[r][lane] = bucket_live[hash];
     end
 
     // Narrow the masks to the picked value
-    assign pick_hash[0] = ^(pick_value & field0);
-    assign pick_hash[1] = ^(pick_value & field1);
+    assign pick_hash[0] = (|(pick_onehot & lane_parity0)) ^ (^(cur_group & field0[6:4]));
+    assign pick_hash[1] = (|(pick_onehot & lane_parity1)) ^ (^(cur_group & field1[6:4]));
 
     for (genvar e = 0; e < ENTRIES; e++) begin : narrow
       assign next_mask[r][e] = cur_mask[e] && entry_field[e] == pick_hash;
@@ -369,7 +394,12 @@ module reverse_hash #(
   end
 
   // Choose one step per cycle
-  assign searching = (state == SEARCH) && !capture_valid;
+  // The search flag is registered and is high in SEARCH from the cycle after the
+  // last capture, as (state == SEARCH) && !capture_valid would be.
+  always_ff @(posedge clk) begin
+    searching <= !(reset || abort || start) && (state == SEARCH) && !search_end;
+  end
+
   assign hold_free = !hold_valid || cand_ready;
   assign do_test = searching && (!tested || (!has_survivor && !last_group));
   assign do_descend = searching && tested && has_survivor && !level[LEVELS-1];
@@ -397,6 +427,23 @@ module reverse_hash #(
     end else if (do_test) begin
       tested <= 1'b1;
     end
+  end
+
+  // Count the groups of the current level
+  always_comb begin
+    if (reset || start || do_descend) begin
+      next_group = 3'd0;
+    end else if (do_test) begin
+      next_group = test_group + 3'd1;
+    end else if (do_return) begin
+      next_group = return_group + 3'd1;
+    end else begin
+      next_group = test_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_group <= next_group;
   end
 
   // Save the survivors left above on a descend
