@@ -18,6 +18,14 @@ module reset_sync #(
   end
 
   // Bypass in test mode
-  assign reset = test_mode ? ~reset_n : ~stage[STAGES-1];
+  // Both terms are kept, so that the pin reaches the output only through the AND with
+  // test_mode. Synthesis otherwise folded the pin into a redundant term that the
+  // functional mode's test_mode = 0 does not block.
+  (* keep *) logic bypass_term;
+  (* keep *) logic synced_term;
+
+  assign bypass_term = test_mode & ~reset_n;
+  assign synced_term = ~test_mode & ~stage[STAGES-1];
+  assign reset = bypass_term | synced_term;
 
 endmodule
