@@ -856,3 +856,152 @@ trial H. Each finding was shown by a failing case.
      - Not fixed. Each of the 41 registers has exactly one wide net.
      - the 41 trees in the placement log (run 43)
 
+
+Review of the release 3.1 plan
+==============================
+
+The plan of release 3.1 (the long paths fixed in the RTL for both
+configurations, on one flow) was reviewed against the requirements, the
+decode and control RTL, the testbench's decode, overrun and unlisted-key
+parts and the run records. It found no fault of function: a close waits for
+the scan's ``busy``, the decode and the drain of pending queries, so added
+stages keep lists, drops, reports and counters. Four faults were found in the
+plan, each shown by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The head's aim at 833 ps cannot be met by the decode changes alone.
+       Run 20 had judged the head at placement on release 2.1's RTL, and the
+       R2 loop (-157.2 ps), epoch control (-114.3 ps, the core reset to
+       ``maint_key``), the key mix (-103.4 ps) and ``rpt_ready``
+       (-59.3 ps) were all past -42 ps, none of them in the decode.
+     - high
+     - The head with release 2.1's RTL and flow is judged first on three
+       placements. The key mix and the core reset get the threshold's
+       treatment where fan-out is the cause. The R2 loop and ``rpt_ready``
+       are out of the aim at 833 ps and listed with their figures.
+     - ``make endpoints`` by class on seeds 1 to 3 of the old and new RTL
+       (run 46)
+   * - M-2
+     - Loading the threshold copies in the cycle that loads the present
+       register makes their enable a long combinational net, from the
+       bucket scan's ``busy`` through epoch control to about 205 select
+       inputs in four clusters, which the slew repair would string with
+       buffers as in run 40.
+     - high
+     - Each copy follows the present register one cycle behind, loaded
+       through its own clock gate by the register ``copy_load``. The first
+       scanned word reaches the compares 13 cycles after a close, and no
+       query is in flight at a close or at the end of a sweep.
+     - the locked commit and decode runs at seeds 1 to 8 in three
+       configurations; a probe bound into the bench found the copies equal
+       to the present register at every compare (run 46)
+   * - M-3
+     - The bars were the releases' own one-run figures (79.02 mW, 92.55 mW),
+       while placed cells move by about 800 and routed setup by about 10 ps
+       between seeds of one netlist. The draft also registered the signed
+       changes in the bucket scan, 504 to 672 flops that nothing reads.
+     - medium
+     - Timing at placement, cells by class and power are given over three
+       placements of the old and the new RTL as mean and spread. Only the
+       heavy flags, word and valid are registered, and the copies are clock
+       gated.
+     - the three-placement tables of run 46
+   * - M-4
+     - ``change`` is already a register read by the threshold compare, so
+       splitting the subtraction from the compare adds a cycle and leaves
+       the failing path (``pair_prior`` through the last minimum and the
+       subtraction, -107.7 ps) as it is.
+     - medium
+     - The four differences of the candidate minimums are computed beside
+       the two minimum compares and one is selected, so the latency and the
+       pending and abandon logic are unchanged.
+     - ``make endpoints-r8``, point query class, seeds 1 to 3 (run 46); the
+       locked decode and query runs
+
+Release 3.1 changes
+-------------------
+
+Each RTL change of release 3.1 names the path, run and figure that called
+for it. Figures are the class's worst slack at placement before setup
+repair, at seeds 1, 2 and 3 (run 46), with "met" where no endpoint fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 33 30
+
+   * - Change
+     - Called for by
+     - Change made
+     - Result (run 46)
+   * - R-1
+     - ``u_epoch_control.threshold[2]`` to ``u_bucket_scan.record_valid``:
+       -286.2, -171.9 and -251.0 ps on the head; the bucket scan at -186.7,
+       -146.1 and -242.6 ps on the derivative, behind 1,190 buffers of
+       planned trees
+     - The threshold, its decrement and zero flag are copied into registers
+       among their users, one cycle behind, through their own clock gates
+       (M-2). The derivative's planned threshold trees are dropped.
+     - bucket scan -18.2 ps, met, met on the head; met, -20.2 and -79.6 ps
+       on the derivative. The threshold's path into the point query is met
+       at every seed (was -83.5, -9.9 and -47.3 ps on the head).
+   * - R-2
+     - the 32-input reduction to ``record_valid`` after the compares, in the
+       same paths as R-1
+     - The heavy flags, word and valid are registered after the compare,
+       and ``busy`` covers the stage (M-3). The queue holds at most nine
+       words of 16.
+     - as R-1; list contents, drops and counts unchanged in every bench run
+   * - R-3
+     - with one copy per pair of row numbers, rows 2 and 3 of the head,
+       175 um apart, shared a copy: ``g_copy[1].value[0]`` to
+       ``flag_heavy[13]`` at -64.2 ps through two slew buffers
+     - Rows at one height beside one channel share a copy: 0 and 3, 1 and
+       4, 2 and 5 at six rows, 0 and 2, 1 and 3, 4 and 6, 5 and 7 at eight.
+     - the head's bucket scan from -73.5, -61.1 and -64.2 ps to -36.9,
+       -21.9 and -26.6 ps, before R-5
+   * - R-4
+     - ``u_point_query.pair_prior`` through the last minimum and the
+       subtraction to ``change``: -107.7, -105.1 and -90.0 ps on the
+       derivative
+     - The four differences are computed beside the two minimum compares
+       and one is selected (M-4). They are kept in synthesis, which
+       otherwise selected the operands and subtracted once (-153.4, -132.8
+       and -147.1 ps).
+     - -59.0, -84.8 and -88.2 ps on the derivative, the rest being the
+       140 um from the first channel to the east strip; -7.5, -17.0 and
+       -3.3 ps on the head (was -24.8, -21.7 and -20.4 ps)
+   * - R-5
+     - ``u_reverse_hash.level[2]`` through the level select, the survivor
+       OR and the step decision: -246.9, -72.1 and -120.5 ps on the head,
+       -256.2, -108.7 and -145.2 ps on the derivative
+     - The current level's bitmap, group, last-group and survivor flags are
+       registers, saved on a descend and restored on a return. The next
+       tested group and the search flag are registers, the group with a
+       copy by each row, and the mask fields of the next level are
+       selected ahead. Every step keeps its cycle.
+     - -89.9, -13.3 and -67.6 ps on the head; -75.7, -138.2 and -195.2 ps
+       on the derivative, now from ``cur_bitmap`` through the pick to
+       ``cur_mask`` in rows of both channels
+   * - R-6
+     - ``u_config_sync.mix_key1`` to ``u_key_mix.stage3_sum``: -56.6 ps at
+       one placement of R-1 to R-4
+     - Copies of the mix keys beside the mix and the unmix, loaded a cycle
+       after the committed keys. Taken back: the key mix read -44.9, -42.6
+       and -51.5 ps against -38.8, -53.9 and -56.6 ps without them, within
+       the spread, and in two of three seeds its worst path did not start
+       at a key.
+     - not kept
+   * - R-7
+     - the point query's remaining crossing (R-4)
+     - A placement region in the east strip for the point query's cells, as
+       a trial of the layout. Taken back: -1,457.7, -633.2 and -900.9 ps.
+     - not kept

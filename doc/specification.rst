@@ -81,6 +81,10 @@ A reset therefore reaches registers and clock-gate enables only on a clock
 edge, which keeps a commit from being torn by a reset that arrives while the
 core copies the configuration. With ``test_mode`` at 1 the synchronizer
 output is the pin itself, which gives scan direct control of both resets.
+The bypass is built as two kept terms, the pin ANDed with ``test_mode`` and
+the synchronizer's last flop ANDed with its inverse, so that in the
+functional mode the pin reaches nothing but the first flop of its
+synchronizer.
 
 Each domain's synchronized reset is also synchronized into the other domain
 (three flops into ``clk``, two into ``ring_clk``). There it holds that side
