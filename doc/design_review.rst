@@ -1005,3 +1005,59 @@ repair, at seeds 1, 2 and 3 (run 46), with "met" where no endpoint fails.
      - A placement region in the east strip for the point query's cells, as
        a trial of the layout. Taken back: -1,457.7, -633.2 and -900.9 ps.
      - not kept
+   * - R-8
+     - sign-off's crossings check of the head's first closing layout: 668
+       crossings from ``rst_n`` to clock gate enables such as
+       ``u_row[5].u_update.u_result_gate.u_cell/ENA`` (run 47). Synthesis
+       had mapped the reset bypass with ``rst_n`` in a redundant term that
+       ``test_mode`` = 0 does not block.
+     - The bypass's two terms (the pin ANDed with ``test_mode``, the last
+       flop ANDed with its inverse) are kept in synthesis. The old and new
+       output functions were proved equal, and a wrong term fails the same
+       proof.
+     - the crossings check of the closing layouts (run 47)
+
+Review of the release 3.1 RTL change
+------------------------------------
+
+The RTL change of release 3.1 (R-1 to R-5) was reviewed against the
+requirements and the change itself. The reviewer compared the old and new
+bucket scan, point query and reverse hash at their ports in simulation (about
+9 million cycles of the reverse hash with abort, start, reset, empty and full
+lists and stalls at random points), proved the old and new point query equal
+at six and eight rows with a bounded model of the loads, and read the close
+and drain logic of epoch control. It found no fault of function in the
+copies, the point query or the reverse hash, and two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N-1
+     - The flag stage makes ``busy`` fall one cycle later, so a scan
+       completes, and the decode of every epoch starts, one cycle later than
+       in release 3.0. Where the epoch timer reaches zero in exactly the
+       cycle that the scan used to complete, the close is now held instead
+       of the decode being abandoned, and the next epoch's decode is skipped
+       as after any held close.
+     - low
+     - Kept, as the plan adds the stage. The boundary cases behave as after
+       a scan one cycle longer, which the specification allows, and the
+       epochs in service are thousands of cycles longer than a scan. The
+       decode run at eight rows and seed 1 takes 130 cycles more (367,524).
+     - the locked bench at seeds 1 to 8 in three configurations (run 46),
+       every run passing
+   * - N-2
+     - The per-row copies of the tested group in the reverse hash have one
+       input and one clock, so a synthesis that merges equal registers
+       keeps only one.
+     - low
+     - None needed in this flow: the synthesis script keeps every register,
+       and the netlists hold six and eight copies of ``row_group``, and
+       three and four threshold copies.
+     - the synthesized netlists of run 47
