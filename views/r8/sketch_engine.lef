@@ -280,7 +280,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.216 0.084 57.24 ;
+        RECT  0 73.152 0.084 73.176 ;
     END
   END hdr_valid
   PIN ring_clk
@@ -288,7 +288,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.568 0 149.592 0.084 ;
+        RECT  149.184 0 149.208 0.084 ;
     END
   END ring_clk
   PIN ring_in_data[0]
@@ -296,7 +296,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.912 0 150.936 0.084 ;
+        RECT  153.696 0 153.72 0.084 ;
     END
   END ring_in_data[0]
   PIN ring_in_data[1]
@@ -304,7 +304,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.992 0 149.016 0.084 ;
+        RECT  152.928 0 152.952 0.084 ;
     END
   END ring_in_data[1]
   PIN ring_in_data[2]
@@ -312,7 +312,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.584 0 151.608 0.084 ;
+        RECT  153.504 0 153.528 0.084 ;
     END
   END ring_in_data[2]
   PIN ring_in_data[3]
@@ -320,7 +320,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.776 0 151.8 0.084 ;
+        RECT  154.56 0 154.584 0.084 ;
     END
   END ring_in_data[3]
   PIN ring_in_data[4]
@@ -328,7 +328,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.928 0 152.952 0.084 ;
+        RECT  153.888 0 153.912 0.084 ;
     END
   END ring_in_data[4]
   PIN ring_in_data[5]
@@ -336,7 +336,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.312 0 153.336 0.084 ;
+        RECT  157.92 0 157.944 0.084 ;
     END
   END ring_in_data[5]
   PIN ring_in_data[6]
@@ -344,7 +344,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.832 0 152.856 0.084 ;
+        RECT  156.768 0 156.792 0.084 ;
     END
   END ring_in_data[6]
   PIN ring_in_data[7]
@@ -352,7 +352,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.024 0 153.048 0.084 ;
+        RECT  155.04 0 155.064 0.084 ;
     END
   END ring_in_data[7]
   PIN ring_in_valid
@@ -360,7 +360,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.752 0 154.776 0.084 ;
+        RECT  157.344 0 157.368 0.084 ;
     END
   END ring_in_valid
   PIN ring_out_data[0]
@@ -376,7 +376,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.96 0 156.984 0.084 ;
+        RECT  157.248 0 157.272 0.084 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -384,7 +384,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.176 0 154.2 0.084 ;
+        RECT  156.48 0 156.504 0.084 ;
     END
   END ring_out_data[2]
   PIN ring_out_data[3]
@@ -392,7 +392,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.864 0 156.888 0.084 ;
+        RECT  156.672 0 156.696 0.084 ;
     END
   END ring_out_data[3]
   PIN ring_out_data[4]
@@ -400,7 +400,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.768 0 156.792 0.084 ;
+        RECT  156.576 0 156.6 0.084 ;
     END
   END ring_out_data[4]
   PIN ring_out_data[5]
@@ -408,7 +408,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.136 0 155.16 0.084 ;
+        RECT  157.056 0 157.08 0.084 ;
     END
   END ring_out_data[5]
   PIN ring_out_data[6]
@@ -416,7 +416,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.656 0 154.68 0.084 ;
+        RECT  156.96 0 156.984 0.084 ;
     END
   END ring_out_data[6]
   PIN ring_out_data[7]
@@ -424,7 +424,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.04 0 155.064 0.084 ;
+        RECT  156.864 0 156.888 0.084 ;
     END
   END ring_out_data[7]
   PIN ring_out_valid
@@ -432,7 +432,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.056 0 157.08 0.084 ;
+        RECT  159.072 0 159.096 0.084 ;
     END
   END ring_out_valid
   PIN ring_rst_n
@@ -440,7 +440,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.272 0 154.296 0.084 ;
+        RECT  164.448 0 164.472 0.084 ;
     END
   END ring_rst_n
   PIN rpt_data[0]
@@ -448,7 +448,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.296 323.838 67.32 ;
+        RECT  323.754 67.104 323.838 67.128 ;
     END
   END rpt_data[0]
   PIN rpt_data[10]
@@ -456,7 +456,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.2 323.838 67.224 ;
+        RECT  323.754 68.16 323.838 68.184 ;
     END
   END rpt_data[10]
   PIN rpt_data[11]
@@ -464,7 +464,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 68.16 323.838 68.184 ;
+        RECT  323.754 68.928 323.838 68.952 ;
     END
   END rpt_data[11]
   PIN rpt_data[12]
@@ -472,7 +472,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 69.024 323.838 69.048 ;
+        RECT  323.754 69.408 323.838 69.432 ;
     END
   END rpt_data[12]
   PIN rpt_data[13]
@@ -480,7 +480,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.816 323.838 66.84 ;
+        RECT  323.754 68.64 323.838 68.664 ;
     END
   END rpt_data[13]
   PIN rpt_data[14]
@@ -488,7 +488,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 68.832 323.838 68.856 ;
+        RECT  323.754 69.312 323.838 69.336 ;
     END
   END rpt_data[14]
   PIN rpt_data[15]
@@ -496,7 +496,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 70.176 323.838 70.2 ;
+        RECT  323.754 69.984 323.838 70.008 ;
     END
   END rpt_data[15]
   PIN rpt_data[16]
@@ -504,7 +504,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 69.312 323.838 69.336 ;
+        RECT  323.754 70.368 323.838 70.392 ;
     END
   END rpt_data[16]
   PIN rpt_data[17]
@@ -512,7 +512,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 70.272 323.838 70.296 ;
+        RECT  323.754 70.56 323.838 70.584 ;
     END
   END rpt_data[17]
   PIN rpt_data[18]
@@ -520,7 +520,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 71.328 323.838 71.352 ;
+        RECT  323.754 71.136 323.838 71.16 ;
     END
   END rpt_data[18]
   PIN rpt_data[19]
@@ -528,7 +528,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 69.696 323.838 69.72 ;
+        RECT  323.754 69.024 323.838 69.048 ;
     END
   END rpt_data[19]
   PIN rpt_data[1]
@@ -536,7 +536,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.104 323.838 67.128 ;
+        RECT  323.754 66.528 323.838 66.552 ;
     END
   END rpt_data[1]
   PIN rpt_data[20]
@@ -544,7 +544,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 71.52 323.838 71.544 ;
+        RECT  323.754 70.656 323.838 70.68 ;
     END
   END rpt_data[20]
   PIN rpt_data[21]
@@ -552,7 +552,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 70.464 323.838 70.488 ;
+        RECT  323.754 71.712 323.838 71.736 ;
     END
   END rpt_data[21]
   PIN rpt_data[22]
@@ -560,7 +560,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 71.232 323.838 71.256 ;
+        RECT  323.754 72.288 323.838 72.312 ;
     END
   END rpt_data[22]
   PIN rpt_data[23]
@@ -568,7 +568,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 75.936 323.838 75.96 ;
+        RECT  323.754 71.52 323.838 71.544 ;
     END
   END rpt_data[23]
   PIN rpt_data[24]
@@ -576,7 +576,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 72 323.838 72.024 ;
+        RECT  323.754 72.192 323.838 72.216 ;
     END
   END rpt_data[24]
   PIN rpt_data[25]
@@ -584,7 +584,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 72.576 323.838 72.6 ;
+        RECT  323.754 73.152 323.838 73.176 ;
     END
   END rpt_data[25]
   PIN rpt_data[26]
@@ -592,7 +592,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 72.96 323.838 72.984 ;
+        RECT  323.754 72.768 323.838 72.792 ;
     END
   END rpt_data[26]
   PIN rpt_data[27]
@@ -600,7 +600,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 73.824 323.838 73.848 ;
+        RECT  323.754 73.344 323.838 73.368 ;
     END
   END rpt_data[27]
   PIN rpt_data[28]
@@ -608,7 +608,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 73.44 323.838 73.464 ;
+        RECT  323.754 74.112 323.838 74.136 ;
     END
   END rpt_data[28]
   PIN rpt_data[29]
@@ -616,7 +616,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 74.592 323.838 74.616 ;
+        RECT  323.754 73.824 323.838 73.848 ;
     END
   END rpt_data[29]
   PIN rpt_data[2]
@@ -624,7 +624,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 68.352 323.838 68.376 ;
+        RECT  323.754 66.24 323.838 66.264 ;
     END
   END rpt_data[2]
   PIN rpt_data[30]
@@ -632,7 +632,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 74.688 323.838 74.712 ;
+        RECT  323.754 83.232 323.838 83.256 ;
     END
   END rpt_data[30]
   PIN rpt_data[31]
@@ -640,7 +640,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 76.416 323.838 76.44 ;
+        RECT  323.754 74.592 323.838 74.616 ;
     END
   END rpt_data[31]
   PIN rpt_data[32]
@@ -648,7 +648,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 81.216 323.838 81.24 ;
+        RECT  323.754 76.704 323.838 76.728 ;
     END
   END rpt_data[32]
   PIN rpt_data[33]
@@ -656,7 +656,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 79.488 323.838 79.512 ;
+        RECT  323.754 77.664 323.838 77.688 ;
     END
   END rpt_data[33]
   PIN rpt_data[34]
@@ -664,7 +664,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 85.92 323.838 85.944 ;
+        RECT  323.754 78.528 323.838 78.552 ;
     END
   END rpt_data[34]
   PIN rpt_data[35]
@@ -672,7 +672,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 83.712 323.838 83.736 ;
+        RECT  323.754 79.488 323.838 79.512 ;
     END
   END rpt_data[35]
   PIN rpt_data[36]
@@ -680,7 +680,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 83.616 323.838 83.64 ;
+        RECT  323.754 80.16 323.838 80.184 ;
     END
   END rpt_data[36]
   PIN rpt_data[37]
@@ -688,7 +688,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 83.424 323.838 83.448 ;
+        RECT  323.754 80.832 323.838 80.856 ;
     END
   END rpt_data[37]
   PIN rpt_data[38]
@@ -696,7 +696,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 87.456 323.838 87.48 ;
+        RECT  323.754 81.6 323.838 81.624 ;
     END
   END rpt_data[38]
   PIN rpt_data[39]
@@ -704,7 +704,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 87.168 323.838 87.192 ;
+        RECT  323.754 83.136 323.838 83.16 ;
     END
   END rpt_data[39]
   PIN rpt_data[3]
@@ -712,7 +712,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.008 323.838 67.032 ;
+        RECT  323.754 66.432 323.838 66.456 ;
     END
   END rpt_data[3]
   PIN rpt_data[40]
@@ -720,7 +720,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 85.632 323.838 85.656 ;
+        RECT  323.754 86.112 323.838 86.136 ;
     END
   END rpt_data[40]
   PIN rpt_data[41]
@@ -728,7 +728,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 84.096 323.838 84.12 ;
+        RECT  323.754 82.368 323.838 82.392 ;
     END
   END rpt_data[41]
   PIN rpt_data[42]
@@ -736,7 +736,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.608 323.838 88.632 ;
+        RECT  323.754 86.88 323.838 86.904 ;
     END
   END rpt_data[42]
   PIN rpt_data[43]
@@ -744,7 +744,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 86.208 323.838 86.232 ;
+        RECT  323.754 84.96 323.838 84.984 ;
     END
   END rpt_data[43]
   PIN rpt_data[44]
@@ -752,7 +752,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 84.672 323.838 84.696 ;
+        RECT  323.754 84 323.838 84.024 ;
     END
   END rpt_data[44]
   PIN rpt_data[45]
@@ -760,7 +760,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.512 323.838 88.536 ;
+        RECT  323.754 87.936 323.838 87.96 ;
     END
   END rpt_data[45]
   PIN rpt_data[46]
@@ -768,7 +768,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 86.976 323.838 87 ;
+        RECT  323.754 84.48 323.838 84.504 ;
     END
   END rpt_data[46]
   PIN rpt_data[47]
@@ -776,7 +776,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 86.592 323.838 86.616 ;
+        RECT  323.754 87.072 323.838 87.096 ;
     END
   END rpt_data[47]
   PIN rpt_data[48]
@@ -784,7 +784,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 80.256 323.838 80.28 ;
+        RECT  323.754 88.512 323.838 88.536 ;
     END
   END rpt_data[48]
   PIN rpt_data[49]
@@ -792,7 +792,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 85.152 323.838 85.176 ;
+        RECT  323.754 85.344 323.838 85.368 ;
     END
   END rpt_data[49]
   PIN rpt_data[4]
@@ -800,7 +800,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.68 323.838 67.704 ;
+        RECT  323.754 66.72 323.838 66.744 ;
     END
   END rpt_data[4]
   PIN rpt_data[50]
@@ -808,7 +808,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.128 323.838 88.152 ;
+        RECT  323.754 88.896 323.838 88.92 ;
     END
   END rpt_data[50]
   PIN rpt_data[51]
@@ -816,7 +816,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 87.36 323.838 87.384 ;
+        RECT  323.754 86.4 323.838 86.424 ;
     END
   END rpt_data[51]
   PIN rpt_data[52]
@@ -824,7 +824,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 80.736 323.838 80.76 ;
+        RECT  323.754 88.608 323.838 88.632 ;
     END
   END rpt_data[52]
   PIN rpt_data[53]
@@ -832,7 +832,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 81.6 323.838 81.624 ;
+        RECT  323.754 87.84 323.838 87.864 ;
     END
   END rpt_data[53]
   PIN rpt_data[54]
@@ -840,7 +840,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.32 323.838 88.344 ;
+        RECT  323.754 89.28 323.838 89.304 ;
     END
   END rpt_data[54]
   PIN rpt_data[55]
@@ -848,7 +848,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 87.072 323.838 87.096 ;
+        RECT  323.754 91.584 323.838 91.608 ;
     END
   END rpt_data[55]
   PIN rpt_data[56]
@@ -856,7 +856,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 82.56 323.838 82.584 ;
+        RECT  323.754 85.728 323.838 85.752 ;
     END
   END rpt_data[56]
   PIN rpt_data[57]
@@ -864,7 +864,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.416 323.838 88.44 ;
+        RECT  323.754 91.392 323.838 91.416 ;
     END
   END rpt_data[57]
   PIN rpt_data[58]
@@ -872,7 +872,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 82.176 323.838 82.2 ;
+        RECT  323.754 91.776 323.838 91.8 ;
     END
   END rpt_data[58]
   PIN rpt_data[59]
@@ -880,7 +880,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 83.328 323.838 83.352 ;
+        RECT  323.754 88.224 323.838 88.248 ;
     END
   END rpt_data[59]
   PIN rpt_data[5]
@@ -888,7 +888,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.528 323.838 66.552 ;
+        RECT  323.754 66.624 323.838 66.648 ;
     END
   END rpt_data[5]
   PIN rpt_data[60]
@@ -896,7 +896,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 84.576 323.838 84.6 ;
+        RECT  323.754 89.088 323.838 89.112 ;
     END
   END rpt_data[60]
   PIN rpt_data[61]
@@ -904,7 +904,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 87.648 323.838 87.672 ;
+        RECT  323.754 91.68 323.838 91.704 ;
     END
   END rpt_data[61]
   PIN rpt_data[62]
@@ -912,7 +912,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 84.864 323.838 84.888 ;
+        RECT  323.754 90.24 323.838 90.264 ;
     END
   END rpt_data[62]
   PIN rpt_data[63]
@@ -920,7 +920,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 85.728 323.838 85.752 ;
+        RECT  323.754 90.144 323.838 90.168 ;
     END
   END rpt_data[63]
   PIN rpt_data[6]
@@ -928,7 +928,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.912 323.838 66.936 ;
+        RECT  323.754 66.336 323.838 66.36 ;
     END
   END rpt_data[6]
   PIN rpt_data[7]
@@ -936,7 +936,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.584 323.838 67.608 ;
+        RECT  323.754 67.488 323.838 67.512 ;
     END
   END rpt_data[7]
   PIN rpt_data[8]
@@ -944,7 +944,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.72 323.838 66.744 ;
+        RECT  323.754 67.392 323.838 67.416 ;
     END
   END rpt_data[8]
   PIN rpt_data[9]
@@ -952,7 +952,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.488 323.838 67.512 ;
+        RECT  323.754 68.064 323.838 68.088 ;
     END
   END rpt_data[9]
   PIN rpt_ready
@@ -960,7 +960,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.896 323.838 88.92 ;
+        RECT  323.754 93.888 323.838 93.912 ;
     END
   END rpt_ready
   PIN rpt_valid
@@ -968,7 +968,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.992 323.838 89.016 ;
+        RECT  323.754 94.656 323.838 94.68 ;
     END
   END rpt_valid
   PIN rst_n
@@ -976,7 +976,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.848 0 154.872 0.084 ;
+        RECT  167.904 0 167.928 0.084 ;
     END
   END rst_n
   PIN scan_en
@@ -984,7 +984,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.248 0 145.272 0.084 ;
+        RECT  157.44 0 157.464 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1120,7 +1120,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.064 0 164.088 0.084 ;
+        RECT  149.376 0 149.4 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1128,7 +1128,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  162.912 0 162.936 0.084 ;
+        RECT  148.608 0 148.632 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1136,7 +1136,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  162.336 0 162.36 0.084 ;
+        RECT  150.528 0 150.552 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1144,7 +1144,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.304 0 158.328 0.084 ;
+        RECT  148.032 0 148.056 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1152,7 +1152,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  159.648 0 159.672 0.084 ;
+        RECT  151.2 0 151.224 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1160,7 +1160,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.216 0 165.24 0.084 ;
+        RECT  148.8 0 148.824 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1168,7 +1168,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.888 0 165.912 0.084 ;
+        RECT  147.168 0 147.192 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1176,7 +1176,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168 0 168.024 0.084 ;
+        RECT  147.744 0 147.768 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1184,7 +1184,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  162.528 0 162.552 0.084 ;
+        RECT  149.568 0 149.592 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1192,7 +1192,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  159.744 0 159.768 0.084 ;
+        RECT  148.992 0 149.016 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1200,7 +1200,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.4 0 158.424 0.084 ;
+        RECT  150.336 0 150.36 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1208,7 +1208,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  163.2 0 163.224 0.084 ;
+        RECT  151.584 0 151.608 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1216,7 +1216,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  160.32 0 160.344 0.084 ;
+        RECT  146.976 0 147 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1224,7 +1224,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  160.608 0 160.632 0.084 ;
+        RECT  147.072 0 147.096 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1232,7 +1232,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.504 0 165.528 0.084 ;
+        RECT  147.552 0 147.576 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1240,7 +1240,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  160.416 0 160.44 0.084 ;
+        RECT  149.952 0 149.976 0.084 ;
     END
   END scan_out[9]
   PIN test_mode
@@ -1248,7 +1248,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.56 0 154.584 0.084 ;
+        RECT  165.408 0 165.432 0.084 ;
     END
   END test_mode
   PIN VDD
