@@ -7,7 +7,7 @@ corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
 estimates. Runs 8 to 10, 20, 29 and 38 give the router's extraction after
 detailed routing, and runs 11 to 19, 21 to 24, 28, 30 to 33, 37 and 40
-sign-off's, as do runs 44 and 45. Runs 34 to 45 are of the eight-row derivative at 1000 ps. Cell area is the standard-cell area without
+sign-off's, as do runs 44, 45 and 47. Runs 34 to 45 are of the eight-row derivative at 1000 ps, and runs 46 and 47 of both configurations. Cell area is the standard-cell area without
 macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
 to 14 built the same layout byte for byte.
 
@@ -404,6 +404,33 @@ to 14 built the same layout byte for byte.
      - 0
      - 0
      - 12,062
+   * - 46
+     - 2.1 and 3.1 RTL, both configurations
+     - placement and routing at seeds 1 to 3, old and new RTL
+     - see record
+     -
+     -
+     - 0
+     -
+     -
+   * - 47
+     - 3.1 RTL, six rows at 833 ps
+     - closing layout and sign-off of release 3.1
+     - +1.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 9,375
+   * - 47
+     - 3.1 RTL, eight rows at 1000 ps
+     - closing layout and sign-off of release 3.1
+     - +42.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 12,004
 
 The records are:
 
@@ -429,3 +456,4 @@ The records are:
 * `Runs 36 to 40, the eight-row layout and its outline <20_eight_row_layout.rst>`_
 * `Runs 41 and 42, the overrun run and row 4's entry 15 at eight rows <21_overrun_and_mutant.rst>`_
 * `Runs 43 to 45, the threshold's fan-out and the closing layout of release 3.0 <22_threshold_fanout.rst>`_
+* `Runs 46 to 48, the long paths in the RTL and the closing layouts of release 3.1 <23_release_3_1.rst>`_
