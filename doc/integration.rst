@@ -12,6 +12,58 @@ clock and time the block in a chip. What the ports and registers do is
 described in the Sketch engine interface.
 
 
+Release 3.1
+===========
+
+Release 3.1 revises the RTL of both configurations for timing at placement
+and lays both out again. Nothing changes at the ports, in the registers or
+in the interface timing: the function, ports, outlines, keep-out, pin edges
+and layers, supply pins, modes, scan chains, grade and port budgets are
+those of releases 2.1 and 3.0. What you see as an integrator:
+
+* The pins moved along their edges, within the rules given in Outline and
+  pins, because the floorplan places them by the new netlist. Take the LEF,
+  the timing views and the GDS of one release together.
+* The views in views/head and views/r8 are rewritten from the closing
+  layouts of run 47. The head's worst setup slack at sign-off is +1.3 ps on
+  ``hdr_key[12]``, against +10.7 ps in release 2.1, so the header budget has
+  less margin in the block. Hold at FF is +6.1 ps (head) and +7.9 ps
+  (derivative).
+* Power in the workload run is 79.33 mW (head) and 92.67 mW (derivative),
+  0.3 and 0.1 mW over releases 2.1 and 3.0. The static IR drop is unchanged
+  (0.70% and 0.61% at the stated SRAM power).
+* A decode starts one cycle later after its scan, which moves reports by one
+  cycle and is within the decode budget.
+
+Pin positions of release 3.1, pin centers in um, from the committed LEFs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Pins
+     - Head
+     - Derivative
+   * - ``hdr_valid``, ``hdr_key[31:0]``, west edge
+     - y 80.65 to 91.60
+     - y 54.16 to 73.16
+   * - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_ready``, east edge
+     - y 96.68 to 113.39
+     - y 66.25 to 94.67
+   * - ``clk``, south edge
+     - x 97.07
+     - x 161.92
+   * - ring, reset and test pins, south edge
+     - x 125.10 to 142.19
+     - x 149.20 to 167.92
+   * - ``scan_out[15:0]``, south edge
+     - x 155.44 to 157.36
+     - x 146.99 to 151.60
+   * - ``scan_in[15:0]``, south edge
+     - near both corners, x 2.03 to 192.01
+     - near both corners, x 2.03 to 321.42
+
+
 Speed grades
 ============
 
@@ -29,11 +81,11 @@ clock needs. Neither set of views may be timed at the other grade's period.
      - Views
      - Layout
    * - 1.2 GHz (833 ps)
-     - 2.1
+     - 3.1
      - views/head
-     - the head's full flow at 833 ps with its own base layers, recorded
-       in run 32 and signed off in release run 33 (commit
-       ``e22da29``)
+     - the head's full flow at 833 ps on the revised RTL, recorded in run 47
+       (commit ``374c87e``); release 2.1 (run 32, commit ``e22da29``) keeps
+       its own views at that commit
    * - 1.0 GHz (1.0 ns)
      - 1.1
      - views/release_1_1

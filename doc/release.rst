@@ -2,6 +2,164 @@
 Release notes
 =============
 
+Release 3.1
+===========
+
+Release 3.1 is the next revision of both configurations, the head (six rows
+at 1.2 GHz) and the eight-row derivative (1.0 GHz), built from one commit. It
+fixes in the RTL the paths that failed at placement by up to 300 ps, so that
+the layouts lean less on the clock tree stage's sizing and on repair
+buffers, and both configurations take one flow. The function, ports,
+registers visible at the ring, memories, outlines, keep-out, pin edges,
+modes, 16 scan chains, grade, budgets and metal use are those of releases
+2.1 and 3.0, which stay buildable from ``e22da29`` and ``7dbcf62``.
+
+What changed
+------------
+
+* The threshold, its decrement and its zero flag are copied into registers
+  among the heavy tests, one copy for each group of rows that stand together
+  in the floorplan, and one copy in the point query. A copy loads one cycle
+  after the threshold through its own clock gate. The first scanned word
+  reaches the compares 13 cycles after a close and no query is in flight at
+  a close or at the end of a sweep, so the lag is never seen.
+* The bucket scan registers the heavy flags, the word and its valid after the
+  compare and reduces the flags to ``record_valid`` in the next cycle. A scan
+  therefore completes, and the decode starts, one cycle later than in 3.0.
+  Lists, drops, overflow flags and counts are unchanged.
+* The point query subtracts every pairing of its two candidate minimums
+  beside the compares and selects one. Its latency is unchanged.
+* The reverse hash keeps the current level's survivors, group and flags, the
+  next tested group and the search flag in registers. Every step of the
+  search keeps its cycle.
+* The reset bypass is built from two kept terms, so that in the functional
+  mode ``rst_n`` reaches only its synchronizer.
+* Both configurations place with the same settings. The derivative's planned
+  threshold trees are gone, and the head's limit repairs now see the nets
+  behind the constant test pins. The head's hold ECO list is made again by
+  ``make hold-eco`` for the new layout (two swaps at the report SRAM's
+  enable).
+* ``PLACE_SEED`` selects the global placement's seed, for judging a change
+  over several placements.
+
+Building release 3.1
+--------------------
+
+Check out the release commit in a clean clone, make ``build`` an empty
+folder, and run ``make release`` for the head and ``make release-r8`` for the
+derivative. Each runs its flow to GDS, writes and checks the hand-off views,
+runs the sign-off command with the release bars, then the project's own
+checks, and writes the manifest with the verdict on that GDS. Run 47 is the
+closing run of each configuration, recorded with ``--record`` at commit
+``374c87e``, and run 48 the release runs from that commit.
+
+Figures of release 3.1
+----------------------
+
+From sign-off of the closing layouts (run 47), against the releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - Head 3.1
+     - Head 2.1
+     - Derivative 3.1
+     - Derivative 3.0
+   * - setup slack at SS, func
+     - +1.3 ps (``hdr_key[12]``)
+     - +10.7 ps
+     - +42.0 ps
+     - +41.1 ps
+   * - hold slack at SS, TT, FF
+     - +29.6, +15.8, +6.1 ps
+     - +27.7, +15.0, +3.4 ps
+     - +27.0, +14.8, +7.9 ps
+     - +29.4, +15.6, +6.6 ps
+   * - shift setup at SS
+     - +4,686.8 ps
+     - +4,691.7 ps
+     - +4,652.4 ps
+     - +4,588.7 ps
+   * - port-register skew on ``clk``
+     - 7.6 ps
+     - 17.3 ps
+     - 17.6 ps
+     - 11.3 ps
+   * - synthesized cells, registers
+     - 48,790, 13,052
+     - 49,718, 12,864
+     - 62,370, 16,235
+     - 62,532, 15,992
+   * - placed cells without taps
+     - 57,373
+     - 59,103
+     - 76,388
+     - 76,193
+   * - cell area, utilization
+     - 9,375 um2, 50.3%
+     - 9,427 um2, 50.4%
+     - 12,004 um2, 52.2%
+     - 12,062 um2, 52.3%
+   * - wire length
+     - 391,848 um
+     - 381,959 um
+     - 504,377 um
+     - 530,795 um
+   * - power in the workload run, TT
+     - 79.33 mW
+     - 79.02 mW
+     - 92.67 mW
+     - 92.55 mW
+   * - static IR drop on VDD
+     - 0.70%
+     - 0.70%
+     - 0.61%
+     - 0.61%
+   * - coverage: lines, branches
+     - 100%, 99.5%
+     - 100%, 99.3%
+     - 100%, 99.5%
+     - 100%, 99.3%
+   * - mutants killed, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - throughput, headers per 1,000 cycles
+     - 499.8
+     - 499.8
+     - 500.4
+     - 500.4
+
+The head's worst setup path is now a header port budget (``hdr_key[12]`` to
+its port register), where release 2.1's was ``rpt_ready`` to the report
+SRAM's enable. Timing at placement, repair cells and power over three
+placements of the old and new RTL are in run 46.
+
+Known limits
+------------
+
+* At placement the derivative's point query (-129.0 ps on the mean of three
+  placements) and reverse hash (-64.6 ps) stay over 5% of the period, and
+  the head's ``rpt_ready`` path (-98.4 ps) is over it at 833 ps, as the
+  port budget makes it. The clock tree stage's sizing meets every class.
+* The derivative needs about as many setup, rebuilt and limit repair cells
+  as release 3.0 (6,497 against 6,592 on the mean) and more hold cells
+  (4,161 against 3,033). The head needs fewer of both.
+* The head's worst setup slack at sign-off is +1.3 ps, on a header port
+  budget, against +10.7 ps in release 2.1.
+* A decode starts one cycle later after a scan than in 3.0. An epoch whose
+  timer ends in exactly the cycle that the scan used to complete now holds
+  its close where 3.0 would have abandoned the running decode.
+* The reverse hash's restructuring rests on simulation against the old
+  module and on the locked testbench. A formal proof of the two was tried
+  and ended undecided.
+* The limits of releases 2.1 and 3.0 stand: the head's placed count is over
+  the requirement's figure of about 50,000, and eight rows miss more true
+  keys when a full row drops list entries.
+
 Release 3.0
 ===========
 
