@@ -326,7 +326,7 @@ Each added row costs about 2,800 cells and one macro. The row count is
 checked at the first synthesis.
 
 The planned size follows the release. Synthesis at ``ROWS`` 6 gives about
-50,200 cells, and scan, the clock trees, repair and the spare cells bring the
+48,800 cells, and scan, the clock trees, repair and the spare cells bring the
 placed count past the requirement's 50,000 or so. The 1.2 GHz layout of
 release 2.1 (run 32) is counted below against release 2.0 (run 23), release
 1.0, whose layout release 1.1 keeps, and the head's layout at 1.0 GHz (run
@@ -919,7 +919,7 @@ Test
 The block has full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Chains do not mix clock domains. The ring domain takes
 as many chains as keeps its chains no longer than the core's, and the rest
-are on ``clk``, balanced: 14 chains of 862 or 863 flops on ``clk`` and 2
+are on ``clk``, balanced: 14 chains of 865 or 866 flops on ``clk`` and 2
 of 470 on ``ring_clk``. The split is fixed from the flop counts of the
 first scan netlist. The chains are stitched after the clock tree is built
 and before hold repair. The flops of each domain are grouped by the leaf net
@@ -1360,6 +1360,16 @@ among them (see Epoch close and decode), the bucket scan registers its heavy
 flags before it reduces them, and the point query subtracts beside its last
 compares (see Units and pipeline and Epoch close and decode).
 
+The reverse hash's search loop failed at placement too, from the one-hot
+``level`` register through the level select of the survivor bitmap and
+group, the survivor OR and the step decision (-246.9 ps on the head, -256.2 ps
+on the derivative). Release 3.1 keeps the current level's survivor bitmap,
+group, last-group flag and survivor flag in registers: a test loads them,
+an emit clears the picked lane, a descend saves them for the level above,
+and a return restores the saved ones. The next tested group and the search
+flag are registers too, the group with a copy beside each row's lane test,
+and the mask fields of the next level are selected ahead. The step table and
+the cycle of every step are unchanged.
 
 Engineering changes
 ===================
