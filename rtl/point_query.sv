@@ -39,9 +39,8 @@ module point_query #(
   logic [31:0]            pair_key;
   logic [1:0][19:0]       pair_last;
   logic [1:0][19:0]       pair_prior;
-  logic                   last_second;
-  logic                   prior_second;
-  (* keep *) logic [1:0][1:0][20:0] difference;
+  logic [19:0]            min_last;
+  logic [19:0]            min_prior;
 
   logic                   change_valid;
   logic [31:0]            change_key;
@@ -135,19 +134,8 @@ module point_query #(
   end
 
   // Take the signed change of the minimums
-  // Every pairing of the candidates is subtracted beside the two compares, which then
-  // select one, so that no subtraction waits for a compare. The differences are kept,
-  // because synthesis otherwise selects the operands first and subtracts once.
-  assign last_second = !(pair_last[0] < pair_last[1]);
-  assign prior_second = !(pair_prior[0] < pair_prior[1]);
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      for (int j = 0; j < 2; j++) begin
-        difference[i][j] = {1'b0, pair_last[i]} - {1'b0, pair_prior[j]};
-      end
-    end
-  end
+  assign min_last = minimum(pair_last[0], pair_last[1]);
+  assign min_prior = minimum(pair_prior[0], pair_prior[1]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -156,7 +144,7 @@ module point_query #(
       change_valid <= pair_valid;
     end
     change_key <= pair_key;
-    change <= difference[last_second][prior_second];
+    change <= {1'b0, min_last} - {1'b0, min_prior};
   end
 
   // Copy the threshold
