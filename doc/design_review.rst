@@ -976,9 +976,11 @@ repair, at seeds 1, 2 and 3 (run 46), with "met" where no endpoint fails.
        and one is selected (M-4). They are kept in synthesis, which
        otherwise selected the operands and subtracted once (-153.4, -132.8
        and -147.1 ps).
-     - -59.0, -84.8 and -88.2 ps on the derivative, the rest being the
-       140 um from the first channel to the east strip; -7.5, -17.0 and
-       -3.3 ps on the head (was -24.8, -21.7 and -20.4 ps)
+     - Taken back after release 3.1. On the closing RTL the point query
+       read -149.5, -109.4 and -128.0 ps on the derivative with the change
+       and -114.6, -111.1 and -102.2 ps without it, and -14.6, -37.1 and
+       -2.0 ps on the head against -8.6, -1.3 ps and met (run 49). The
+       head's gain over release 2.1 came from R-1. Release 3.1 keeps it.
    * - R-5
      - ``u_reverse_hash.level[2]`` through the level select, the survivor
        OR and the step decision: -246.9, -72.1 and -120.5 ps on the head,

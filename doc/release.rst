@@ -156,6 +156,10 @@ Known limits
 * The reverse hash's restructuring rests on simulation against the old
   module and on the locked testbench. A formal proof of the two was tried
   and ended undecided.
+* The point query's four differences did not improve its class over three
+  placements (run 49) and were taken back after the release, at
+  ``5bf9e69``. Release 3.1 keeps them, and the next layout builds without
+  them.
 * The limits of releases 2.1 and 3.0 stand: the head's placed count is over
   the requirement's figure of about 50,000, and eight rows miss more true
   keys when a full row drops list entries.

@@ -646,11 +646,8 @@ The decode of epoch e then runs as follows:
    ``point_query`` takes the minimum over the rows of last and of prior and
    reports the key with ``change = min(last) - min(prior)`` when the
    magnitude of the change reaches the threshold. One stage reduces the rows
-   to two candidates for each minimum. The next subtracts each candidate of
-   prior from each candidate of last beside the two compares that find the
-   minimums, and the compares then select one of the four differences. The
-   four differences are kept apart in synthesis, which would otherwise choose
-   the operands first and subtract once, after the compares.
+   to two candidates for each minimum, and the next takes the two minimums
+   and subtracts them.
 5. The decode must end before the next close, which otherwise abandons it.
    A query that is still in the row pipeline at that close must not report
    counts rolled to the new epoch.
@@ -1355,10 +1352,15 @@ the derivative's committed placement (run 43, trial H) at 1000 ps.
      - -107.7
 
 The derivative's figures are the worst of each path class. Release 3.1 mends
-all three in the RTL. The threshold reaches the compares through copies
-among them (see Epoch close and decode), the bucket scan registers its heavy
-flags before it reduces them, and the point query subtracts beside its last
-compares (see Units and pipeline and Epoch close and decode).
+the first two in the RTL. The threshold reaches the compares through copies
+among them (see Epoch close and decode), and the bucket scan registers its
+heavy flags before it reduces them (see Units and pipeline). Release 3.1 also
+subtracted every pairing of the point query's candidates beside the compares,
+but over three placements that made the point query no better (-129.0 ps on
+the derivative's mean against -109.3 ps without it, run 49), so the
+subtraction follows the minimums again after release 3.1. What remains of
+the point query's path at eight rows is the wire from the first channel to
+the east strip.
 
 The reverse hash's search loop failed at placement too, from the one-hot
 ``level`` register through the level select of the survivor bitmap and

@@ -1,4 +1,4 @@
-Runs 46 to 48, the long paths in the RTL and the closing layouts of release 3.1
+Runs 46 to 49, the long paths in the RTL and the closing layouts of release 3.1
 ===============================================================================
 
 Releases 2.1 and 3.0 met timing only after the clock tree stage's sizing and
@@ -7,7 +7,8 @@ to 300 ps. Release 3.1 fixes in the RTL the paths whose cause lies there, in
 both configurations, and builds both with one flow. Run 46 judges the old and
 the new RTL at placement, and their routed layouts, over three placements
 each. Run 47 is the closing layout of each configuration and its sign-off,
-and run 48 the release runs.
+run 48 the release runs, and run 49 judges the point query's change again on
+the closing RTL.
 
 Every placement ran ``make place`` and ``make endpoints`` (``-r8`` for the
 derivative) on 4 threads, with ``PLACE_SEED`` 1, 2 and 3. The seed changes
@@ -305,3 +306,28 @@ layouts all passed:
 
 ``make ci`` passed on a clean clone of ``ca8bd3a`` with an empty HOME in
 1,316 s (22 minutes), beside the two closing sign-off runs.
+
+Run 49, the point query's differences judged again
+--------------------------------------------------
+
+On the closing RTL the derivative's point query read -129.0 ps on the mean
+of three placements, worse than release 3.0's -100.9 ps. The closing RTL was
+placed again at seeds 1 to 3 with the point query's subtraction after the
+minimums, as in release 3.0, and everything else unchanged:
+
+==========================  ======  ======  ======  =======
+Point query, worst (ps)     Seed 1  Seed 2  Seed 3  Mean
+==========================  ======  ======  ======  =======
+derivative, differences     -149.5  -109.4  -128.0  -129.0
+derivative, no differences  -114.6  -111.1  -102.2  -109.3
+head, differences           -14.6   -37.1   -2.0    -17.9
+head, no differences        -8.6    -1.3    met     -3.3
+==========================  ======  ======  ======  =======
+
+The change did not improve its class in either configuration, so it was
+taken back after release 3.1 (``5bf9e69``). The head's gain over release
+2.1 (-22.3 ps on the mean) came from the threshold copy, which removed the
+threshold's compare from the point query's last stage. Release 3.1 keeps the
+differences, since its closing layouts and release runs are built from
+``374c87e``, and the next layout of either configuration builds without
+them. The bench ran on the change at bench seed 1 in both configurations.

@@ -431,6 +431,15 @@ to 14 built the same layout byte for byte.
      - 0
      - 0
      - 12,004
+   * - 49
+     - 3.1 RTL without the point query's differences
+     - placement at seeds 1 to 3, both configurations
+     - see record
+     -
+     -
+     -
+     -
+     -
 
 The records are:
 
@@ -456,4 +465,4 @@ The records are:
 * `Runs 36 to 40, the eight-row layout and its outline <20_eight_row_layout.rst>`_
 * `Runs 41 and 42, the overrun run and row 4's entry 15 at eight rows <21_overrun_and_mutant.rst>`_
 * `Runs 43 to 45, the threshold's fan-out and the closing layout of release 3.0 <22_threshold_fanout.rst>`_
-* `Runs 46 to 48, the long paths in the RTL and the closing layouts of release 3.1 <23_release_3_1.rst>`_
+* `Runs 46 to 49, the long paths in the RTL and the closing layouts of release 3.1 <23_release_3_1.rst>`_
