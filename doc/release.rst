@@ -51,7 +51,12 @@ derivative. Each runs its flow to GDS, writes and checks the hand-off views,
 runs the sign-off command with the release bars, then the project's own
 checks, and writes the manifest with the verdict on that GDS. Run 47 is the
 closing run of each configuration, recorded with ``--record`` at commit
-``374c87e``, and run 48 the release runs from that commit.
+``374c87e``, and run 48 the release runs from that commit: ``make release
+SIGNOFF_CORES=7`` and ``make release-r8 SIGNOFF_CORES=7`` side by side, each
+ending in SIGNOFF PASS with the release bars (30 checks passed, frozen,
+antenna, levels and faults with nothing to judge, the record check 17 of 17
+against run 47), with final DEFs equal to run 47's byte for byte. Release
+3.1 is signed off at commit ``374c87e``.
 
 Figures of release 3.1
 ----------------------

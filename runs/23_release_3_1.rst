@@ -307,6 +307,29 @@ layouts all passed:
 ``make ci`` passed on a clean clone of ``ca8bd3a`` with an empty HOME in
 1,316 s (22 minutes), beside the two closing sign-off runs.
 
+Run 48, release runs
+--------------------
+
+Each configuration was built from a clean clone of ``374c87e`` with an empty
+build folder, by ``make release SIGNOFF_CORES=7`` and ``make release-r8
+SIGNOFF_CORES=7`` side by side. Both final DEFs are the closing runs' byte
+for byte (head ``ab40178c``, derivative ``a2655cf9``). Sign-off with the
+release bars::
+
+    SIGNOFF PASS sketch_engine-head: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+    SIGNOFF PASS sketch_engine_r8: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+
+The record check passed 17 of 17 items in both, against run 47's recorded
+figures. The head's release run then ran every own check, all passing with
+the closing run's figures, and wrote the manifest (``sign-off PASS on this
+GDS``, ``checks pass``, ``shift models against sign-off pass``). It ended
+with exit 0 after 6,809 s. When this record was written, the derivative's
+release run had passed its clock slew check in func at SS, TT and FF and in
+shift at SS, with the closing run's figures, and was still running the rest
+of its own checks and the manifest.
+
 Run 49, the point query's differences judged again
 --------------------------------------------------
 
