@@ -139,6 +139,9 @@ Every header taken while the core is out of reset is counted exactly once:
   near a close).
 * Otherwise it is dropped, and ``HEADERS_DROPPED`` counts it.
 
+Either counter shows a header from the third ``clk`` edge after it is
+taken.
+
 Headers taken while the core is in reset are ignored and not counted. A
 maintenance operation (clear, scan or query) never delays or displaces a
 header.
@@ -169,20 +172,24 @@ The close then happens as soon as the scan completes, and the next epoch is
 counted from there. Headers are still applied while a close is held, so a
 held epoch is longer than ``EPOCH_LENGTH``.
 
-An init sweep cancels a held close. ``CLOSE_HELD`` falls, the close is never
-taken, ``EPOCH`` keeps its value, and the next epoch is counted from the end
-of the sweep.
+An init sweep or a disabling commit cancels a held close. ``CLOSE_HELD``
+falls, the close is never taken, ``EPOCH`` keeps its value, and the next
+epoch is counted from the end of the next sweep.
 
 The scan of a close uses idle slots only (256 of them, plus the time to
 write its list), so with no idle slot the close after it is held for as
-long as the traffic lasts.
+long as the traffic lasts. A scan ends, and ``SCANNING`` falls, at most 64
+cycles after its last idle slot, plus one cycle for each heavy bucket of the
+scan. The report of a query is queued within 200 cycles after the query's
+slot.
 
 The exact cycle of a close is not visible at the ports. A testbench that
 predicts the closes from the rules above must allow any header taken within
 32 cycles of a predicted close to count in either of the two epochs. It
-still counts in exactly one. After an abandoned decode the close waits for
-the queries already issued, which moves it and the start of the next epoch
-by up to about 100 cycles.
+still counts in exactly one, and the headers taken before one cut count in
+the old epoch, the later ones in the new, alike in every row. After an
+abandoned decode the close waits for the queries already issued, which moves
+it and the start of the next epoch by up to about 100 cycles.
 
 ``EPOCH`` holds the number of the open epoch. It starts at 0 after a core
 reset, advances by one at each close and wraps from 2047 to 0.
@@ -295,7 +302,10 @@ The queue holds 258 reports (256 in its memory and two in its output
 buffer). ``REPORTS_QUEUED`` counts every report put into it. A report that
 arrives while the queue is full is dropped, ``REPORTS_DROPPED`` counts it, and
 ``STATUS.REPORT_DROP`` is set. A transfer at the same edge does not make
-room for it. The decode never waits for the queue.
+room for it. The decode never waits for the queue. The report memory has a
+single port and each arriving report takes its cycle, so while a decode
+queues a report in every slot the queue passes on at most one report a
+slot, and a sink that is not ready in every cycle can fill it.
 
 
 Configuration ring
@@ -362,13 +372,14 @@ arrives, and sends all four data bytes from that copy, so a value is never
 torn. A read returns every write of an earlier frame, and it returns 0 for
 an address that the map does not hold.
 
-The owner sets error for an address that the map does not hold, a write to
-a read-only register, a write of ``EPOCH_LENGTH`` below 32,768, and the
-reserved op. It sets refused for a write to any address from 0x00 to 0x3F
-while a commit is pending, and for a write to ``COMMIT`` while
+The owner sets error for a read or write of an address that the map does not
+hold, a write to a read-only register, a write of ``EPOCH_LENGTH`` below
+32,768, and the reserved op. It sets refused for a write to any address from
+0x00 to 0x3F while a commit is pending, and for a write to ``COMMIT`` while
 ``STATUS.CORE_IN_RESET`` is 1. Both bits can be set in one frame, so a write
 to an unmapped address below 0x40 while a commit is pending returns both. A
-write changes nothing if either is set.
+write changes nothing if the owner sets either bit. Bits that the sender set
+do not stop it.
 
 Framing and latency
 -------------------
@@ -387,10 +398,11 @@ k+1, and the next node samples it at edge k+2. The valid bit is delayed
 with it, so gaps keep their length.
 
 After a ring reset, the node passes nothing on (``ring_out_valid`` stays
-low) until it has sampled ``ring_in_valid`` low at least once while out of
-reset. The rest of a frame that was in progress is swallowed, so a node
-leaving reset never passes a fragment on. A ring reset in the middle of a
-frame leaves the part already passed on as a cut-short frame downstream.
+low) until it has sampled ``ring_in_valid`` low at the last edge in reset
+(the second edge after ``ring_rst_n`` rises) or later. The rest of a frame
+that was in progress is swallowed, so a node leaving reset never passes a
+fragment on. A ring reset in the middle of a frame leaves the part already
+passed on as a cut-short frame downstream.
 
 
 Registers
@@ -656,7 +668,8 @@ staging registers you need and then write ``COMMIT``:
    ``clk`` cycles after the edge at which the node samples that status
    byte, acknowledges it, and ``GENERATION`` counts the commit.
 3. The commit completes only when the ring side has seen the core's
-   acknowledge, within 8 ``ring_clk`` cycles after that same edge.
+   acknowledge, within 8 ``ring_clk`` cycles after that same edge, so a
+   write in a frame sent after one gap cycle is never refused for it.
    ``COMMIT`` then reads 0, ``CONTROL.CLEAR`` and ``CONTROL.CLEAR_FLAGS``
    read 0 in staging, and ``STATUS.COMMIT_ABORTED`` is cleared.
 4. ``GENERATION`` shows the commit in every status read whose address byte
@@ -685,7 +698,10 @@ What the core does with a commit depends on whether it was enabled
 (``STATUS.ENABLED``) in the cycle in which it applied the commit. A commit
 during an init sweep finds the core disabled, also when the sweep was
 started by a commit with ``ENABLE`` = 1. It loads every field and restarts
-the sweep, and ``ENABLE`` takes the value of this last commit.
+the sweep, and ``ENABLE`` takes the value of this last commit. The init sweep
+of a commit ends, and ``ENABLED`` rises if the commit set ``ENABLE``, 512 to
+520 ``clk`` cycles after the core copies the commit, unless a later commit
+restarts it.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +727,8 @@ the sweep, and ``ENABLE`` takes the value of this last commit.
        decode is abandoned
    * - ``THRESHOLD``, ``EPOCH_LENGTH``
      - in effect at once
-     - in effect at the next close
+     - in effect at the next close or at the end of the next init sweep,
+       whichever comes first
    * - ``MIX_KEY0/1``, ``HASH_MASK``
      - in effect at once
      - ignored, and ``STATUS.MASK_IGNORED`` is set if any differs from
@@ -774,7 +791,7 @@ A ring reset alone does this:
   0. The status registers read their reset values until the mirror
   refreshes (see Registers).
 * Frames in the node are lost, and the node passes nothing on until it has
-  seen a gap after the reset (see Framing and latency).
+  seen such a gap (see Framing and latency).
 * A commit that was pending before the reset is applied whole or not at
   all (see Commits). ``STATUS.COMMIT_ABORTED`` reads 0.
 * The core keeps counting, decoding and reporting with its configuration.
@@ -863,7 +880,8 @@ resource, or says that the order is free.
      - the close uses the values in effect before the commit
    * - ``CLEAR_FLAGS`` and an event in the same cycle
      - the count is lost, the flag is set (see Registers)
-   * - a frame whose first bytes arrive while the node leaves reset
+   * - a frame whose first byte is sampled before the third edge after
+       ``ring_rst_n`` rises
      - swallowed, nothing passed on
    * - a cut-short frame followed by a frame after one gap cycle
      - the first writes nothing, the second is handled normally

@@ -825,7 +825,8 @@ ring side copies it into the mirror. The core repeats this continuously.
 Mix keys and hash masks are taken only from a commit while the engine is
 disabled, because a change in mid-epoch would move every key to new buckets
 against lists and counts built with the old ones. Such a commit starts the
-init sweep. Threshold and epoch length take effect at the next close.
+init sweep. When threshold and epoch length take effect is given in the
+Sketch engine interface, section Commits.
 Disabling the engine abandons a scan or decode in progress, as a sweep
 does. Enabling a disabled engine always goes through the init sweep.
 
