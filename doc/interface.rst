@@ -178,7 +178,7 @@ epoch is counted from the end of the next sweep.
 
 The scan of a close uses idle slots only (256 of them, plus the time to
 write its list), so with no idle slot the close after it is held for as
-long as the traffic lasts. A scan ends, and ``SCANNING`` falls, at most 64
+long as the traffic lasts. A scan ends, with its list written, at most 64
 cycles after its last idle slot, plus one cycle for each heavy bucket of the
 scan. The report of a query is queued within 200 cycles after the query's
 slot.
@@ -608,7 +608,9 @@ those of the core after its reset, as the mirror shows them.
      - an init sweep runs
    * - 2
      - ``SCANNING``
-     - the scan of a close runs, from the close until its list is written
+     - the scan of a close runs, from the close until its last word returns
+       from the rows, up to 40 x ``ROWS`` - 12 cycles (228 at six rows, 308 at
+       eight) before its list is written
    * - 3
      - ``DECODING``
      - a decoding close is in progress, from the close through its scan and
