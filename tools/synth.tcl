@@ -90,6 +90,13 @@ set_thread_count [dict get $options -threads]
 # Constraints
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
+# Time the port budgets from the registers' edge
+# The constraints count each port budget from the mean clock arrival at the registers, which
+# the layout's timing takes from the built tree. Before the tree that reference is the clock's
+# own edge, and the estimate of the tree would then start every input that much earlier. A
+# network latency of zero ends that estimate, so that the inputs arrive at their budgets.
+set_clock_latency 0 [get_clocks {clk ring_clk}]
+
 # Time the reset pins as synchronous inputs
 # Each reset pin reaches the registers through a test_mode bypass mux. Left asynchronous, the pin
 # gets a glitch-free mux whose consensus gate keeps it a live path to every register with test_mode
