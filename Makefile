@@ -250,7 +250,8 @@ $(BUILD)/route/done: $(BUILD)/route/inputs.sha
 	cp $< $@
 
 # Engineering changes on the routed design
-# ECO_CHANGES names another change list for one run; the committed list is empty.
+# Each configuration has its own change list, whose lines name cells of its
+# routed layout. ECO_CHANGES names another list for one run.
 ECO_CHANGES = flow/eco_changes.txt
 
 eco: $(BUILD)/eco/done
