@@ -44,6 +44,63 @@ proc repair_limits {args} {
   }
 }
 
+# Cells of the test pins' trees
+# The buffers and inverters that carry scan_en and test_mode from their ports
+# to the cells that read them. Both pins are held in both modes, so a repair
+# that times with them held sees no slew on these nets.
+proc test_pin_tree_cells {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name {scan_en test_mode} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "test_pin_tree_cells: no net on port $name"
+    }
+    lappend nets [$bterm getNet]
+  }
+  set cells [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [dict exists $cells $inst]} {
+        continue
+      }
+      dict set cells $inst 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+# Hold the test pins' trees as they are
+# Marks the trees' cells dont_touch for a repair that times with the test pins
+# held, and returns the cells that were not marked before, for
+# release_test_pin_trees.
+proc hold_test_pin_trees {} {
+  set marked {}
+  foreach inst [test_pin_tree_cells] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend marked $inst
+    }
+  }
+  puts "held [llength $marked] cells of the test pins' trees"
+  return $marked
+}
+proc release_test_pin_trees {marked} {
+  foreach inst $marked {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Count the pins over the limits with the test pins free
 # The last repairs of the routing stage keep the case analysis, so this shows
 # whether a later step undid what repair_limits mended.

@@ -136,8 +136,13 @@ puts "route: $markers router violations left, see $drc_report"
 if {![info exists ::env(ROUTED_REPAIR_HOOK)]} {
   error "route: ROUTED_REPAIR_HOOK names no script for the repair on extracted wires"
 }
+# The repair times with the test pins held and sees no slew behind them, so
+# the cells of their trees are held as the limit repairs above left them:
+# its area recovery would size them down where sign-off judges the slew.
 set cells_before [llength [$block getInsts]]
+set test_tree_cells [hold_test_pin_trees]
 source $::env(ROUTED_REPAIR_HOOK)
+release_test_pin_trees $test_tree_cells
 puts "route: repair on extracted wires changed the cell count by [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # Write the routed design
