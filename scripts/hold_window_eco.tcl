@@ -7,7 +7,8 @@
 # for cells of the same function, in every size and flavor, and the swap that
 # raises the lower of the endpoint's setup and hold slack most is kept, until
 # both reach the target or no swap helps. No swap may take the design's worst
-# setup or hold slack under the target or the slack it had. The kept swaps are
+# setup or hold slack under the target or the slack it had, or add a pin over
+# the slew, capacitance or fanout limits. The kept swaps are
 # written to ECO_SEARCH_OUT as resize lines of the ECO stage.
 set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
 source $flow_dir/corners.tcl
@@ -34,6 +35,21 @@ proc worst {} {
     set hold [expr {min($hold, [worst_slack -min -scene $scene])}]
   }
   return [list $setup $hold]
+}
+
+# Pins over the slew, capacitance and fanout limits, counted as the ECO stage
+# counts them, which refuses a list that adds any
+proc limit_counts {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+proc within_limits {counts start} {
+  foreach count $counts allowed $start {
+    if {$count > $allowed} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Slacks of one endpoint pin
@@ -70,6 +86,7 @@ proc alternatives {cell} {
 }
 
 lassign [worst] start_setup start_hold
+set start_limits [limit_counts]
 puts [format "hold_window_eco: worst setup %.1f ps, hold %.1f ps, target %.1f ps" $start_setup $start_hold $target]
 set floor_setup [expr {min($start_setup, $target)}]
 set floor_hold [expr {min($start_hold, $target)}]
@@ -116,7 +133,8 @@ foreach endpoint $endpoints {
         lassign [pin_slacks $pin] try_setup try_hold
         lassign [worst] all_setup all_hold
         set score [expr {min($try_setup, $try_hold)}]
-        if {$score > $best_score + 0.05 && $all_setup >= $floor_setup && $all_hold >= min($floor_hold, $score)} {
+        if {$score > $best_score + 0.05 && $all_setup >= $floor_setup && $all_hold >= min($floor_hold, $score)
+            && [within_limits [limit_counts] $start_limits]} {
           set best [list $name $master $current]
           set best_score $score
         }
