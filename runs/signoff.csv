@@ -15,20 +15,20 @@ sketch_engine,synth_cells,49803
 sketch_engine,timed_endpoints,55043
 sketch_engine,wire_length_um,471292
 sketch_engine-head,bench_headers_per_kcycle,499.8
-sketch_engine-head,cell_area_um2,9375.42
+sketch_engine-head,cell_area_um2,9360.45
 sketch_engine-head,core_area_um2,55237.3
 sketch_engine-head,die_area_um2,56278.2
 sketch_engine-head,die_aspect,1.49416
 sketch_engine-head,excepted_endpoints,8934
 sketch_engine-head,exceptions,12
-sketch_engine-head,hold_slack_ns,0.006119
+sketch_engine-head,hold_slack_ns,0.007088
 sketch_engine-head,max_delays_ns,10.833
 sketch_engine-head,period_ns,0.833
-sketch_engine-head,power_mw,79.3267
-sketch_engine-head,setup_slack_ns,0.001304
-sketch_engine-head,synth_cells,48790
+sketch_engine-head,power_mw,79.1494
+sketch_engine-head,setup_slack_ns,0.006085
+sketch_engine-head,synth_cells,48555
 sketch_engine-head,timed_endpoints,55818
-sketch_engine-head,wire_length_um,391848
+sketch_engine-head,wire_length_um,399484
 sketch_engine-release_1_1,bench_headers_per_kcycle,500.4
 sketch_engine-release_1_1,cell_area_um2,9522.42
 sketch_engine-release_1_1,core_area_um2,55237.3
@@ -45,17 +45,17 @@ sketch_engine-release_1_1,synth_cells,49508
 sketch_engine-release_1_1,timed_endpoints,55051
 sketch_engine-release_1_1,wire_length_um,471860
 sketch_engine_r8,bench_headers_per_kcycle,500.4
-sketch_engine_r8,cell_area_um2,12004.2
+sketch_engine_r8,cell_area_um2,11800.2
 sketch_engine_r8,core_area_um2,68961.3
 sketch_engine_r8,die_area_um2,70123.9
 sketch_engine_r8,die_aspect,0.668668
 sketch_engine_r8,excepted_endpoints,10342
 sketch_engine_r8,exceptions,12
-sketch_engine_r8,hold_slack_ns,0.007897
+sketch_engine_r8,hold_slack_ns,0.008648
 sketch_engine_r8,max_delays_ns,11
 sketch_engine_r8,period_ns,1
-sketch_engine_r8,power_mw,92.673
-sketch_engine_r8,setup_slack_ns,0.04199
-sketch_engine_r8,synth_cells,62370
+sketch_engine_r8,power_mw,92.5404
+sketch_engine_r8,setup_slack_ns,0.032061
+sketch_engine_r8,synth_cells,60823
 sketch_engine_r8,timed_endpoints,69632
-sketch_engine_r8,wire_length_um,504377
+sketch_engine_r8,wire_length_um,501599

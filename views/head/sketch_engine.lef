@@ -24,7 +24,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.536 0.084 85.56 ;
+        RECT  0 92.544 0.084 92.568 ;
     END
   END hdr_key[0]
   PIN hdr_key[10]
@@ -32,7 +32,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.312 0.084 81.336 ;
+        RECT  0 86.016 0.084 86.04 ;
     END
   END hdr_key[10]
   PIN hdr_key[11]
@@ -40,7 +40,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.888 0.084 81.912 ;
+        RECT  0 86.112 0.084 86.136 ;
     END
   END hdr_key[11]
   PIN hdr_key[12]
@@ -48,7 +48,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.928 0.084 80.952 ;
+        RECT  0 88.704 0.084 88.728 ;
     END
   END hdr_key[12]
   PIN hdr_key[13]
@@ -56,7 +56,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.832 0.084 80.856 ;
+        RECT  0 87.168 0.084 87.192 ;
     END
   END hdr_key[13]
   PIN hdr_key[14]
@@ -64,7 +64,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.232 0.084 83.256 ;
+        RECT  0 84.48 0.084 84.504 ;
     END
   END hdr_key[14]
   PIN hdr_key[15]
@@ -72,7 +72,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.024 0.084 81.048 ;
+        RECT  0 87.84 0.084 87.864 ;
     END
   END hdr_key[15]
   PIN hdr_key[16]
@@ -80,7 +80,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.504 0.084 81.528 ;
+        RECT  0 85.248 0.084 85.272 ;
     END
   END hdr_key[16]
   PIN hdr_key[17]
@@ -88,7 +88,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.736 0.084 80.76 ;
+        RECT  0 84.96 0.084 84.984 ;
     END
   END hdr_key[17]
   PIN hdr_key[18]
@@ -96,7 +96,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.6 0.084 81.624 ;
+        RECT  0 86.88 0.084 86.904 ;
     END
   END hdr_key[18]
   PIN hdr_key[19]
@@ -112,7 +112,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 86.016 0.084 86.04 ;
+        RECT  0 91.872 0.084 91.896 ;
     END
   END hdr_key[1]
   PIN hdr_key[20]
@@ -120,7 +120,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.152 0.084 85.176 ;
+        RECT  0 84.096 0.084 84.12 ;
     END
   END hdr_key[20]
   PIN hdr_key[21]
@@ -128,7 +128,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.424 0.084 83.448 ;
+        RECT  0 86.976 0.084 87 ;
     END
   END hdr_key[21]
   PIN hdr_key[22]
@@ -136,7 +136,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.616 0.084 83.64 ;
+        RECT  0 84.864 0.084 84.888 ;
     END
   END hdr_key[22]
   PIN hdr_key[23]
@@ -144,7 +144,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 82.656 0.084 82.68 ;
+        RECT  0 83.808 0.084 83.832 ;
     END
   END hdr_key[23]
   PIN hdr_key[24]
@@ -152,7 +152,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.136 0.084 83.16 ;
+        RECT  0 86.784 0.084 86.808 ;
     END
   END hdr_key[24]
   PIN hdr_key[25]
@@ -160,7 +160,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.808 0.084 83.832 ;
+        RECT  0 89.184 0.084 89.208 ;
     END
   END hdr_key[25]
   PIN hdr_key[26]
@@ -168,7 +168,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 82.56 0.084 82.584 ;
+        RECT  0 88.512 0.084 88.536 ;
     END
   END hdr_key[26]
   PIN hdr_key[27]
@@ -176,7 +176,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.792 0.084 81.816 ;
+        RECT  0 83.712 0.084 83.736 ;
     END
   END hdr_key[27]
   PIN hdr_key[28]
@@ -184,7 +184,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.12 0.084 81.144 ;
+        RECT  0 84.768 0.084 84.792 ;
     END
   END hdr_key[28]
   PIN hdr_key[29]
@@ -192,7 +192,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 80.64 0.084 80.664 ;
+        RECT  0 83.904 0.084 83.928 ;
     END
   END hdr_key[29]
   PIN hdr_key[2]
@@ -200,7 +200,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.728 0.084 85.752 ;
+        RECT  0 96.768 0.084 96.792 ;
     END
   END hdr_key[2]
   PIN hdr_key[30]
@@ -208,7 +208,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 81.696 0.084 81.72 ;
+        RECT  0 85.344 0.084 85.368 ;
     END
   END hdr_key[30]
   PIN hdr_key[31]
@@ -216,7 +216,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 82.176 0.084 82.2 ;
+        RECT  0 89.568 0.084 89.592 ;
     END
   END hdr_key[31]
   PIN hdr_key[3]
@@ -224,7 +224,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.92 0.084 85.944 ;
+        RECT  0 94.56 0.084 94.584 ;
     END
   END hdr_key[3]
   PIN hdr_key[4]
@@ -232,7 +232,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 86.112 0.084 86.136 ;
+        RECT  0 96 0.084 96.024 ;
     END
   END hdr_key[4]
   PIN hdr_key[5]
@@ -240,7 +240,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 86.304 0.084 86.328 ;
+        RECT  0 96.672 0.084 96.696 ;
     END
   END hdr_key[5]
   PIN hdr_key[6]
@@ -248,7 +248,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.632 0.084 85.656 ;
+        RECT  0 95.712 0.084 95.736 ;
     END
   END hdr_key[6]
   PIN hdr_key[7]
@@ -256,7 +256,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.44 0.084 85.464 ;
+        RECT  0 93.408 0.084 93.432 ;
     END
   END hdr_key[7]
   PIN hdr_key[8]
@@ -264,7 +264,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.344 0.084 85.368 ;
+        RECT  0 87.744 0.084 87.768 ;
     END
   END hdr_key[8]
   PIN hdr_key[9]
@@ -272,7 +272,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 85.248 0.084 85.272 ;
+        RECT  0 87.648 0.084 87.672 ;
     END
   END hdr_key[9]
   PIN hdr_valid
@@ -280,7 +280,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 91.584 0.084 91.608 ;
+        RECT  0 98.88 0.084 98.904 ;
     END
   END hdr_valid
   PIN ring_clk
@@ -288,7 +288,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.176 0 142.2 0.084 ;
+        RECT  147.84 0 147.864 0.084 ;
     END
   END ring_clk
   PIN ring_in_data[0]
@@ -296,7 +296,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.856 0 137.88 0.084 ;
+        RECT  141.792 0 141.816 0.084 ;
     END
   END ring_in_data[0]
   PIN ring_in_data[1]
@@ -304,7 +304,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.664 0 137.688 0.084 ;
+        RECT  138.816 0 138.84 0.084 ;
     END
   END ring_in_data[1]
   PIN ring_in_data[2]
@@ -312,7 +312,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.064 0 140.088 0.084 ;
+        RECT  141.888 0 141.912 0.084 ;
     END
   END ring_in_data[2]
   PIN ring_in_data[3]
@@ -320,7 +320,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.736 0 140.76 0.084 ;
+        RECT  141.984 0 142.008 0.084 ;
     END
   END ring_in_data[3]
   PIN ring_in_data[4]
@@ -328,7 +328,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.2 0 139.224 0.084 ;
+        RECT  141.6 0 141.624 0.084 ;
     END
   END ring_in_data[4]
   PIN ring_in_data[5]
@@ -336,7 +336,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.16 0 140.184 0.084 ;
+        RECT  141.12 0 141.144 0.084 ;
     END
   END ring_in_data[5]
   PIN ring_in_data[6]
@@ -344,7 +344,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.12 0 141.144 0.084 ;
+        RECT  140.736 0 140.76 0.084 ;
     END
   END ring_in_data[6]
   PIN ring_in_data[7]
@@ -360,7 +360,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.72 0 138.744 0.084 ;
+        RECT  137.856 0 137.88 0.084 ;
     END
   END ring_in_valid
   PIN ring_out_data[0]
@@ -368,7 +368,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.64 0 140.664 0.084 ;
+        RECT  142.176 0 142.2 0.084 ;
     END
   END ring_out_data[0]
   PIN ring_out_data[1]
@@ -376,7 +376,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.872 0 139.896 0.084 ;
+        RECT  143.616 0 143.64 0.084 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -384,7 +384,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.968 0 139.992 0.084 ;
+        RECT  142.272 0 142.296 0.084 ;
     END
   END ring_out_data[2]
   PIN ring_out_data[3]
@@ -392,7 +392,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.256 0 140.28 0.084 ;
+        RECT  144.288 0 144.312 0.084 ;
     END
   END ring_out_data[3]
   PIN ring_out_data[4]
@@ -400,7 +400,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.544 0 140.568 0.084 ;
+        RECT  144.48 0 144.504 0.084 ;
     END
   END ring_out_data[4]
   PIN ring_out_data[5]
@@ -408,7 +408,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.6 0 141.624 0.084 ;
+        RECT  143.136 0 143.16 0.084 ;
     END
   END ring_out_data[5]
   PIN ring_out_data[6]
@@ -416,7 +416,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.984 0 142.008 0.084 ;
+        RECT  143.04 0 143.064 0.084 ;
     END
   END ring_out_data[6]
   PIN ring_out_data[7]
@@ -424,7 +424,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.08 0 142.104 0.084 ;
+        RECT  142.656 0 142.68 0.084 ;
     END
   END ring_out_data[7]
   PIN ring_out_valid
@@ -432,7 +432,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.928 0 140.952 0.084 ;
+        RECT  140.064 0 140.088 0.084 ;
     END
   END ring_out_valid
   PIN ring_rst_n
@@ -440,7 +440,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.76 0 137.784 0.084 ;
+        RECT  153.792 0 153.816 0.084 ;
     END
   END ring_rst_n
   PIN rpt_data[0]
@@ -456,7 +456,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 100.896 194.076 100.92 ;
+        RECT  193.992 97.824 194.076 97.848 ;
     END
   END rpt_data[10]
   PIN rpt_data[11]
@@ -464,7 +464,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 98.304 194.076 98.328 ;
+        RECT  193.992 98.976 194.076 99 ;
     END
   END rpt_data[11]
   PIN rpt_data[12]
@@ -472,7 +472,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 98.688 194.076 98.712 ;
+        RECT  193.992 99.84 194.076 99.864 ;
     END
   END rpt_data[12]
   PIN rpt_data[13]
@@ -480,7 +480,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 99.168 194.076 99.192 ;
+        RECT  193.992 100.128 194.076 100.152 ;
     END
   END rpt_data[13]
   PIN rpt_data[14]
@@ -488,7 +488,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 98.976 194.076 99 ;
+        RECT  193.992 100.704 194.076 100.728 ;
     END
   END rpt_data[14]
   PIN rpt_data[15]
@@ -496,7 +496,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 99.456 194.076 99.48 ;
+        RECT  193.992 98.784 194.076 98.808 ;
     END
   END rpt_data[15]
   PIN rpt_data[16]
@@ -504,7 +504,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 99.744 194.076 99.768 ;
+        RECT  193.992 99.264 194.076 99.288 ;
     END
   END rpt_data[16]
   PIN rpt_data[17]
@@ -512,7 +512,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 101.376 194.076 101.4 ;
+        RECT  193.992 101.28 194.076 101.304 ;
     END
   END rpt_data[17]
   PIN rpt_data[18]
@@ -520,7 +520,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 100.224 194.076 100.248 ;
+        RECT  193.992 100.8 194.076 100.824 ;
     END
   END rpt_data[18]
   PIN rpt_data[19]
@@ -528,7 +528,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 101.856 194.076 101.88 ;
+        RECT  193.992 100.32 194.076 100.344 ;
     END
   END rpt_data[19]
   PIN rpt_data[1]
@@ -536,7 +536,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 96.864 194.076 96.888 ;
+        RECT  193.992 96.96 194.076 96.984 ;
     END
   END rpt_data[1]
   PIN rpt_data[20]
@@ -544,7 +544,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 102.336 194.076 102.36 ;
+        RECT  193.992 101.376 194.076 101.4 ;
     END
   END rpt_data[20]
   PIN rpt_data[21]
@@ -552,7 +552,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 101.184 194.076 101.208 ;
+        RECT  193.992 102.048 194.076 102.072 ;
     END
   END rpt_data[21]
   PIN rpt_data[22]
@@ -560,7 +560,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 100.128 194.076 100.152 ;
+        RECT  193.992 102.144 194.076 102.168 ;
     END
   END rpt_data[22]
   PIN rpt_data[23]
@@ -568,7 +568,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 101.28 194.076 101.304 ;
+        RECT  193.992 101.952 194.076 101.976 ;
     END
   END rpt_data[23]
   PIN rpt_data[24]
@@ -576,7 +576,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 103.776 194.076 103.8 ;
+        RECT  193.992 103.104 194.076 103.128 ;
     END
   END rpt_data[24]
   PIN rpt_data[25]
@@ -584,7 +584,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 102.24 194.076 102.264 ;
+        RECT  193.992 102.624 194.076 102.648 ;
     END
   END rpt_data[25]
   PIN rpt_data[26]
@@ -592,7 +592,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 103.872 194.076 103.896 ;
+        RECT  193.992 103.2 194.076 103.224 ;
     END
   END rpt_data[26]
   PIN rpt_data[27]
@@ -600,7 +600,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 102.72 194.076 102.744 ;
+        RECT  193.992 103.008 194.076 103.032 ;
     END
   END rpt_data[27]
   PIN rpt_data[28]
@@ -608,7 +608,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 103.296 194.076 103.32 ;
+        RECT  193.992 104.16 194.076 104.184 ;
     END
   END rpt_data[28]
   PIN rpt_data[29]
@@ -616,7 +616,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 103.008 194.076 103.032 ;
+        RECT  193.992 103.776 194.076 103.8 ;
     END
   END rpt_data[29]
   PIN rpt_data[2]
@@ -624,7 +624,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 96.672 194.076 96.696 ;
+        RECT  193.992 97.056 194.076 97.08 ;
     END
   END rpt_data[2]
   PIN rpt_data[30]
@@ -632,7 +632,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 103.68 194.076 103.704 ;
+        RECT  193.992 104.352 194.076 104.376 ;
     END
   END rpt_data[30]
   PIN rpt_data[31]
@@ -640,7 +640,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 104.352 194.076 104.376 ;
+        RECT  193.992 104.256 194.076 104.28 ;
     END
   END rpt_data[31]
   PIN rpt_data[32]
@@ -648,7 +648,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 104.832 194.076 104.856 ;
+        RECT  193.992 105.12 194.076 105.144 ;
     END
   END rpt_data[32]
   PIN rpt_data[33]
@@ -656,7 +656,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 106.464 194.076 106.488 ;
+        RECT  193.992 106.176 194.076 106.2 ;
     END
   END rpt_data[33]
   PIN rpt_data[34]
@@ -672,7 +672,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 106.752 194.076 106.776 ;
+        RECT  193.992 105.024 194.076 105.048 ;
     END
   END rpt_data[35]
   PIN rpt_data[36]
@@ -680,7 +680,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 107.04 194.076 107.064 ;
+        RECT  193.992 105.216 194.076 105.24 ;
     END
   END rpt_data[36]
   PIN rpt_data[37]
@@ -688,7 +688,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 105.888 194.076 105.912 ;
+        RECT  193.992 106.08 194.076 106.104 ;
     END
   END rpt_data[37]
   PIN rpt_data[38]
@@ -696,7 +696,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 105.504 194.076 105.528 ;
+        RECT  193.992 106.272 194.076 106.296 ;
     END
   END rpt_data[38]
   PIN rpt_data[39]
@@ -704,7 +704,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 106.944 194.076 106.968 ;
+        RECT  193.992 107.04 194.076 107.064 ;
     END
   END rpt_data[39]
   PIN rpt_data[3]
@@ -712,7 +712,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 97.152 194.076 97.176 ;
+        RECT  193.992 97.248 194.076 97.272 ;
     END
   END rpt_data[3]
   PIN rpt_data[40]
@@ -720,7 +720,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 106.08 194.076 106.104 ;
+        RECT  193.992 106.944 194.076 106.968 ;
     END
   END rpt_data[40]
   PIN rpt_data[41]
@@ -728,7 +728,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 107.616 194.076 107.64 ;
+        RECT  193.992 107.424 194.076 107.448 ;
     END
   END rpt_data[41]
   PIN rpt_data[42]
@@ -736,7 +736,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 107.808 194.076 107.832 ;
+        RECT  193.992 107.904 194.076 107.928 ;
     END
   END rpt_data[42]
   PIN rpt_data[43]
@@ -744,7 +744,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 108.288 194.076 108.312 ;
+        RECT  193.992 107.616 194.076 107.64 ;
     END
   END rpt_data[43]
   PIN rpt_data[44]
@@ -752,7 +752,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 108 194.076 108.024 ;
+        RECT  193.992 108.288 194.076 108.312 ;
     END
   END rpt_data[44]
   PIN rpt_data[45]
@@ -760,7 +760,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 108.768 194.076 108.792 ;
+        RECT  193.992 108.48 194.076 108.504 ;
     END
   END rpt_data[45]
   PIN rpt_data[46]
@@ -768,7 +768,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 108.672 194.076 108.696 ;
+        RECT  193.992 108.96 194.076 108.984 ;
     END
   END rpt_data[46]
   PIN rpt_data[47]
@@ -776,7 +776,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 109.248 194.076 109.272 ;
+        RECT  193.992 109.056 194.076 109.08 ;
     END
   END rpt_data[47]
   PIN rpt_data[48]
@@ -784,7 +784,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 109.728 194.076 109.752 ;
+        RECT  193.992 109.824 194.076 109.848 ;
     END
   END rpt_data[48]
   PIN rpt_data[49]
@@ -792,7 +792,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 110.112 194.076 110.136 ;
+        RECT  193.992 109.536 194.076 109.56 ;
     END
   END rpt_data[49]
   PIN rpt_data[4]
@@ -800,7 +800,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 97.44 194.076 97.464 ;
+        RECT  193.992 97.152 194.076 97.176 ;
     END
   END rpt_data[4]
   PIN rpt_data[50]
@@ -808,7 +808,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 110.304 194.076 110.328 ;
+        RECT  193.992 110.016 194.076 110.04 ;
     END
   END rpt_data[50]
   PIN rpt_data[51]
@@ -816,7 +816,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 110.4 194.076 110.424 ;
+        RECT  193.992 110.592 194.076 110.616 ;
     END
   END rpt_data[51]
   PIN rpt_data[52]
@@ -832,7 +832,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 111.36 194.076 111.384 ;
+        RECT  193.992 110.88 194.076 110.904 ;
     END
   END rpt_data[53]
   PIN rpt_data[54]
@@ -840,7 +840,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 111.84 194.076 111.864 ;
+        RECT  193.992 111.648 194.076 111.672 ;
     END
   END rpt_data[54]
   PIN rpt_data[55]
@@ -848,7 +848,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 113.376 194.076 113.4 ;
+        RECT  193.992 112.704 194.076 112.728 ;
     END
   END rpt_data[55]
   PIN rpt_data[56]
@@ -856,7 +856,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 112.032 194.076 112.056 ;
+        RECT  193.992 111.84 194.076 111.864 ;
     END
   END rpt_data[56]
   PIN rpt_data[57]
@@ -864,7 +864,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 111.264 194.076 111.288 ;
+        RECT  193.992 112.128 194.076 112.152 ;
     END
   END rpt_data[57]
   PIN rpt_data[58]
@@ -872,7 +872,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 112.128 194.076 112.152 ;
+        RECT  193.992 113.856 194.076 113.88 ;
     END
   END rpt_data[58]
   PIN rpt_data[59]
@@ -880,7 +880,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 112.992 194.076 113.016 ;
+        RECT  193.992 112.8 194.076 112.824 ;
     END
   END rpt_data[59]
   PIN rpt_data[5]
@@ -888,7 +888,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 97.056 194.076 97.08 ;
+        RECT  193.992 99.552 194.076 99.576 ;
     END
   END rpt_data[5]
   PIN rpt_data[60]
@@ -896,7 +896,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 113.088 194.076 113.112 ;
+        RECT  193.992 113.568 194.076 113.592 ;
     END
   END rpt_data[60]
   PIN rpt_data[61]
@@ -904,7 +904,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 112.896 194.076 112.92 ;
+        RECT  193.992 112.992 194.076 113.016 ;
     END
   END rpt_data[61]
   PIN rpt_data[62]
@@ -912,7 +912,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 113.184 194.076 113.208 ;
+        RECT  193.992 113.76 194.076 113.784 ;
     END
   END rpt_data[62]
   PIN rpt_data[63]
@@ -920,7 +920,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 113.28 194.076 113.304 ;
+        RECT  193.992 113.664 194.076 113.688 ;
     END
   END rpt_data[63]
   PIN rpt_data[6]
@@ -928,7 +928,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 96.96 194.076 96.984 ;
+        RECT  193.992 98.016 194.076 98.04 ;
     END
   END rpt_data[6]
   PIN rpt_data[7]
@@ -936,7 +936,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 97.632 194.076 97.656 ;
+        RECT  193.992 97.92 194.076 97.944 ;
     END
   END rpt_data[7]
   PIN rpt_data[8]
@@ -944,7 +944,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 100.8 194.076 100.824 ;
+        RECT  193.992 96.864 194.076 96.888 ;
     END
   END rpt_data[8]
   PIN rpt_data[9]
@@ -952,7 +952,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 98.016 194.076 98.04 ;
+        RECT  193.992 98.592 194.076 98.616 ;
     END
   END rpt_data[9]
   PIN rpt_ready
@@ -960,7 +960,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 112.704 194.076 112.728 ;
+        RECT  193.992 115.968 194.076 115.992 ;
     END
   END rpt_ready
   PIN rpt_valid
@@ -968,7 +968,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  193.992 112.8 194.076 112.824 ;
+        RECT  193.992 115.296 194.076 115.32 ;
     END
   END rpt_valid
   PIN rst_n
@@ -976,7 +976,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.568 0 137.592 0.084 ;
+        RECT  153.984 0 154.008 0.084 ;
     END
   END rst_n
   PIN scan_en
@@ -984,7 +984,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.088 0 125.112 0.084 ;
+        RECT  127.488 0 127.512 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1120,7 +1120,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.344 0 157.368 0.084 ;
+        RECT  150.144 0 150.168 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1128,7 +1128,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.52 0 155.544 0.084 ;
+        RECT  149.952 0 149.976 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1136,7 +1136,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.248 0 157.272 0.084 ;
+        RECT  149.664 0 149.688 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1144,7 +1144,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.616 0 155.64 0.084 ;
+        RECT  148.32 0 148.344 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1152,7 +1152,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.152 0 157.176 0.084 ;
+        RECT  149.376 0 149.4 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1160,7 +1160,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.384 0 156.408 0.084 ;
+        RECT  149.472 0 149.496 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1168,7 +1168,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.864 0 156.888 0.084 ;
+        RECT  148.8 0 148.824 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1176,7 +1176,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.576 0 156.6 0.084 ;
+        RECT  148.512 0 148.536 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1184,7 +1184,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.424 0 155.448 0.084 ;
+        RECT  149.76 0 149.784 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1192,7 +1192,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.904 0 155.928 0.084 ;
+        RECT  148.896 0 148.92 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1200,7 +1200,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.096 0 156.12 0.084 ;
+        RECT  148.224 0 148.248 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1208,7 +1208,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.056 0 157.08 0.084 ;
+        RECT  150.048 0 150.072 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1216,7 +1216,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.712 0 155.736 0.084 ;
+        RECT  149.184 0 149.208 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1224,7 +1224,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.288 0 156.312 0.084 ;
+        RECT  148.608 0 148.632 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1232,7 +1232,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.768 0 156.792 0.084 ;
+        RECT  150.432 0 150.456 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1240,7 +1240,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156 0 156.024 0.084 ;
+        RECT  148.704 0 148.728 0.084 ;
     END
   END scan_out[9]
   PIN test_mode
@@ -1248,7 +1248,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.048 0 138.072 0.084 ;
+        RECT  154.176 0 154.2 0.084 ;
     END
   END test_mode
   PIN VDD

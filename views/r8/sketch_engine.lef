@@ -280,7 +280,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 73.152 0.084 73.176 ;
+        RECT  0 57.216 0.084 57.24 ;
     END
   END hdr_valid
   PIN ring_clk
@@ -288,7 +288,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.184 0 149.208 0.084 ;
+        RECT  149.568 0 149.592 0.084 ;
     END
   END ring_clk
   PIN ring_in_data[0]
@@ -296,7 +296,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.696 0 153.72 0.084 ;
+        RECT  146.208 0 146.232 0.084 ;
     END
   END ring_in_data[0]
   PIN ring_in_data[1]
@@ -304,7 +304,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.928 0 152.952 0.084 ;
+        RECT  146.976 0 147 0.084 ;
     END
   END ring_in_data[1]
   PIN ring_in_data[2]
@@ -312,7 +312,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.504 0 153.528 0.084 ;
+        RECT  158.016 0 158.04 0.084 ;
     END
   END ring_in_data[2]
   PIN ring_in_data[3]
@@ -320,7 +320,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.56 0 154.584 0.084 ;
+        RECT  158.592 0 158.616 0.084 ;
     END
   END ring_in_data[3]
   PIN ring_in_data[4]
@@ -328,7 +328,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.888 0 153.912 0.084 ;
+        RECT  160.128 0 160.152 0.084 ;
     END
   END ring_in_data[4]
   PIN ring_in_data[5]
@@ -336,7 +336,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.92 0 157.944 0.084 ;
+        RECT  159.84 0 159.864 0.084 ;
     END
   END ring_in_data[5]
   PIN ring_in_data[6]
@@ -344,7 +344,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.768 0 156.792 0.084 ;
+        RECT  159.744 0 159.768 0.084 ;
     END
   END ring_in_data[6]
   PIN ring_in_data[7]
@@ -352,7 +352,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.04 0 155.064 0.084 ;
+        RECT  160.032 0 160.056 0.084 ;
     END
   END ring_in_data[7]
   PIN ring_in_valid
@@ -360,7 +360,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.344 0 157.368 0.084 ;
+        RECT  163.968 0 163.992 0.084 ;
     END
   END ring_in_valid
   PIN ring_out_data[0]
@@ -368,7 +368,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.152 0 157.176 0.084 ;
+        RECT  163.584 0 163.608 0.084 ;
     END
   END ring_out_data[0]
   PIN ring_out_data[1]
@@ -376,7 +376,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.248 0 157.272 0.084 ;
+        RECT  164.448 0 164.472 0.084 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -384,7 +384,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.48 0 156.504 0.084 ;
+        RECT  164.16 0 164.184 0.084 ;
     END
   END ring_out_data[2]
   PIN ring_out_data[3]
@@ -392,7 +392,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.672 0 156.696 0.084 ;
+        RECT  164.256 0 164.28 0.084 ;
     END
   END ring_out_data[3]
   PIN ring_out_data[4]
@@ -400,7 +400,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.576 0 156.6 0.084 ;
+        RECT  163.776 0 163.8 0.084 ;
     END
   END ring_out_data[4]
   PIN ring_out_data[5]
@@ -408,7 +408,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.056 0 157.08 0.084 ;
+        RECT  161.952 0 161.976 0.084 ;
     END
   END ring_out_data[5]
   PIN ring_out_data[6]
@@ -416,7 +416,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.96 0 156.984 0.084 ;
+        RECT  161.664 0 161.688 0.084 ;
     END
   END ring_out_data[6]
   PIN ring_out_data[7]
@@ -424,7 +424,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.864 0 156.888 0.084 ;
+        RECT  161.376 0 161.4 0.084 ;
     END
   END ring_out_data[7]
   PIN ring_out_valid
@@ -432,7 +432,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  159.072 0 159.096 0.084 ;
+        RECT  166.08 0 166.104 0.084 ;
     END
   END ring_out_valid
   PIN ring_rst_n
@@ -440,7 +440,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.448 0 164.472 0.084 ;
+        RECT  166.368 0 166.392 0.084 ;
     END
   END ring_rst_n
   PIN rpt_data[0]
@@ -448,7 +448,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.104 323.838 67.128 ;
+        RECT  323.754 66.048 323.838 66.072 ;
     END
   END rpt_data[0]
   PIN rpt_data[10]
@@ -456,7 +456,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 68.16 323.838 68.184 ;
+        RECT  323.754 67.296 323.838 67.32 ;
     END
   END rpt_data[10]
   PIN rpt_data[11]
@@ -464,7 +464,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 68.928 323.838 68.952 ;
+        RECT  323.754 67.488 323.838 67.512 ;
     END
   END rpt_data[11]
   PIN rpt_data[12]
@@ -472,7 +472,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 69.408 323.838 69.432 ;
+        RECT  323.754 68.16 323.838 68.184 ;
     END
   END rpt_data[12]
   PIN rpt_data[13]
@@ -488,7 +488,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 69.312 323.838 69.336 ;
+        RECT  323.754 68.928 323.838 68.952 ;
     END
   END rpt_data[14]
   PIN rpt_data[15]
@@ -496,7 +496,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 69.984 323.838 70.008 ;
+        RECT  323.754 69.408 323.838 69.432 ;
     END
   END rpt_data[15]
   PIN rpt_data[16]
@@ -504,7 +504,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 70.368 323.838 70.392 ;
+        RECT  323.754 69.504 323.838 69.528 ;
     END
   END rpt_data[16]
   PIN rpt_data[17]
@@ -512,7 +512,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 70.56 323.838 70.584 ;
+        RECT  323.754 70.176 323.838 70.2 ;
     END
   END rpt_data[17]
   PIN rpt_data[18]
@@ -520,7 +520,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 71.136 323.838 71.16 ;
+        RECT  323.754 70.08 323.838 70.104 ;
     END
   END rpt_data[18]
   PIN rpt_data[19]
@@ -528,7 +528,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 69.024 323.838 69.048 ;
+        RECT  323.754 71.232 323.838 71.256 ;
     END
   END rpt_data[19]
   PIN rpt_data[1]
@@ -536,7 +536,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.528 323.838 66.552 ;
+        RECT  323.754 66.432 323.838 66.456 ;
     END
   END rpt_data[1]
   PIN rpt_data[20]
@@ -544,7 +544,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 70.656 323.838 70.68 ;
+        RECT  323.754 71.136 323.838 71.16 ;
     END
   END rpt_data[20]
   PIN rpt_data[21]
@@ -552,7 +552,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 71.712 323.838 71.736 ;
+        RECT  323.754 70.656 323.838 70.68 ;
     END
   END rpt_data[21]
   PIN rpt_data[22]
@@ -560,7 +560,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 72.288 323.838 72.312 ;
+        RECT  323.754 72.192 323.838 72.216 ;
     END
   END rpt_data[22]
   PIN rpt_data[23]
@@ -568,7 +568,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 71.52 323.838 71.544 ;
+        RECT  323.754 71.712 323.838 71.736 ;
     END
   END rpt_data[23]
   PIN rpt_data[24]
@@ -576,7 +576,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 72.192 323.838 72.216 ;
+        RECT  323.754 72.288 323.838 72.312 ;
     END
   END rpt_data[24]
   PIN rpt_data[25]
@@ -584,7 +584,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 73.152 323.838 73.176 ;
+        RECT  323.754 73.632 323.838 73.656 ;
     END
   END rpt_data[25]
   PIN rpt_data[26]
@@ -592,7 +592,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 72.768 323.838 72.792 ;
+        RECT  323.754 72.672 323.838 72.696 ;
     END
   END rpt_data[26]
   PIN rpt_data[27]
@@ -600,7 +600,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 73.344 323.838 73.368 ;
+        RECT  323.754 73.056 323.838 73.08 ;
     END
   END rpt_data[27]
   PIN rpt_data[28]
@@ -608,7 +608,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 74.112 323.838 74.136 ;
+        RECT  323.754 74.976 323.838 75 ;
     END
   END rpt_data[28]
   PIN rpt_data[29]
@@ -616,7 +616,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 73.824 323.838 73.848 ;
+        RECT  323.754 73.536 323.838 73.56 ;
     END
   END rpt_data[29]
   PIN rpt_data[2]
@@ -624,7 +624,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.24 323.838 66.264 ;
+        RECT  323.754 63.936 323.838 63.96 ;
     END
   END rpt_data[2]
   PIN rpt_data[30]
@@ -632,7 +632,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 83.232 323.838 83.256 ;
+        RECT  323.754 74.304 323.838 74.328 ;
     END
   END rpt_data[30]
   PIN rpt_data[31]
@@ -640,7 +640,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 74.592 323.838 74.616 ;
+        RECT  323.754 74.4 323.838 74.424 ;
     END
   END rpt_data[31]
   PIN rpt_data[32]
@@ -648,7 +648,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 76.704 323.838 76.728 ;
+        RECT  323.754 77.088 323.838 77.112 ;
     END
   END rpt_data[32]
   PIN rpt_data[33]
@@ -656,7 +656,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 77.664 323.838 77.688 ;
+        RECT  323.754 78.432 323.838 78.456 ;
     END
   END rpt_data[33]
   PIN rpt_data[34]
@@ -664,7 +664,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 78.528 323.838 78.552 ;
+        RECT  323.754 79.392 323.838 79.416 ;
     END
   END rpt_data[34]
   PIN rpt_data[35]
@@ -672,7 +672,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 79.488 323.838 79.512 ;
+        RECT  323.754 82.944 323.838 82.968 ;
     END
   END rpt_data[35]
   PIN rpt_data[36]
@@ -680,7 +680,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 80.16 323.838 80.184 ;
+        RECT  323.754 81.984 323.838 82.008 ;
     END
   END rpt_data[36]
   PIN rpt_data[37]
@@ -688,7 +688,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 80.832 323.838 80.856 ;
+        RECT  323.754 80.256 323.838 80.28 ;
     END
   END rpt_data[37]
   PIN rpt_data[38]
@@ -696,7 +696,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 81.6 323.838 81.624 ;
+        RECT  323.754 80.928 323.838 80.952 ;
     END
   END rpt_data[38]
   PIN rpt_data[39]
@@ -704,7 +704,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 83.136 323.838 83.16 ;
+        RECT  323.754 88.8 323.838 88.824 ;
     END
   END rpt_data[39]
   PIN rpt_data[3]
@@ -712,7 +712,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.432 323.838 66.456 ;
+        RECT  323.754 63.648 323.838 63.672 ;
     END
   END rpt_data[3]
   PIN rpt_data[40]
@@ -720,7 +720,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 86.112 323.838 86.136 ;
+        RECT  323.754 88.32 323.838 88.344 ;
     END
   END rpt_data[40]
   PIN rpt_data[41]
@@ -728,7 +728,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 82.368 323.838 82.392 ;
+        RECT  323.754 88.608 323.838 88.632 ;
     END
   END rpt_data[41]
   PIN rpt_data[42]
@@ -736,7 +736,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 86.88 323.838 86.904 ;
+        RECT  323.754 87.744 323.838 87.768 ;
     END
   END rpt_data[42]
   PIN rpt_data[43]
@@ -744,7 +744,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 84.96 323.838 84.984 ;
+        RECT  323.754 87.264 323.838 87.288 ;
     END
   END rpt_data[43]
   PIN rpt_data[44]
@@ -752,7 +752,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 84 323.838 84.024 ;
+        RECT  323.754 81.888 323.838 81.912 ;
     END
   END rpt_data[44]
   PIN rpt_data[45]
@@ -760,7 +760,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 87.936 323.838 87.96 ;
+        RECT  323.754 85.344 323.838 85.368 ;
     END
   END rpt_data[45]
   PIN rpt_data[46]
@@ -768,7 +768,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 84.48 323.838 84.504 ;
+        RECT  323.754 86.688 323.838 86.712 ;
     END
   END rpt_data[46]
   PIN rpt_data[47]
@@ -776,7 +776,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 87.072 323.838 87.096 ;
+        RECT  323.754 88.512 323.838 88.536 ;
     END
   END rpt_data[47]
   PIN rpt_data[48]
@@ -784,7 +784,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.512 323.838 88.536 ;
+        RECT  323.754 85.728 323.838 85.752 ;
     END
   END rpt_data[48]
   PIN rpt_data[49]
@@ -792,7 +792,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 85.344 323.838 85.368 ;
+        RECT  323.754 88.416 323.838 88.44 ;
     END
   END rpt_data[49]
   PIN rpt_data[4]
@@ -800,7 +800,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.72 323.838 66.744 ;
+        RECT  323.754 63.744 323.838 63.768 ;
     END
   END rpt_data[4]
   PIN rpt_data[50]
@@ -808,7 +808,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.896 323.838 88.92 ;
+        RECT  323.754 84.96 323.838 84.984 ;
     END
   END rpt_data[50]
   PIN rpt_data[51]
@@ -816,7 +816,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 86.4 323.838 86.424 ;
+        RECT  323.754 84.864 323.838 84.888 ;
     END
   END rpt_data[51]
   PIN rpt_data[52]
@@ -824,7 +824,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.608 323.838 88.632 ;
+        RECT  323.754 84.576 323.838 84.6 ;
     END
   END rpt_data[52]
   PIN rpt_data[53]
@@ -832,7 +832,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 87.84 323.838 87.864 ;
+        RECT  323.754 87.936 323.838 87.96 ;
     END
   END rpt_data[53]
   PIN rpt_data[54]
@@ -840,7 +840,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 89.28 323.838 89.304 ;
+        RECT  323.754 81.024 323.838 81.048 ;
     END
   END rpt_data[54]
   PIN rpt_data[55]
@@ -848,7 +848,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 91.584 323.838 91.608 ;
+        RECT  323.754 82.176 323.838 82.2 ;
     END
   END rpt_data[55]
   PIN rpt_data[56]
@@ -856,7 +856,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 85.728 323.838 85.752 ;
+        RECT  323.754 86.592 323.838 86.616 ;
     END
   END rpt_data[56]
   PIN rpt_data[57]
@@ -864,7 +864,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 91.392 323.838 91.416 ;
+        RECT  323.754 88.224 323.838 88.248 ;
     END
   END rpt_data[57]
   PIN rpt_data[58]
@@ -872,7 +872,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 91.776 323.838 91.8 ;
+        RECT  323.754 83.904 323.838 83.928 ;
     END
   END rpt_data[58]
   PIN rpt_data[59]
@@ -880,7 +880,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 88.224 323.838 88.248 ;
+        RECT  323.754 85.824 323.838 85.848 ;
     END
   END rpt_data[59]
   PIN rpt_data[5]
@@ -888,7 +888,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.624 323.838 66.648 ;
+        RECT  323.754 66.72 323.838 66.744 ;
     END
   END rpt_data[5]
   PIN rpt_data[60]
@@ -896,7 +896,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 89.088 323.838 89.112 ;
+        RECT  323.754 83.232 323.838 83.256 ;
     END
   END rpt_data[60]
   PIN rpt_data[61]
@@ -904,7 +904,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 91.68 323.838 91.704 ;
+        RECT  323.754 83.52 323.838 83.544 ;
     END
   END rpt_data[61]
   PIN rpt_data[62]
@@ -912,7 +912,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 90.24 323.838 90.264 ;
+        RECT  323.754 82.08 323.838 82.104 ;
     END
   END rpt_data[62]
   PIN rpt_data[63]
@@ -920,7 +920,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 90.144 323.838 90.168 ;
+        RECT  323.754 84 323.838 84.024 ;
     END
   END rpt_data[63]
   PIN rpt_data[6]
@@ -928,7 +928,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 66.336 323.838 66.36 ;
+        RECT  323.754 63.84 323.838 63.864 ;
     END
   END rpt_data[6]
   PIN rpt_data[7]
@@ -936,7 +936,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.488 323.838 67.512 ;
+        RECT  323.754 67.68 323.838 67.704 ;
     END
   END rpt_data[7]
   PIN rpt_data[8]
@@ -944,7 +944,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 67.392 323.838 67.416 ;
+        RECT  323.754 68.064 323.838 68.088 ;
     END
   END rpt_data[8]
   PIN rpt_data[9]
@@ -952,7 +952,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 68.064 323.838 68.088 ;
+        RECT  323.754 66.24 323.838 66.264 ;
     END
   END rpt_data[9]
   PIN rpt_ready
@@ -960,7 +960,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 93.888 323.838 93.912 ;
+        RECT  323.754 88.704 323.838 88.728 ;
     END
   END rpt_ready
   PIN rpt_valid
@@ -968,7 +968,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  323.754 94.656 323.838 94.68 ;
+        RECT  323.754 88.128 323.838 88.152 ;
     END
   END rpt_valid
   PIN rst_n
@@ -976,7 +976,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  167.904 0 167.928 0.084 ;
+        RECT  166.848 0 166.872 0.084 ;
     END
   END rst_n
   PIN scan_en
@@ -984,7 +984,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.44 0 157.464 0.084 ;
+        RECT  150.048 0 150.072 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1120,7 +1120,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.376 0 149.4 0.084 ;
+        RECT  171.744 0 171.768 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1128,7 +1128,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.608 0 148.632 0.084 ;
+        RECT  171.456 0 171.48 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1136,7 +1136,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.528 0 150.552 0.084 ;
+        RECT  169.824 0 169.848 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1144,7 +1144,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.032 0 148.056 0.084 ;
+        RECT  169.44 0 169.464 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1152,7 +1152,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.2 0 151.224 0.084 ;
+        RECT  171.072 0 171.096 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1160,7 +1160,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.8 0 148.824 0.084 ;
+        RECT  165.6 0 165.624 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1168,7 +1168,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.168 0 147.192 0.084 ;
+        RECT  168.864 0 168.888 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1176,7 +1176,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.744 0 147.768 0.084 ;
+        RECT  166.944 0 166.968 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1184,7 +1184,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.568 0 149.592 0.084 ;
+        RECT  165.792 0 165.816 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1192,7 +1192,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.992 0 149.016 0.084 ;
+        RECT  168.768 0 168.792 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1200,7 +1200,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.336 0 150.36 0.084 ;
+        RECT  167.808 0 167.832 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1208,7 +1208,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.584 0 151.608 0.084 ;
+        RECT  166.656 0 166.68 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1216,7 +1216,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.976 0 147 0.084 ;
+        RECT  167.232 0 167.256 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1224,7 +1224,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.072 0 147.096 0.084 ;
+        RECT  163.488 0 163.512 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1232,7 +1232,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.552 0 147.576 0.084 ;
+        RECT  168 0 168.024 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1240,7 +1240,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.952 0 149.976 0.084 ;
+        RECT  165.12 0 165.144 0.084 ;
     END
   END scan_out[9]
   PIN test_mode
@@ -1248,7 +1248,7 @@ MACRO sketch_engine
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.408 0 165.432 0.084 ;
+        RECT  166.752 0 166.776 0.084 ;
     END
   END test_mode
   PIN VDD
