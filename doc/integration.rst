@@ -24,8 +24,10 @@ those of releases 2.1 and 3.0. What you see as an integrator:
 * The pins moved along their edges, within the rules given in Outline and
   pins, because the floorplan places them by the new netlist. Take the LEF,
   the timing views and the GDS of one release together.
-* The views in views/head and views/r8 are rewritten from the closing
-  layouts of run 47. The head's worst setup slack at sign-off is +1.3 ps on
+* Release 3.1's views are those in views/head and views/r8 at commit
+  ``374c87e``, written from the closing layouts of run 47. At later
+  commits the two folders hold the views of the repository head's layouts,
+  which are not a release (see the README). The head's worst setup slack at sign-off is +1.3 ps on
   ``hdr_key[12]``, against +10.7 ps in release 2.1, so the header budget has
   less margin in the block. Hold at FF is +6.1 ps (head) and +7.9 ps
   (derivative).
@@ -35,7 +37,8 @@ those of releases 2.1 and 3.0. What you see as an integrator:
 * A decode starts one cycle later after its scan, which moves reports by one
   cycle and is within the decode budget.
 
-Pin positions of release 3.1, pin centers in um, from the committed LEFs:
+Pin positions of release 3.1, pin centers in um, from its LEFs (commit
+``374c87e``):
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +86,9 @@ clock needs. Neither set of views may be timed at the other grade's period.
    * - 1.2 GHz (833 ps)
      - 3.1
      - views/head
-     - the head's full flow at 833 ps on the revised RTL, recorded in run 47
-       (commit ``374c87e``); release 2.1 (run 32, commit ``e22da29``) keeps
-       its own views at that commit
+     - the head's full flow at 833 ps on the revised RTL, recorded in run 47;
+       its views are those of commit ``374c87e``, and release 2.1 (run 32,
+       commit ``e22da29``) keeps its own views at that commit
    * - 1.0 GHz (1.0 ns)
      - 1.1
      - views/release_1_1
@@ -188,9 +191,9 @@ header pins lie at y 54.2 to 57.2 um on the west edge, the report pins at
 y 66.5 to 89.0 um on the east edge, ``clk`` at x 161.9 um on the south edge,
 the ring, reset and test pins at x 145.3 to 157.2 um, ``scan_out`` at
 x 158.3 to 168.0 um and ``scan_in`` near both south corners. Take the exact
-positions from views/r8/sketch_engine.lef. views/r8 holds the release's
-views, written and checked by ``make handoff-r8`` and compared with
-sign-off's scan port figures. The GDS, netlists and SPEF are built by
+positions from views/r8/sketch_engine.lef of the release's commit. Each
+release's views/r8 is written and checked by ``make handoff-r8`` and
+compared with sign-off's scan port figures. The GDS, netlists and SPEF are built by
 ``make release-r8`` and are not committed.
 
 The clock arrival at the derivative's registers in the functional mode, from

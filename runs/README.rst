@@ -7,7 +7,7 @@ corner (SS, 0.63 V, 100 C) with the grade applied; hold is the worse of SS and
 FF. Runs before routing use the placer's wire estimates, so their figures are
 estimates. Runs 8 to 10, 20, 29 and 38 give the router's extraction after
 detailed routing, and runs 11 to 19, 21 to 24, 28, 30 to 33, 37 and 40
-sign-off's, as do runs 44, 45 and 47. Runs 34 to 45 are of the eight-row derivative at 1000 ps, and runs 46 and 47 of both configurations. Cell area is the standard-cell area without
+sign-off's, as do runs 44, 45, 47, 51 and 52; run 50 gives the router's. Runs 34 to 45 are of the eight-row derivative at 1000 ps, and runs 46 and 47 of both configurations. Cell area is the standard-cell area without
 macros, taps included in runs 2, 4 and 5 and left out in the others. Runs 12
 to 14 built the same layout byte for byte.
 
@@ -440,6 +440,43 @@ to 14 built the same layout byte for byte.
      -
      -
      -
+   * - 50
+     - head after 3.1, six rows at 833 ps
+     - routing, before and after synthesis timed the port budgets from
+       the registers' edge
+     - -16.6, then +3.9
+     - -54.5, then 0
+     - +1.6, then +6.0
+     - 0
+     - 0
+     -
+   * - 51
+     - head after 3.1, six rows at 833 ps
+     - closing layout and sign-off
+     - +6.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,360
+   * - 51
+     - head after 3.1, eight rows at 1000 ps
+     - closing layout and sign-off
+     - +32.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 11,800
+   * - 52
+     - head after 3.1, six rows at 833 ps
+     - ``make signoff`` from a clean clone
+     - see record
+     -
+     -
+     -
+     -
+     -
 
 The records are:
 
@@ -466,3 +503,4 @@ The records are:
 * `Runs 41 and 42, the overrun run and row 4's entry 15 at eight rows <21_overrun_and_mutant.rst>`_
 * `Runs 43 to 45, the threshold's fan-out and the closing layout of release 3.0 <22_threshold_fanout.rst>`_
 * `Runs 46 to 49, the long paths in the RTL and the closing layouts of release 3.1 <23_release_3_1.rst>`_
+* `Runs 50 to 52, the head's closing layouts after release 3.1 <24_head_closing.rst>`_
