@@ -470,13 +470,13 @@ to 14 built the same layout byte for byte.
      - 11,800
    * - 52
      - head after 3.1, six rows at 833 ps
-     - ``make signoff`` from a clean clone
-     - see record
-     -
-     -
-     -
-     -
-     -
+     - ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +6.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,360
 
 The records are:
 
